@@ -1,0 +1,302 @@
+.. ============================================================================
+.. plan.rst : Sanukite-PUSCH specification, floorplan and clocking
+.. ============================================================================
+
+==============================
+Sanukite-PUSCH Specification
+==============================
+
+1 Design
+========
+
+Sanukite-PUSCH receives NR msg3 PUSCH (CP-OFDM, intra-slot frequency hopping,
+1 to 16 slot repetitions) on eight cell carriers of four receive branches
+each. `pusch_top` extracts the granted PRBs from eight RE streams, holds the
+grant tables behind APB3 and merges finished LLRs onto one 64-bit
+AXI4-Stream to the uplink decoder. Eight copies of the hardened partition
+`pusch_carrier` do the signal processing, one per carrier. Ports and registers
+are given in the Sanukite-PUSCH ports and registers document.
+
+The design is built in ASAP7 and signed off at SS, 0.63 V, 100 C with 5% OCV,
+with hold also at FF. The clock `clk` runs at 1.125 GHz (889 ps).
+
+2 Supported grants
+==================
+
+Every msg3 grant in the following table is supported. Values outside it give
+undefined LLRs but never stop the design.
+
+=======================  ===============================================
+Parameter                Range
+=======================  ===============================================
+PRBs (nprb)              1 to 6, one range for each hop
+Modulation               QPSK (MCS 0 to 9) or 16QAM (MCS 10 to 15)
+Allocation               first symbol S and length L with S + L at most 14
+DMRS                     type 1, port 0, single symbol, 1 or 2 symbols a hop
+Hopping                  intra-slot, hop 1 is the first floor(L/2) symbols
+Repetitions              1 to 16, RV sequence 0, 2, 3, 1
+LDPC                     base graph 2, one code block, Ncb = 50 Zc
+=======================  ===============================================
+
+The DMRS symbols are programmed as a mask (register DMRS). For a 14-symbol
+mapping type A allocation with the first DMRS in symbol 2 and an additional
+position (TS 38.214 section 6.2.2 sets pos1 for msg3 with hopping), the DMRS
+symbols are 2, 6, 7 and 11 (TS 38.211, section 6.4.1.1.3), so six PRBs carry
+720 data REs. DMRS symbols carry no data, because msg3 leaves both CDM groups
+free of data.
+
+3 Signal processing
+===================
+
+All arithmetic is on two's complement integers. `x >> n` is an arithmetic
+shift (floor), `sat_w(x)` clamps to the signed w-bit range, and
+`clamp127(x)` clamps to -127 to 127. The reference model implements this
+section exactly.
+
+3.1 Gold sequence
+-----------------
+
+c(n) is the length-31 Gold sequence of TS 38.211, section 5.2.1, with
+Nc = 1600, x1 started at 1 and x2 at c_init.
+
+3.2 Extraction and RE buffer
+----------------------------
+
+In each allocated symbol l (S to S + L - 1) the extractor forwards the REs
+with grid index 12 P_h to 12 (P_h + nprb) - 1, where P_h is the start PRB of
+the symbol's hop. The partition writes RE s of symbol l (s = 0 to
+12 nprb - 1) to RE-buffer word 72 l + s. Macro q holds words 256 q to
+256 q + 255.
+
+3.3 DMRS least-squares estimate and smoothing
+---------------------------------------------
+
+For DMRS symbol l of hop h the pilot on subcarrier s = 2m' (m' = 0 to
+6 nprb - 1) uses sequence index m = 6 P_h + m' with
+
+    c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID) mod 2^31
+
+where n_s is the slot number of the repetition (register SLOT) and N_ID the
+DMRS identity. The pilot sign pair is a = 1 - 2 c(2m), b = 1 - 2 c(2m+1).
+For each branch, with y = (yI, yQ) the RE:
+
+    hI = a yI + b yQ
+    hQ = a yQ - b yI
+
+For each PRB p and branch, P is the sum of hI (and of hQ) over the six pilots
+of the PRB in every DMRS symbol of the hop. With d = 0 for one DMRS symbol
+and d = 1 for two, the PRB estimate is
+
+    E = sat12((P * 21) >> (12 + d))
+
+Note that E keeps four guard bits below the 16-bit bundle entry, so that
+sixteen repetitions add without overflow. Every subcarrier of the PRB takes
+E (the estimate is flat within a PRB).
+
+3.4 Phase tracker and bundle
+----------------------------
+
+The bundle store holds, for each hop h and subcarrier s, the bundle
+B[h][s] (four branches, 16-bit I and Q), and the partition holds the joined
+repetition count r[h] (0 to 16) and the tracker state for the bundle.
+
+Angles are 16-bit, with pi = 32768. CORDIC vectoring of (X, Y) first
+normalizes: with n the bit length of max(|X|, |Y|), both are shifted right
+by max(0, n - 15). Then, with z = 0:
+
+- if x < 0 and y >= 0: (x, y, z) = (y, -x, 16384)
+- if x < 0 and y < 0: (x, y, z) = (-y, x, -16384)
+- for i = 0 to 13: if y >= 0, (x, y, z) = (x + (y >> i), y - (x >> i), z + A[i]),
+  else (x - (y >> i), y + (x >> i), z - A[i])
+
+with A[i] = round(atan(2^-i) 32768 / pi), i.e. 8192, 4836, 2555, 1297, 651,
+326, 163, 81, 41, 20, 10, 5, 3, 1. The angle is z.
+
+The unit phasor of angle phi is CORDIC rotation from (x, y) = (9949, 0) and
+z = phi, with first (x, y, z) = (0, 9949, z - 16384) if z > 16384 and
+(0, -9949, z + 16384) if z < -16384, then for i = 0 to 13: if z >= 0,
+(x, y, z) = (x - (y >> i), y + (x >> i), z - A[i]), else
+(x + (y >> i), y - (x >> i), z + A[i]). (cp, sp) = (x, y).
+
+For each hop estimate, in this order:
+
+1. Slope: S = sum over p = 0 to nprb - 2 and over branches of
+   E[p+1] conj(E[p]); the slope is the CORDIC angle of S (0 for one PRB).
+2. Common phase, if r[h] > 0: C = sum over p and branches of
+   E[p] conj(B[h][12 p]); phi is its CORDIC angle. If r[h] = 0, phi = 0.
+3. Restart: if r[h] > 0, the tracker is settled and |phi| > THR_PHASE, the
+   bundle restarts: B[h][s] = E for every s, r[h] = 1, and RESTARTS counts up.
+4. Otherwise the bundle is derotated and the repetition joins:
+   B' = ((BI cp - BQ sp) >> 14, (BI sp + BQ cp) >> 14), then
+   B[h][s] = sat16(B' + E), r[h] = min(r[h] + 1, 16).
+   With r[h] = 0 before, B[h][s] = E.
+5. Settling: if the hop has a previous slope in this bundle and
+   |slope - previous| <= THR_SETTLE (16-bit angle difference), the tracker
+   is settled. The slope becomes the previous slope of the hop.
+
+A new bundle clears r, the previous slopes and the settled flag. A restart
+clears neither the previous slopes nor the settled flag, and never restarts
+the LLR combining.
+
+3.5 MMSE scale
+--------------
+
+For each hop and subcarrier, after the bundle update, with sigma2 the noise
+variance register and r = r[h]:
+
+    Sb = sum over branches of (BI^2 + BQ^2)
+    D  = Sb + r^2 sigma2
+
+If D = 0 the scale word is 0. Otherwise, with n the bit length of D,
+e = n - 12 (signed), Dn = D >> e (or D << -e) in 2048 to 4095,
+
+    recip = floor(2^24 / Dn)
+    thr   = min(4095, (((Sb >> 10) * recip * 2590) >> (14 + e)))
+
+The scale word holds recip in bits 13 to 0, e in bits 19 to 14 (signed)
+and thr in bits 31 to 20. thr is the 16QAM decision level 2 / sqrt(10)
+scaled by the MMSE bias Sb / D.
+
+3.6 MMSE combining
+------------------
+
+For data RE y on subcarrier s of hop h, with B = B[h][s] as stored when the
+hop's repetition joined:
+
+    zI = sum over branches of (BI yI + BQ yQ)
+    zQ = sum over branches of (BI yQ - BQ yI)
+    a  = z >> 8                              (both parts)
+    m  = r * recip
+    x  = sat16((a * m) >> (4 + e))           (left shift if 4 + e < 0)
+
+A noise-free RE of unit power gives x = 4096 times the transmitted point
+scaled by the MMSE bias.
+
+3.7 Demapping, descrambling and soft combining
+----------------------------------------------
+
+For data RE j of the repetition (symbol-major, subcarrier-minor over the
+data symbols of both hops, j = 0 to C - 1, C = 12 nprb times the number of
+data symbols):
+
+- QPSK: v0 = xI, v1 = xQ.
+- 16QAM: v0 = xI, v1 = xQ, v2 = thr - |xI|, v3 = thr - |xQ|.
+
+L_i = clamp127((v_i G) >> 12) with G the LLR gain. The bit index is
+n = Qm j + i, and L_i is negated where c(n) = 1 for c_init = RNTI 2^15 + n_ID
+(TS 38.211, section 6.3.1.1). The bit interleaver of TS 38.212, section
+5.4.2.2 puts the bit at rate-matching index k = i C + j.
+
+k maps to a circular-buffer position with Ncb = 50 Zc, the filler range
+[FS, FS + F) and k0 = (0, 25, 43, 33)[rep mod 4] Zc for repetition rep of
+the bundle (RV 0, 2, 3, 1; TS 38.212, section 5.4.2.1): with Nv = Ncb - F,
+v0 = k0 if k0 < FS else k0 - F, v = (v0 + k) mod Nv, p = v if v < FS else
+v + F.
+
+The LLR store holds positions 0 to 4095. If p < 4096, store[p] =
+clamp127(store[p] + L) in order of n. Otherwise the LLR is counted in
+LLR_DROPPED and not stored.
+
+3.8 Readout
+-----------
+
+After the bundle's last repetition, the packet carries positions 0 to
+min(Ncb, 4096) - 1 in order. Filler positions read +127. The LLR link
+carries two positions a beat and the AXI4-Stream eight, the last beat padded
+with zeros, TLAST on it and TID the carrier. Each word is cleared behind the
+read, so the next bundle adds onto zeros.
+
+4 Partition operation
+=====================
+
+4.1 Parameter sets and bundles
+------------------------------
+
+The partition holds a shadow set and two active sets. An RE with `re_swap`
+copies the shadow set into a free active set and starts a bundle on it. The
+set index travels with each hop's work from ingest to the readout, and the
+set is released when the bundle's readout ends. A swap that finds no free
+set is refused: SWAP_REFUSED is set, bundles in progress are untouched, and
+every RE is discarded until a later `re_swap` is accepted.
+
+A slot marker without `re_swap` is the next repetition of the current
+bundle. The bundle ends after its programmed number of repetitions, and
+slots beyond that are discarded until the next accepted swap.
+
+4.2 Hop schedule
+----------------
+
+A hop's data wait in the RE buffer until the hop's last DMRS symbol is
+written. The estimator then reads the hop's DMRS REs, the tracker updates
+the hop's bundle entries, the scale unit writes the hop's 72 scales, and the
+combiner reads the hop's data REs in address order. The estimator of a hop
+may run while the combiner works through the previous hop, and it does not
+write a hop's bundle or scale entries before the combiner has finished that
+hop of the previous repetition.
+
+The single-port bundle and scale macros alternate between the combiner (even
+cycles) and the estimator, tracker and scale unit (odd cycles). On the RE
+buffer the ingest write has priority and is never delayed, and combiner and
+estimator reads wait for a cycle in which their macro is free.
+
+If the ingest of a slot reaches an RE-buffer word that the previous slot has
+not yet released (read by the estimator or combiner), the previous slot's
+bundle is dropped: BUNDLE_DROPPED is set, its set is released after any LLRs
+already in the store are cleared by a readout without output, and the
+partition discards REs until the next accepted swap.
+
+4.3 LLR store and readout
+-------------------------
+
+The LLR store is two 256x64 banks. Word w (eight positions 8w to 8w + 7,
+position 8w + m in bits 8m + 7 to 8m) is in bank w mod 2 at address w / 2.
+The readout starts when every LLR of the bundle's last repetition is in a
+bank. It delivers the packet of section 3.8 and writes zero to each word
+behind the read. A clear pass of all 512 words runs after reset.
+
+The first repetition of a bundle reads a word only after the readout (or the
+clear pass) has passed it, so a readout that meets the next bundle holds the
+combiner back word by word. If that wait outlasts the RE buffer, the new
+bundle is dropped as in section 4.2.
+
+4.4 Latency bounds
+------------------
+
+Two bounds hold for every RE and LLR and are checked by testbench
+assertions:
+
+- West pin to RE-buffer write: at most 6 cycles, from the edge that
+  samples the beat at the top's input register to the edge at which the
+  RE-buffer macro samples the write.
+- RE-buffer read to LLR written back: at most 12 cycles, from the edge at
+  which the RE-buffer macro samples the read address to the edge at which an
+  LLR bank samples the write that holds each of the RE's LLRs.
+
+The LLR unit keeps, for each interleaver row, a current word register, a
+finished word register and a prefetch register. Row r writes back in cycle r
+of a repeating four-cycle frame, the current word and any finished word
+together, one per bank. The next RE read is held where a word change would
+put both words in one bank.
+
+5 Resets
+========
+
+`rst_n` resets the clk domain and `presetn` the pclk domain. Each passes
+through a two-flop synchronizer in every domain that uses it, as data, so
+that both assertion and release are synchronous to that domain, and the
+logic behind it uses the synchronized reset synchronously. The top
+distributes the clk-domain reset to the partitions through one more
+register.
+
+Both clocks must run during a reset. The minimum length of each reset is 40
+ns (four pclk cycles), which covers two synchronizer stages in pclk, the
+bridge handshake and the partition's reset register.
+
+A clk-domain reset alone completes every APB access with PSLVERR until the
+clk domain is out of reset, drops all REs and LLRs in flight, and runs the
+clear pass afterwards. A pclk-domain reset alone resets both halves of the
+APB bridge (the clk half through its own synchronizer of `presetn`), and
+the clk domain goes on processing on its active grant tables. No port
+accepts a transfer while the logic behind it is in reset: REs arriving
+during a clk-domain reset are dropped, and an APB access during a pclk-domain
+reset is not seen.

@@ -1,0 +1,82 @@
+# pusch_top: RE extraction, grant tables, APB, LLR merge and eight partitions
+kind = "block"
+kit = "asap7"
+cells = 26000                  # twice the planned 13,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 1.5              # half of the 3% per rail, shared with the partitions
+
+[routing]
+top_layer = "M7"               # the top routes M1 to M7
+top_supply_layer = "M7"        # M7 straps are the block's supply pins
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# RE streams from the adjacent front end
+[[timing.port]]
+name = "re*"
+modes = ["func"]
+input_ns = [0.0, 0.356]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# decoder handshake on the LLR stream
+[[timing.port]]
+name = "llr_tready"
+modes = ["func"]
+input_ns = [0.0, 0.311]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "llr_t*"
+modes = ["func"]
+output_ns = [0.0, 0.311]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# APB3 on pclk
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# every other port: test and reset inputs in func, all ports in shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[goal]]
+figure = "bench_cycles_per_re"   # FIGURE cycles_per_re from the sustained workload
+max = 2.0
