@@ -300,3 +300,117 @@ the clk domain goes on processing on its active grant tables. No port
 accepts a transfer while the logic behind it is in reset: REs arriving
 during a clk-domain reset are dropped, and an APB access during a pclk-domain
 reset is not seen.
+
+6 Sustained rate
+================
+
+The following conditions hold the rate of one granted RE every two cycles
+on every carrier at once.
+
+==========================  ==================================================================
+Condition                   Value
+==========================  ==================================================================
+RE stream beat spacing      at least 2 cycles between beats of one stream (front end's duty)
+RE link                     two 64-bit beats an RE, on consecutive cycles
+Combiner issue              one RE every 2 cycles, in address order within a hop
+LLR banks                   one write a cycle in the four-cycle frame, reads in the other bank
+AXI4-Stream                 at most 8 LLRs a cycle for all carriers together
+Bundle-to-bundle gap        the readout of a bundle must end before the ingest of the slot
+                            after the next bundle's first slot reaches a word that the first
+                            repetition has not combined
+==========================  ==================================================================
+
+A readout delivers min(Ncb, 4096) LLRs, two a cycle on the LLR link. The
+merge serves the carriers round robin beat by beat, so with all eight
+carriers reading out at once each gets one 64-bit beat in eight cycles and a
+readout of 4096 LLRs takes 4096 cycles. The sum over carriers of
+min(Ncb, 4096) / 8 beats per slot must therefore stay below the slot's
+length in cycles, or the later bundles wait and can be dropped (section
+4.3). The decoder's handoff at slot end relies on the 12-cycle bound of
+section 4.4.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+Partition utilization is the standard-cell area of the netlist at the
+floorplan, with scan flops and before taps, tree and repair, divided by the
+core area less the macro area. The base revision starts at 53%. The macro
+area of a partition is 8,778 um2 (five 16.72 x 84.0 um, two 16.72 x 42.0 um
+and one 8.36 x 42.0 um).
+
+The macros stand upright in pairs that face a shared pin channel, because
+every fakeram pin is on the macro's west edge on M4. The RE buffer's two
+pairs sit at the west end next to the RE link pins on the south edge. The
+bundle and scale stores face the combiner in the middle, and the two LLR
+banks stand stacked at the east end, facing the LLR unit, next to the LLR
+link pins on the north edge. Every macro has a keep-out for the hold
+buffers on its inputs.
+
+7.2 Top
+-------
+
+The top is a 3:1 rectangle with the partitions in two rows of four and 10
+um channels between them and along every die edge, so the width is 4 Pw + 50
+um and the height 2 Ph + 30 um. The south row is placed R0 and the north row
+MX, so that every partition's north edge faces the spine. Carriers 0 to 3
+occupy the north row and 4 to 7 the south row, by column, so no two RE links
+cross. The extractors sit in the west channel and the merge in the east
+channel.
+
+The following table gives the wire load at the most crowded cross-section,
+east of column 0, against about 200 long wires a channel (60% of the 345
+tracks that a 10 um channel keeps after the power straps on M4 and M6).
+
+===============  ==============================================  ======
+Channel          Wires                                           Load
+===============  ==============================================  ======
+North edge       3 RE links x 69                                 207
+South edge       3 RE links x 69                                 207
+Spine            register bus 50, 6 LLR links x 19, reset, test  195
+===============  ==============================================  ======
+
+7.3 Partition port budgets
+--------------------------
+
+Every partition input is launched by a top register and crosses up to one
+channel length before the partition's own input register, and every
+partition output is captured by a top register after the same distance.
+At SS a buffered M4 or M5 wire costs about 80 ps per 100 um, and the longest
+link (the west channel to the RE link pins of column 3) is about 520 um, so
+the top spends up to about 470 ps including the launching register. The
+partition budgets give the top 60% of the cycle (533 ps) on every input and
+every output, against the clock's mean arrival, which leaves about 330 ps
+from an input pin to its register and from a register to an output pin
+inside the partition, after the 27 ps uncertainty. Every partition input
+goes straight to a register, and every output comes straight from one.
+
+8 Clocking and power
+====================
+
+The top's tree enters at the west edge at the spine and runs as a trunk
+along the spine to the eight partition clock pins in the middle of each
+partition's north edge. It is balanced to the partition's own insertion
+delay, and flat timing across the hierarchy checks the result. Inside a
+partition the SRAM clock pins hang on the register tree, not a macro tree.
+Clock gates stop the estimator, combiner and LLR unit when idle, with the
+test enable from `scan_en`.
+
+The partition grid uses M1 and M2 followpins and M5 and M6 straps, with
+supply pins on M6. The top adds M7 straps over the whole die, joined to the
+partitions' M6, and these are the block's supply pins. The static IR-drop
+limit of 3% a rail is split into 1.5% inside a partition and 1.5% in the
+top. For analysis each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each
+256x32 1.2 mW.
+
+9 Scan
+======
+
+Scan flops replace every flop after the floorplan, and the chains are
+stitched by location after the first global placement. A partition has four
+chains (`scan_in[3:0]`, `scan_out[3:0]`) and the top eight. Top chain k
+runs through the top's own flops and then through the four chains of
+partition k in order. No chain ends on a synchronizer's first stage.
+`scan_en` reaches the flops through a buffer tree.

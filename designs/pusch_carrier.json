@@ -1,0 +1,44 @@
+{
+  "top": "pusch_carrier",
+  "files": [
+    "rtl/pusch_pkg.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/clock_gate.sv",
+    "rtl/gold_sequence.sv",
+    "rtl/re_ingest.sv",
+    "rtl/re_buffer.sv",
+    "rtl/dmrs_estimator.sv",
+    "rtl/phase_tracker.sv",
+    "rtl/scale_unit.sv",
+    "rtl/hop_estimator.sv",
+    "rtl/mmse_combiner.sv",
+    "rtl/llr_unit.sv",
+    "rtl/llr_readout.sv",
+    "rtl/carrier_regs.sv",
+    "rtl/carrier_sequencer.sv",
+    "rtl/pusch_carrier.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pusch_tb",
+    "files": ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/re_extractor.sv", "rtl/grant_table.sv",
+              "rtl/apb_bridge.sv", "rtl/cfg_fabric.sv", "rtl/llr_merge.sv", "rtl/pusch_top.sv",
+              "tb/pusch_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.g_carrier[0].u_carrier",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pusch_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pusch_carrier.sdc", "constraints/pusch_carrier_scan.sdc"]},
+  "goal": {"figure": "bench_cycles_per_re", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

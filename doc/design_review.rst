@@ -1,0 +1,149 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ============================================================================
+
+==============================
+Sanukite-PUSCH Design Review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it, working concrete cases through the budgets, the floorplan and the
+hazards. A second review of the plan added the cases S1 to S5. The
+following table gives each finding, its severity, the fix and the test or
+run that covers it. Bench runs are named by their `+test` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 16QAM at six PRBs puts all four interleaver row words on one edge,
+       so a single-port bank lands the last LLR 15 cycles after its read;
+       QPSK at MCS 4 lands at 13.
+     - high
+     - Demapping, descrambling and the saturating add share one stage; row
+       r writes back in cycle r of a four-cycle frame, one write a cycle,
+       with a prefetch register per row.
+     - LLR latency and bank collision assertions in the LLR unit; bench
+       run `reps16` (MCS 15 and MCS 4, six PRBs, RV 0, 2, 3, 1); the model
+       sweep of every msg3 grant up to six PRBs (`make sweep`).
+   * - R2
+     - MCS 10, 16QAM, six PRBs gives Ncb = 6,000, so RV 2 writes beyond
+       the 4,096-LLR store.
+     - high
+     - The store keeps positions 0 to 4,095, counts the rest in
+       LLR_DROPPED, and the packet carries min(Ncb, 4,096) LLRs.
+     - Bench run `reps16` (MCS 7 and MCS 15 at six PRBs: kept positions,
+       packet length, LLR_DROPPED).
+   * - R3
+     - An RE buffer banked by symbol puts 288 words of a six-PRB slot into
+       one 256-word macro.
+     - high
+     - Linear layout at word 72 l + s, macro from the top two address
+       bits; ingest never delayed.
+     - Bench run `grants` (six PRBs, 14 symbols) with the address assertion
+       in the SRAM wrapper.
+   * - R4
+     - One active parameter set with two slots in flight demaps the end of
+       bundle A with bundle B's parameters; the readout meets B's first
+       repetition.
+     - high
+     - A shadow and two active sets with the set index carried to the
+       readout; the first repetition waits for the readout word by word;
+       beat-by-beat round robin in the merge.
+     - Bench runs `swaps` (two bundles back to back), `backpressure`
+       (TREADY low for 20,000 cycles across a bundle boundary) and
+       `workload` (eight carriers of single-repetition bundles).
+   * - R5
+     - A clk-domain reset in mid-handshake returns a read as zero with
+       OKAY, or leaves PREADY low for ever.
+     - medium
+     - The bridge's handshake registers on both sides are reset by
+       presetn; the clk half answers PSLVERR while any clk-domain logic is
+       in reset.
+     - Bench run `apb_reset` (rst_n in each clk cycle of a read and a write
+       handshake, presetn in each pclk cycle).
+   * - R6
+     - REs three cycles apart use the spare edge of the 6-cycle ingest
+       bound.
+     - medium
+     - The extractor decides the grant a cycle early and holds the RE for
+       both link beats; the RE-buffer write is at edge 4.
+     - Bench run `spacing` (far-column stream at alternating 2- and 3-cycle
+       spacing) with the ingest latency assertion; timing of the column-3
+       link.
+   * - R7
+     - Six LLR links, a 32-bit register bus and reset and test overload
+       the spine.
+     - medium
+     - The register bus carries 16 bits in two beats.
+     - Global-route congestion report of the top, per channel.
+   * - R8
+     - Narrowing each partition by 3 um leaves 36 um2 below 56%.
+     - medium
+     - The split between partitions and channels is derived from the real
+       cell area with half a point of margin.
+     - Utilization script on both revisions' floorplan databases; pin
+       comparison script.
+   * - R9
+     - Top supply straps on M8 break the top's M1 to M7 layers.
+     - medium
+     - M7 straps are the top's supply pins.
+     - Sign-off routing check of the top (top_layer, top_supply_layer).
+   * - S1
+     - The MMSE scale 1 / (sum of \|H\|\ :sup:`2` + noise) on an
+       accumulated bundle shrinks 16QAM by the repetition count, and sixteen
+       additions overflow 16-bit estimates.
+     - high
+     - The scale is r / (sum of \|B\|\ :sup:`2` + r\ :sup:`2` sigma2) with
+       the joined count r; estimates keep four guard bits (12-bit E in a
+       16-bit bundle).
+     - Model self-test (noise-free 16QAM bundles decide every bit);
+       bench run `reps16`.
+   * - S2
+     - A full-slot hopped msg3 has two DMRS symbols a hop (2, 6, 7, 11),
+       so data REs are 720, not 864.
+     - high
+     - DMRS symbols come from a programmed mask, up to two a hop; all are
+       excluded from data and used in the estimate.
+     - Model self-test of the DMRS positions; bench run `grants` with mask
+       2, 6, 7, 11.
+   * - S3
+     - One word register per row loses an LLR or breaks the 12-cycle
+       bound at a word change.
+     - high
+     - Each row keeps a finished and a current word register, written
+       together in the row's cycle, one per bank; the next RE read is held
+       where both would fall in one bank.
+     - LLR latency assertion; the model sweep, which fails with one
+       register per row.
+   * - S4
+     - After a refused swap the top sends a new grant's REs that the
+       partition would add to another bundle.
+     - high
+     - The partition discards every RE until a later swap is accepted and
+       flags SWAP_REFUSED.
+     - Bench run `refused`.
+   * - S5
+     - An asynchronously asserted reset reaches running synchronous logic
+       inside its setup window.
+     - medium
+     - Every reset passes a two-flop synchronizer as data in each domain
+       that uses it; the minimum reset lengths include that delay.
+     - Bench runs `resets` and `apb_reset`; the crossings check.
+
+2 Not taken up
+==============
+
+LANES = 4 cannot meet the edge-channel budget (about 399 wires against 345
+tracks) or the LLR-bank rate (2.5 accesses a cycle against 2) under the
+12-cycle bound. The RTL accepts it, and the plan records the limit, because
+the required rate needs only LANES = 2.

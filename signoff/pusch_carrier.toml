@@ -1,0 +1,65 @@
+# ============================================================================
+# pusch_carrier.toml : sign-off configuration of the carrier partition
+# ============================================================================
+
+include = "signoff/pusch_carrier.limits.toml"
+design  = "designs/pusch_carrier.json"
+
+[files]
+synth = "build/pusch_carrier/synth/synth.v"
+def   = "build/pusch_carrier/final/final.def"
+gds   = "build/pusch_carrier/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pusch_carrier.sdc", "constraints/pusch_carrier_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pusch_carrier.sdc", "constraints/pusch_carrier_scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Derived in the specification, section 7 (partition port budgets): inputs
+# come from a top register across up to one cycle of channel wire, outputs
+# go to a top register the same distance away.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched by the layout flow after placement"
