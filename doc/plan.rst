@@ -87,11 +87,14 @@ For each PRB p and branch, P is the sum of hI (and of hQ) over the six pilots
 of the PRB in every DMRS symbol of the hop. With d = 0 for one DMRS symbol
 and d = 1 for two, the PRB estimate is
 
-    E = sat12((P * 21) >> (12 + d))
+    E = sat12((P * 683) >> (17 + d))
 
-Note that E keeps four guard bits below the 16-bit bundle entry, so that
-sixteen repetitions add without overflow. Every subcarrier of the PRB takes
-E (the estimate is flat within a PRB).
+msg3 leaves both CDM groups free of data, so the DMRS is sent 3 dB above the
+data (TS 38.214, section 6.2.2). E is then the channel seen by a unit-power
+data RE divided by 16, which keeps four guard bits below the 16-bit bundle
+entry, so that sixteen repetitions add without overflow. Every subcarrier of
+the PRB takes E (the estimate is flat within a PRB). Each hop must hold one
+or two DMRS symbols.
 
 3.4 Phase tracker and bundle
 ----------------------------
@@ -134,7 +137,9 @@ For each hop estimate, in this order:
    |slope - previous| <= THR_SETTLE (16-bit angle difference), the tracker
    is settled. The slope becomes the previous slope of the hop.
 
-A new bundle clears r, the previous slopes and the settled flag. A restart
+Angles wrap to 16 bits (pi reads as -32768), THR_PHASE and THR_SETTLE are
+unsigned, and the settled flag stays set until the next bundle. A new bundle
+clears r, the previous slopes and the settled flag. A restart
 clears neither the previous slopes nor the settled flag, and never restarts
 the LLR combining.
 
@@ -165,12 +170,14 @@ hop's repetition joined:
 
     zI = sum over branches of (BI yI + BQ yQ)
     zQ = sum over branches of (BI yQ - BQ yI)
-    a  = z >> 8                              (both parts)
+    a  = z >> 12                             (both parts)
     m  = r * recip
     x  = sat16((a * m) >> (4 + e))           (left shift if 4 + e < 0)
 
-A noise-free RE of unit power gives x = 4096 times the transmitted point
-scaled by the MMSE bias.
+With E at 1/16 of the channel, a noise-free RE gives x = 4096 times the
+transmitted unit-power point scaled by the MMSE bias Sb / D. The noise
+variance sigma2 is therefore given in the units of E, that is the noise
+variance of one RE and branch divided by 256.
 
 3.7 Demapping, descrambling and soft combining
 ----------------------------------------------
@@ -188,8 +195,8 @@ n = Qm j + i, and L_i is negated where c(n) = 1 for c_init = RNTI 2^15 + n_ID
 5.4.2.2 puts the bit at rate-matching index k = i C + j.
 
 k maps to a circular-buffer position with Ncb = 50 Zc, the filler range
-[FS, FS + F) and k0 = (0, 25, 43, 33)[rep mod 4] Zc for repetition rep of
-the bundle (RV 0, 2, 3, 1; TS 38.212, section 5.4.2.1): with Nv = Ncb - F,
+[FS, FS + F) and k0 = (0, 25, 43, 13)[rep mod 4] Zc for repetition rep of
+the bundle (RV 0, 2, 3, 1 for base graph 2; TS 38.212, section 5.4.2.1): with Nv = Ncb - F,
 v0 = k0 if k0 < FS else k0 - F, v = (v0 + k) mod Nv, p = v if v < FS else
 v + F.
 
@@ -276,7 +283,11 @@ The LLR unit keeps, for each interleaver row, a current word register, a
 finished word register and a prefetch register. Row r writes back in cycle r
 of a repeating four-cycle frame, the current word and any finished word
 together, one per bank. The next RE read is held where a word change would
-put both words in one bank.
+put both words in one bank. A prefetch waits while another row holds the
+word (neighbouring rows share the word at their boundary when C is small),
+and the next RE read is also held until every row that enters a new word
+with that RE has its prefetch. The model sweep of every msg3 grant up to six
+PRBs (`make sweep`) holds the schedule to these rules.
 
 5 Resets
 ========
