@@ -128,7 +128,10 @@ waits.
 APB3 addresses are byte addresses of 32-bit registers, and `apb_paddr[1:0]`
 is ignored. An access to an address that the following table does not list
 completes with PSLVERR, as does every access while any clk-domain logic is
-in reset. A read of a write-only field returns 0.
+in reset (while pclk's copy of the clk-domain reset is asserted the error
+returns without a handshake). A write to a read-only register is ignored
+and completes without error. A partition read whose answer does not come
+back completes with PSLVERR.
 
 ==================  =========  ======  ===========================================================
 Address             Name       Access  Fields
@@ -153,6 +156,13 @@ the active entry, the shadow entry is copied into the active entry, the
 pending bit clears, and the first RE forwarded in that slot carries
 `re_swap`. Every slot marker at which the active entry has repetitions left
 forwards that slot's granted REs and takes one repetition off.
+
+The slot marker acts in the cycle in which its beat is at the west pins.
+The swap slot is the bundle's first repetition, so ACTIVE_ALC shows
+repetitions - 1 left after it and ACTIVE reads 0 during the last
+repetition's slot. `re_sym`, `re_slot` and `re_swap` ride on the first
+granted RE after their marker. After a clk-domain reset nothing is forwarded
+until the first slot marker.
 
 A commit while repetitions are left waits for the bundle to end. A commit
 that reaches the grant table in the cycle of a slot marker takes effect at

@@ -64,7 +64,10 @@ Nc = 1600, x1 started at 1 and x2 at c_init.
 
 In each allocated symbol l (S to S + L - 1) the extractor forwards the REs
 with grid index 12 P_h to 12 (P_h + nprb) - 1, where P_h is the start PRB of
-the symbol's hop. The partition writes RE s of symbol l (s = 0 to
+the symbol's hop. Hop 0 is the first floor(L/2) allocated symbols and hop 1
+the rest. P_0 = P1, and P_1 = P2 with hopping on and P1 with hopping off
+(the two hops are still estimated apart). An nprb of 0 is taken as 1 and 7
+as 6. The partition writes RE s of symbol l (s = 0 to
 12 nprb - 1) to RE-buffer word 72 l + s. Macro q holds words 256 q to
 256 q + 255.
 
@@ -235,7 +238,7 @@ slots beyond that are discarded until the next accepted swap.
 
 A hop's data wait in the RE buffer until the hop's last DMRS symbol is
 written. The estimator then reads the hop's DMRS REs, the tracker updates
-the hop's bundle entries, the scale unit writes the hop's 72 scales, and the
+the hop's bundle entries, the scale unit writes the hop's 12 nprb scales, and the
 combiner reads the hop's data REs in address order. The estimator of a hop
 may run while the combiner works through the previous hop, and it does not
 write a hop's bundle or scale entries before the combiner has finished that

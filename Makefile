@@ -1,0 +1,43 @@
+# ============================================================================
+# Makefile : Sanukite-PUSCH build, checks and sign-off
+# ============================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF := signoff run
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: ci-function ci-model ci-flow ci-equiv ci-early
+	@echo "ci: every check passed"
+
+# Lock, design description and bench of both levels
+ci-function:
+	$(SIGNOFF) signoff/pusch_carrier.toml --only lock,design,bench --out build/ci/pusch_carrier
+	$(SIGNOFF) signoff/pusch_top.toml --only lock,design,bench --out build/ci/pusch_top
+
+# Reference model self-test and the LLR schedule sweep
+ci-model: sweep sweep-fails
+	$(PYTHON) tests/test_model.py
+
+sweep:
+	$(PYTHON) tests/sweep_llr_schedule.py
+
+# One word register per row must fail the sweep
+sweep-fails:
+	@mkdir -p build/ci
+	@if $(PYTHON) tests/sweep_llr_schedule.py --single-register --mcs 10 > build/ci/sweep_single.log 2>&1; then \
+	    echo "sweep passed one register per row"; exit 1; fi
+	@grep -q "RESULT FAIL" build/ci/sweep_single.log && echo "sweep caught one register per row"
+
+# Constraints of every level before routing
+ci-early: build/pusch_carrier/global.odb build/pusch_top/synth/synth.v
+	$(SIGNOFF) signoff/pusch_carrier.toml --early build/pusch_carrier/global.def --out build/ci/pusch_carrier.early
+	$(SIGNOFF) signoff/pusch_top.toml --early build/pusch_top/synth/synth.v --out build/ci/pusch_top.early
+
+.PHONY: ci ci-function ci-model ci-early sweep sweep-fails
