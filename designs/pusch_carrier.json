@@ -7,38 +7,89 @@
     "rtl/sram_256x32.sv",
     "rtl/clock_gate.sv",
     "rtl/gold_sequence.sv",
+    "rtl/multiplier.sv",
+    "rtl/cordic.sv",
+    "rtl/reciprocal.sv",
     "rtl/re_ingest.sv",
     "rtl/re_buffer.sv",
     "rtl/dmrs_estimator.sv",
     "rtl/phase_tracker.sv",
     "rtl/scale_unit.sv",
     "rtl/hop_estimator.sv",
+    "rtl/circular_step.sv",
+    "rtl/llr_demap.sv",
+    "rtl/llr_descrambler.sv",
+    "rtl/llr_next_word.sv",
+    "rtl/llr_row.sv",
+    "rtl/repetition_start.sv",
     "rtl/mmse_combiner.sv",
     "rtl/llr_unit.sv",
     "rtl/llr_readout.sv",
+    "rtl/llr_path.sv",
     "rtl/carrier_regs.sv",
     "rtl/carrier_sequencer.sv",
     "rtl/pusch_carrier.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "pusch_tb",
-    "files": ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/re_extractor.sv", "rtl/grant_table.sv",
-              "rtl/apb_bridge.sv", "rtl/cfg_fabric.sv", "rtl/llr_merge.sv", "rtl/pusch_top.sv",
-              "tb/pusch_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/re_extractor.sv",
+      "rtl/grant_table.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/cfg_fabric.sv",
+      "rtl/llr_gearbox.sv",
+      "rtl/llr_merge.sv",
+      "rtl/pusch_top.sv",
+      "tb/pusch_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_carrier[0].u_carrier",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pusch_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/pusch_carrier.sdc", "constraints/pusch_carrier_scan.sdc"]},
-  "goal": {"figure": "bench_cycles_per_re", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/pusch_carrier.sdc",
+      "constraints/pusch_carrier_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_re",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

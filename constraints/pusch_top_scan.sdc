@@ -1,0 +1,41 @@
+# ============================================================================
+# pusch_top_scan.sdc : top scan and test ports
+# ============================================================================
+# Units are ps and fF. Read after pusch_top.sdc.
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# ----------------------------------------------------------------------------
+# Test port budgets
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set test_in [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 4500 $test_in
+set_input_delay {*}$outside -min 0 $test_in
+set_output_delay {*}$outside -max 4500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+    # The chains carry data only in scan shift, at 10 ns, and the pins keep
+    # their 4.5 ns budget in the functional mode too. Six clk cycles (5.3 ns)
+    # cover the budget at the chain ends, and keep them timed.
+    set_multicycle_path -setup 6 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold 5 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 5 -to [get_ports {scan_out[*]}]
+}
+
+# The flow keeps scan_en and test_mode free in the functional mode for hold
+# repair of the chains, and their setup matters only in scan shift at 10 ns.
+if {$mode eq "func" && !([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+    set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

@@ -1,0 +1,196 @@
+# ============================================================================
+# floorplan_pusch_top.tcl : top outline, partitions, pins, taps and grid
+# ============================================================================
+
+source flow/open.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $::env(BLOCK_LEFS)] { read_lef $lef }
+read_views SS
+read_verilog $build_dir/synth/synth.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set site  [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+proc snap_up {value step}   { expr {ceil($value / $step - 1e-6) * $step} }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Partition corners sit on the M5 track and site grid (0.432 um) in x and on
+# the M4 track grid (0.048 um) in y, so that their pins fall on the top's
+# tracks. Channels are rounded down to it.
+set master [[ord::get_db] findMaster $partition_master]
+set partition_width  [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+set x_grid 0.432
+set y_grid 0.048
+
+set row_gap     [snap_down $row_channel $y_grid]
+set die_height  [expr {2 * $partition_height + 3 * $row_gap}]
+set column_gap  [expr {($aspect_ratio * $die_height - 4 * $partition_width) / 5}]
+set column_gap  [snap_down [expr {min($column_gap, $max_channel - $x_grid)}] $x_grid]
+if {$column_gap < 2 * $macro_halo} {
+    error [format "partitions %.2f um wide leave %.2f um channels" $partition_width $column_gap]
+}
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+    lappend column_x [snap_up [expr {$column_gap + $column * ($partition_width + $column_gap)}] $x_grid]
+}
+set die_width [snap_up [expr {[lindex $column_x 3] + $partition_width + $column_gap}] $x_grid]
+set core_margin 1.08
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $tracks_file
+set_layers
+
+puts [format "floorplan: die %.3f x %.3f um (%.3f:1), channels %.3f um between columns, %.3f um between rows" \
+    $die_width $die_height [expr {$die_width / $die_height}] $column_gap $row_gap]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# The north row is mirrored about its own axis, so its RE link pins face the
+# north edge channel and its other pins the spine.
+set spine_low  [expr {$row_gap + $partition_height}]
+set spine_high [expr {$spine_low + $row_gap}]
+for {set carrier 0} {$carrier < 8} {incr carrier} {
+    set row    [expr {$carrier / 4}]
+    set column [expr {$carrier % 4}]
+    set inst [$block findInst [format $partition_names $carrier]]
+    if {$inst eq "NULL"} { error "no partition [format $partition_names $carrier]" }
+    set x [lindex $column_x $column]
+    if {$row == 0} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_high] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $row_gap] -orientation R0 -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The extractors' input registers stay in the west channel, next to the RE
+# stream pins, and their other registers there or in the west ends of the row
+# channels. The merge stays in the east channel and the east end of the
+# spine, next to the LLR stream pins.
+proc region_of {name boxes pattern} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+        odb::dbBox_create $region $x1 $y1 $x2 $y2
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    puts "floorplan: $count cells held in region $name"
+}
+
+set west_reach [expr {$column_gap + $partition_width * $west_region_share}]
+set east_reach [expr {$die_width - $column_gap - $partition_width * $east_region_share}]
+set core_top   [expr {$die_height - $core_margin}]
+set core_right [expr {$die_width - $core_margin}]
+region_of re_inputs [list \
+    [list $core_margin $core_margin [expr {$column_gap - $macro_halo}] $core_top]] \
+    $input_register_cells
+region_of extractors [list \
+    [list $core_margin $core_margin [expr {$column_gap - $macro_halo}] $core_top] \
+    [list $core_margin $core_margin $west_reach [expr {$row_gap - $macro_halo}]] \
+    [list $core_margin [expr {$spine_low + $macro_halo}] $west_reach [expr {$spine_high - $macro_halo}]] \
+    [list $core_margin [expr {$die_height - $row_gap + $macro_halo}] $west_reach $core_top]] \
+    $extractor_cells
+region_of merge [list \
+    [list [expr {$die_width - $column_gap + $macro_halo}] $core_margin $core_right $core_top] \
+    [list $east_reach [expr {$spine_low + $macro_halo}] $core_right [expr {$spine_high - $macro_halo}]]] \
+    $merge_cells
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# RE streams on the west edge in the front end's order, stream 0 northmost,
+# each stream's pins together and in bit order. clk and rst_n enter at the
+# spine. The LLR stream leaves on the east edge at the spine, where the merge
+# sits. APB and test pins are on the south edge, west half.
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_name $port }
+}
+proc span {edge from to} {
+    format "%s:%.3f-%.3f" $edge $from $to
+}
+
+set north_band [expr {($die_height - $spine_high) / 4}]
+set south_band [expr {$spine_low / 4}]
+for {set stream 0} {$stream < 8} {incr stream} {
+    if {$stream < 4} {
+        set top [expr {$die_height - $stream * $north_band}]
+        set bottom [expr {$top - $north_band}]
+    } else {
+        set top [expr {$spine_low - ($stream - 4) * $south_band}]
+        set bottom [expr {$top - $south_band}]
+    }
+    set names [list re${stream}_valid re${stream}_sym re${stream}_slot]
+    for {set bit 0} {$bit < 128} {incr bit} { lappend names "re${stream}_data\[$bit\]" }
+    set_io_pin_constraint -pin_names $names -region [span left [expr {$bottom + 1}] [expr {$top - 1}]]
+    set_io_pin_constraint -pin_names $names -group -order
+}
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region [span left $spine_low $spine_high]
+set_io_pin_constraint -pin_names [port_names {llr_*}] -region [span right [expr {$spine_low - 20}] [expr {$spine_high + 20}]]
+set_io_pin_constraint -pin_names [port_names [dict get $pin_sides bottom_west_half]] \
+    -region [span bottom $row_gap [expr {$die_width / 2 - $row_gap}]]
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $row_gap
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Rails and M5, M6 straps serve the channels. M7 straps run over the whole
+# die, join each partition's M6 supply pins, and are the top's supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $top_strap_width -spacing 0.352 -pitch $top_strap_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 at the default pitch break the V6 spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master \
+    -halo [list $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+source flow/scan_swap.tcl
+global_connect
+
+save_stage floorplan

@@ -1,0 +1,63 @@
+# ============================================================================
+# pusch_carrier.tcl : partition settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set utilization     0.53
+set core_margin     2.16
+
+# The outline is shaped for the top's 3:1 rectangle with 10 um channels, and
+# keeps at least this much height for the strip above the macros.
+set top_aspect_ratio    3.0
+set top_channel         10.0
+set macro_column_height 92.0
+set macro_halo      0.54
+set hold_keepout    2.7
+
+# Upright only (R0, MY), with the pins facing a channel of rows this wide.
+set macro_orientations {N FN}
+set min_pin_channel    5.0
+
+# Macro instances by role, in address order where there are several.
+set re_buffer_macros *re_buffer*
+set bundle_macro     *bundle*
+set scale_macro      *scale*
+set llr_macros       *llr*
+
+# Width of the macro-free columns, as shares of what the macros leave.
+set channel_shares  {re_low 1.0 re_high 1.0 combiner 2.0 llr_unit 1.5}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer       M5
+set pin_sides       {bottom {re_valid re_data[*] re_first re_sym re_slot re_swap} top {*}}
+set clock_pin       clk
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set supply_pin_layer M6
+set strap_pitch      5.4
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains     4
+set scan_enable_fanout 64
+
+# First stages of two-flop synchronizers; the partition has none.
+set sync_first_stages {}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density   0.62
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer M2
+set max_routing_layer M6
