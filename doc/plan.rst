@@ -231,7 +231,11 @@ every RE is discarded until a later `re_swap` is accepted.
 
 A slot marker without `re_swap` is the next repetition of the current
 bundle. The bundle ends after its programmed number of repetitions, and
-slots beyond that are discarded until the next accepted swap.
+slots beyond that are discarded until the next accepted swap. A swap while
+the current bundle still expects repetitions drops that bundle
+(BUNDLE_DROPPED) and frees its set. Repetitions of 0 count as 1 and above
+16 as 16. RESTARTS clears when a new bundle starts, and the finished count
+counts readouts with output only.
 
 4.2 Hop schedule
 ----------------
@@ -246,14 +250,20 @@ hop of the previous repetition.
 
 The single-port bundle and scale macros alternate between the combiner (even
 cycles) and the estimator, tracker and scale unit (odd cycles). On the RE
-buffer the ingest write has priority and is never delayed, and combiner and
-estimator reads wait for a cycle in which their macro is free.
+buffer the ingest write has priority and is never delayed, then the
+combiner's read, then the estimator's, one read a cycle. A combiner read
+whose RE macro is busy moves to the next free cycle, and its bundle and
+scale reads move with it. The 12-cycle bound counts from the RE read.
 
 If the ingest of a slot reaches an RE-buffer word that the previous slot has
-not yet released (read by the estimator or combiner), the previous slot's
-bundle is dropped: BUNDLE_DROPPED is set, its set is released after any LLRs
-already in the store are cleared by a readout without output, and the
-partition discards REs until the next accepted swap.
+not yet released, the previous slot's bundle is dropped. A word counts as
+released once it lies below the combiner's next read address in that slot,
+and no word of a slot counts as released before the combiner starts on it.
+Only the previous slot's bundle is dropped, and a new bundle that overtakes
+it goes on. When a BUNDLE_DROPPED is set, its set is released after any LLRs already in the
+store are cleared by a readout without output, and the partition discards
+REs until the next accepted swap. A drop that reaches a bundle whose
+readout has started is ignored, and its packet completes.
 
 4.3 LLR store and readout
 -------------------------
@@ -263,6 +273,12 @@ position 8w + m in bits 8m + 7 to 8m) is in bank w mod 2 at address w / 2.
 The readout starts when every LLR of the bundle's last repetition is in a
 bank. It delivers the packet of section 3.8 and writes zero to each word
 behind the read. A clear pass of all 512 words runs after reset.
+
+Readouts run in the order in which bundles finish, and a set is released
+once its last beat is accepted and its last word cleared. LLR_DROPPED is
+updated at the end of each readout with output. Each bank serves, in order
+of priority, the rows' write-backs, the rows' prefetch reads (lowest row
+first) and then the readout.
 
 The first repetition of a bundle reads a word only after the readout (or the
 clear pass) has passed it, so a readout that meets the next bundle holds the
@@ -305,6 +321,10 @@ register.
 Both clocks must run during a reset. The minimum length of each reset is 40
 ns (four pclk cycles), which covers two synchronizer stages in pclk, the
 bridge handshake and the partition's reset register.
+
+Inside a partition the RE-link and register-bus input registers take the
+port reset directly and the rest one cycle later, so a transfer in the
+first cycle after the reset ends is accepted.
 
 A clk-domain reset alone completes every APB access with PSLVERR until the
 clk domain is out of reset, drops all REs and LLRs in flight, and runs the
