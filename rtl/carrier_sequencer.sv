@@ -875,22 +875,33 @@ module carrier_sequencer
   assign scale_we    = odd_cycle && est_scale_we;
   assign scale_addr  = odd_cycle ? est_scale_addr : comb_store_addr;
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  a_issue_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_spacing : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue |=> !issue)
     else $error("carrier_sequencer: combiner issues closer than two cycles");
 
-  a_issue_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_ready : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue |-> re_ready)
     else $error("carrier_sequencer: issue without re_ready");
 
-  a_ring_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_ring_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (alloc_seq - est_seq) <= records_alive)
     else $error("carrier_sequencer: estimator behind the combiner");
 
-  a_release_busy : assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_busy : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     set_release |-> busy[set_release_idx])
     else $error("carrier_sequencer: release of a free set");
 

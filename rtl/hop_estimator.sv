@@ -152,11 +152,22 @@ module hop_estimator
     .scale_wdata  (scale_wdata)
   );
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       a_store_cycle : assert (!(bundle_ce || scale_ce) || bs_own)
         else $error("hop_estimator: store access outside its cycle");
       a_interlock : assert (!((bundle_ce && bundle_we) || (scale_ce && scale_we)) || hop_free)

@@ -319,14 +319,25 @@ module llr_readout
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
-  a_land_expected : assert property (@(posedge clk) disable iff (!rst_n)
+  a_land_expected : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     land |-> $past(read_grant_d))
     else $error("llr_readout: read data without a read");
 
-  a_buffer_room : assert property (@(posedge clk) disable iff (!rst_n)
+  a_buffer_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     land |-> !buffer_full[fill_slot])
     else $error("llr_readout: word buffer overrun");
 

@@ -206,13 +206,24 @@ module llr_row (
   assign finished_held = finished_valid;
   assign prefetch_held = claimed;
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   // The issue rules of the LLR unit guarantee these. A failure means a word
   // would be lost or written late.
   always_ff @(posedge clk) begin
-    if (rst_n && !restart) begin
+    if (checks_armed && rst_n && !restart) begin
       if (consume) begin
         assert (prefetch_state == PREFETCH_FULL && prefetch_word == add_word)
           else $error("llr_row: word change without its prefetched word");

@@ -808,6 +808,17 @@ module llr_unit
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
@@ -822,7 +833,7 @@ module llr_unit
   // every reset and outlasts them.
   logic look_back_off;
 
-  assign look_back_off = !rst_n || readout_clearing;
+  assign look_back_off = !rst_n || !checks_armed || readout_clearing;
 
   a_add_latency : assert property (@(posedge clk) disable iff (look_back_off)
     $past(issue, ADD_EDGE) |-> demap_valid)
@@ -841,24 +852,24 @@ module llr_unit
   // The slot's two writes always go to different banks and every other
   // access is granted alone, so no bank is asked for two accesses at once.
   for (genvar b = 0; b < 2; b++) begin : g_bank_check
-    a_slot_banks : assert property (@(posedge clk) disable iff (!rst_n)
+    a_slot_banks : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       !(slot_current_write && slot_finished_write && slot_current_word[0] == 1'(b) && slot_finished_word[0] == 1'(b)))
       else $error("llr_unit: both slot writes on bank %0d", b);
 
-    a_one_access : assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_access : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       $countones({grant_current[b], grant_finished[b], grant_row[b], grant_out[b]}) <= 1)
       else $error("llr_unit: bank %0d given two accesses", b);
   end
 
-  a_issue_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_ready : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue |-> re_ready)
     else $error("llr_unit: RE issued without re_ready");
 
-  a_issue_first : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_first : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && phase == PHASE_IDLE |-> issue_first && issue_rep == next_class[issue_set])
     else $error("llr_unit: repetition does not start where expected");
 
-  a_issue_order : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_order : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && phase != PHASE_IDLE |-> !issue_first)
     else $error("llr_unit: first RE inside a repetition");
 
@@ -872,7 +883,7 @@ module llr_unit
     else $error("llr_unit: parameters changed less than 24 cycles before the repetition");
   // verilator lint_on TICKCOUNT
 
-  a_issue_candidate : assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_candidate : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && phase == PHASE_IDLE && readout_busy |-> issue_set == candidate_set)
     else $error("llr_unit: repetition of a set that a readout holds");
 
@@ -890,7 +901,7 @@ module llr_unit
       end
     end
 
-    a_fresh_read : assert property (@(posedge clk) disable iff (!rst_n)
+    a_fresh_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       row_read_grant[r] |-> !held)
       else $error("llr_unit: row %0d reads a word that is still held", r);
   end

@@ -734,11 +734,22 @@ module phase_tracker (
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       if (start) begin
         a_start_idle : assert (state == IDLE)
           else $error("phase_tracker: start while busy");

@@ -60,15 +60,26 @@ module re_buffer (
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   // Ingest owns its macro in the write cycle, so a read may never meet it.
-  a_port_conflict : assert property (@(posedge clk) disable iff (!rst_n)
+  a_port_conflict : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     (wr_en && rd_en) |-> (wr_addr[9:8] != rd_addr[9:8]))
     else $error("re_buffer: read and write on one macro");
 
-  a_read_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     rd_en |-> (rd_addr < 10'd1008))
     else $error("re_buffer: read beyond the slot");
 

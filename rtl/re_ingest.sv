@@ -207,21 +207,32 @@ module re_ingest
 
   assign wr_addr = write_addr;
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   // Second beat in the link register at edge 3, write at edge 4
   if (LINK_BEATS == 2) begin : g_latency_two
-    a_write_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_latency : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (head_valid && head_keep) |=> (wr_en || !(link_valid && !link_first)))
       else $error("re_ingest: RE-buffer write not at edge 4");
   end else begin : g_latency_one
-    a_write_latency : assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_latency : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
       (head_valid && head_keep) |=> wr_en)
       else $error("re_ingest: RE-buffer write not at edge 4");
   end
 
-  a_address_range : assert property (@(posedge clk) disable iff (!rst_n)
+  a_address_range : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     wr_en |-> (wr_addr < 10'd1008))
     else $error("re_ingest: RE-buffer address beyond the slot");
 

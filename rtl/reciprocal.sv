@@ -46,9 +46,20 @@ module reciprocal (
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (checks_armed && rst_n && start) begin
       a_divisor_range : assert (divisor[11])
         else $error("reciprocal: divisor below 2048");
     end

@@ -255,13 +255,24 @@ module scale_unit (
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   // Sb'' stays below 2^24 because Sb <= D, and thr stays below 2592, so
   // neither the shift nor the clamp to 4095 can lose a bit.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       if (shifting) begin
         a_sum_fits : assert ((total[33:26] == 0) ? (sum_shifted[23:16] == 0) : !sum_shifted[23])
           else $error("scale_unit: shifted sum overflows");
