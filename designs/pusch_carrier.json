@@ -66,7 +66,17 @@
     "instance": "dut.g_carrier[0].u_carrier",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=swaps",
+      "+test=tracker",
+      "+test=reps16",
+      "+test=grants",
+      "+test=backpressure",
+      "+test=spacing",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +seed=7",
+      "+test=apb_reset",
+      "+test=refused"
     ]
   },
   "spec": "doc/plan.rst",
