@@ -1,0 +1,24 @@
+.. ============================================================================
+.. runs.rst : table of the layout and synthesis runs
+.. ============================================================================
+
+=====================
+Sanukite-PUSCH Runs
+=====================
+
+The following table gives every run that decided something, newest last.
+Slacks are at SS with 5% OCV and the clock uncertainty, in ps, with ideal
+clocks before the clock tree. Figures that rest on the fakeram macros'
+typical-only view are estimates. Each run has a record of its own in this
+folder.
+
+====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
+Run   Level          Stage reached     Commit     WNS      TNS        Hold    Overflow  DRC    Area (um2)    Record
+====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
+1     pusch_carrier  synthesis         (note 1)   --       --         --      --        --     14,673        001_first_synthesis.rst
+2     pusch_top      placement         (note 1)   -119.6   -32,602.8  +40.3   --        --     214,569 die   002_first_placement.rst
+3     pusch_carrier  placement         f9d44ea    -36.6    -1,389.2   +28.2   --        --     22,530 die    002_first_placement.rst
+====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
+
+Note 1: runs 1 and 2 were made on the working tree while the partition's
+control units were being completed, before commit f9d44ea.
