@@ -354,6 +354,15 @@ Bundle-to-bundle gap        the readout of a bundle must end before the ingest o
                             repetition has not combined
 ==========================  ==================================================================
 
+The estimate of a hop must be in the bundle store before the combiner can
+start the hop, and the combiner must pass each RE-buffer word before the
+next slot's ingest reaches it. The estimator takes about 180 cycles a hop at
+one PRB and 540 to 660 at six (measured in the partition's own simulation,
+see the runs record of the first integration). The carrier grid must
+therefore carry at least 11 PRBs, the smallest NR carrier at 30 kHz, so that
+a slot lasts at least 3,696 cycles. A grid exactly as wide as a one- or
+two-PRB grant is too short, and back-to-back repetitions are then dropped.
+
 A readout delivers min(Ncb, 4096) LLRs, two a cycle on the LLR link. The
 merge serves the carriers round robin beat by beat, so with all eight
 carriers reading out at once each gets one 64-bit beat in eight cycles and a
