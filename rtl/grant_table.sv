@@ -45,6 +45,36 @@ module grant_table
   output logic [CARRIERS-1:0]        next_hop
 );
 
+  // --------------------------------------------------------------------------
+  // Staged writes and commits
+  // --------------------------------------------------------------------------
+  // A slot marker reaches the table one cycle after its beat was at the west
+  // pins, so writes and commits wait one cycle here as well. Both then meet
+  // the marker in the order that the pins saw.
+  logic                staged_valid;
+  logic [2:0]          staged_carrier;
+  logic                staged_alc;
+  logic [24:0]         staged_data;
+  logic [CARRIERS-1:0] staged_commit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_valid  <= 1'b0;
+      staged_commit <= '0;
+    end else begin
+      staged_valid  <= write_valid;
+      staged_commit <= commit_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      staged_carrier <= write_carrier;
+      staged_alc     <= write_alc;
+      staged_data    <= write_data;
+    end
+  end
+
   for (genvar k = 0; k < CARRIERS; k++) begin : g_entry
 
     // ------------------------------------------------------------------------
@@ -59,7 +89,7 @@ module grant_table
     logic       shadow_hop;
     logic       write_here;
 
-    assign write_here = write_valid && (write_carrier == 3'(k));
+    assign write_here = staged_valid && (staged_carrier == 3'(k));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -70,15 +100,15 @@ module grant_table
         shadow_nsym      <= '0;
         shadow_reps      <= '0;
         shadow_hop       <= 1'b0;
-      end else if (write_here && !write_alc) begin
-        shadow_prb1 <= write_data[8:0];
-        shadow_prb2 <= write_data[24:16];
-      end else if (write_here && write_alc) begin
-        shadow_nprb      <= write_data[2:0];
-        shadow_first_sym <= write_data[11:8];
-        shadow_nsym      <= write_data[15:12];
-        shadow_reps      <= write_data[20:16];
-        shadow_hop       <= write_data[24];
+      end else if (write_here && !staged_alc) begin
+        shadow_prb1 <= staged_data[8:0];
+        shadow_prb2 <= staged_data[24:16];
+      end else if (write_here && staged_alc) begin
+        shadow_nprb      <= staged_data[2:0];
+        shadow_first_sym <= staged_data[11:8];
+        shadow_nsym      <= staged_data[15:12];
+        shadow_reps      <= staged_data[20:16];
+        shadow_hop       <= staged_data[24];
       end
     end
 
@@ -125,7 +155,7 @@ module grant_table
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         commit_pending <= 1'b0;
-      end else if (commit_set[k]) begin
+      end else if (staged_commit[k]) begin
         commit_pending <= 1'b1;
       end else if (swap) begin
         commit_pending <= 1'b0;

@@ -51,10 +51,33 @@ module re_extractor
   localparam logic [3:0] LAST_SUBCARRIER = 4'd11;
 
   // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+  // Every pin bit is sampled with no logic in front of the flop, and the beat
+  // is judged in the next cycle. These flops have no reset, so re_word_live
+  // records rst_n at the sampling edge and a beat sampled in reset is dropped.
+  logic [127:0] re_word;
+  logic         re_word_valid;
+  logic         re_word_sym;
+  logic         re_word_slot;
+  logic         re_word_live;
+
+  always_ff @(posedge clk) begin
+    re_word       <= pin_data;
+    re_word_valid <= pin_valid;
+    re_word_sym   <= pin_sym;
+    re_word_slot  <= pin_slot;
+    re_word_live  <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
   // Beat spacing
   // --------------------------------------------------------------------------
+  logic beat_valid;
   logic spacing_busy;
   logic accept;
+
+  assign beat_valid = re_word_valid && re_word_live;
 
   if (BEATS > 1) begin : g_spacing
     logic [BEATS-2:0] recent;
@@ -72,29 +95,27 @@ module re_extractor
     assign spacing_busy = 1'b0;
   end
 
-  assign accept      = pin_valid && !spacing_busy;
-  assign slot_marker = accept && pin_slot;
+  assign accept      = beat_valid && !spacing_busy;
+  assign slot_marker = accept && re_word_slot;
 
   // The sticky bit sits in the register fabric, away from the west pins.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       overrun <= 1'b0;
     end else begin
-      overrun <= pin_valid && spacing_busy;
+      overrun <= beat_valid && spacing_busy;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Grant of the beat at the pins
+  // Grant of the sampled beat
   // --------------------------------------------------------------------------
-  // The candidates below are registers, so the pins only pass a three-way
-  // select before the input register.
   logic grant_next_re;
   logic grant_next_sym;
   logic slot_forward;
   logic next_first_grant;
-  logic pin_marker;
-  logic pin_grant;
+  logic sampled_marker;
+  logic grant;
 
   assign slot_forward     = (next_reps != '0);
   assign next_first_grant = slot_forward
@@ -103,15 +124,15 @@ module re_extractor
                             && (next_prb1 == '0)
                             && (next_nprb != '0);
 
-  assign pin_marker = pin_sym || pin_slot;
+  assign sampled_marker = re_word_sym || re_word_slot;
 
   always_comb begin
-    if (pin_slot) begin
-      pin_grant = accept && next_first_grant;
-    end else if (pin_sym) begin
-      pin_grant = accept && grant_next_sym;
+    if (re_word_slot) begin
+      grant = accept && next_first_grant;
+    end else if (re_word_sym) begin
+      grant = accept && grant_next_sym;
     end else begin
-      pin_grant = accept && grant_next_re;
+      grant = accept && grant_next_re;
     end
   end
 
@@ -123,13 +144,13 @@ module re_extractor
   logic sym_due;
   logic slot_due;
   logic swap_due;
-  logic pin_link_sym;
-  logic pin_link_slot;
-  logic pin_link_swap;
+  logic mark_sym;
+  logic mark_slot;
+  logic mark_swap;
 
-  assign pin_link_sym  = pin_marker || sym_due;
-  assign pin_link_slot = pin_slot || slot_due;
-  assign pin_link_swap = pin_slot ? swap_ready : swap_due;
+  assign mark_sym  = sampled_marker || sym_due;
+  assign mark_slot = re_word_slot || slot_due;
+  assign mark_swap = re_word_slot ? swap_ready : swap_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,29 +158,22 @@ module re_extractor
       slot_due <= 1'b0;
       swap_due <= 1'b0;
     end else if (accept) begin
-      sym_due  <= pin_link_sym && !pin_grant;
-      slot_due <= pin_link_slot && !pin_grant;
-      swap_due <= pin_link_swap && !pin_grant;
+      sym_due  <= mark_sym && !grant;
+      slot_due <= mark_slot && !grant;
+      swap_due <= mark_swap && !grant;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Input register
+  // Link control
   // --------------------------------------------------------------------------
-  logic [127:0] re_word;
-  logic         first_beat;
-  logic         first_sym;
-  logic         first_slot;
-  logic         first_swap;
-  logic         beat_taken;
-  logic         beat_marker;
-  logic         beat_slot;
-
-  always_ff @(posedge clk) begin
-    if (pin_grant) begin
-      re_word <= pin_data;
-    end
-  end
+  logic first_beat;
+  logic first_sym;
+  logic first_slot;
+  logic first_swap;
+  logic beat_taken;
+  logic beat_marker;
+  logic beat_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,13 +185,13 @@ module re_extractor
       beat_marker <= 1'b0;
       beat_slot   <= 1'b0;
     end else begin
-      first_beat  <= pin_grant;
-      first_sym   <= pin_grant && pin_link_sym;
-      first_slot  <= pin_grant && pin_link_slot;
-      first_swap  <= pin_grant && pin_link_swap;
+      first_beat  <= grant;
+      first_sym   <= grant && mark_sym;
+      first_slot  <= grant && mark_slot;
+      first_swap  <= grant && mark_swap;
       beat_taken  <= accept;
-      beat_marker <= accept && pin_marker;
-      beat_slot   <= accept && pin_slot;
+      beat_marker <= accept && sampled_marker;
+      beat_slot   <= accept && re_word_slot;
     end
   end
 
@@ -197,9 +211,10 @@ module re_extractor
   // --------------------------------------------------------------------------
   // Counter update source
   // --------------------------------------------------------------------------
-  // With two or more cycles between beats the counters follow the input
-  // register and have a full cycle. At one beat a cycle they follow the
-  // pins, and a slot marker must already see the entry of the new slot.
+  // With two or more cycles between beats the counters follow the beat
+  // taken at the last edge and have a full cycle. At one beat a cycle they
+  // follow the sampled beat, and a slot marker must already see the entry of
+  // the new slot.
   logic       update_valid;
   logic       update_marker;
   logic       update_slot;
@@ -224,7 +239,7 @@ module re_extractor
     assign entry_hop       = active_hop;
   end else begin : g_update_direct
     assign update_valid    = accept;
-    assign update_marker   = accept && pin_marker;
+    assign update_marker   = accept && sampled_marker;
     assign update_slot     = slot_marker;
     assign update_forward  = slot_marker ? slot_forward : slot_forwarded;
     assign entry_prb1      = slot_marker ? next_prb1 : active_prb1;
@@ -346,46 +361,85 @@ module re_extractor
   // --------------------------------------------------------------------------
   // RE link
   // --------------------------------------------------------------------------
+  // The link crosses up to 520 um of channel to column 3. Every link pin is
+  // therefore driven straight from a register, and the half select sits in
+  // front of link_word.
+  logic [LINK_W-1:0] link_word;
+
   assign link_first = first_beat;
   assign link_sym   = first_sym;
   assign link_slot  = first_slot;
   assign link_swap  = first_swap;
+  assign link_data  = link_word;
 
   if (LINK_BEATS == 2) begin : g_two_beats
-    logic second_beat;
+    logic [63:0] upper_half;
+    logic        second_beat;
+    logic        sending;
+
+    always_ff @(posedge clk) begin
+      if (grant) begin
+        link_word  <= re_word[63:0];
+        upper_half <= re_word[127:64];
+      end else if (first_beat) begin
+        link_word <= upper_half;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         second_beat <= 1'b0;
+        sending     <= 1'b0;
       end else begin
         second_beat <= first_beat;
+        sending     <= grant || first_beat;
       end
     end
 
-    assign link_valid = first_beat || second_beat;
-    assign link_data  = second_beat ? re_word[127:64] : re_word[63:0];
+    assign link_valid = sending;
 
     // Link latency
-    // Both beats leave in the two cycles right after the input register
-    // took the RE, which is the top's share of the six-cycle bound.
+    // A beat sampled at edge 1 leaves in the two cycles after edge 2, so the
+    // partition holds its halves at edges 3 and 4 and writes it at edge 5,
+    // within the six-cycle bound from the west pins.
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(pin_grant)) begin
+      if (rst_n && $past(rst_n) && $past(grant)) begin
         assert (link_valid && link_first)
           else $error("re_extractor: first link beat late");
       end
-      if (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(pin_grant, 2)) begin
-        assert (link_valid && !link_first)
+      if (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(grant, 2)) begin
+        assert (link_valid && !link_first && second_beat)
           else $error("re_extractor: second link beat late");
+      end
+      if (rst_n && $past(rst_n) && link_valid && link_first) begin
+        assert ($past(beat_valid) && link_data == $past(re_word[63:0]))
+          else $error("re_extractor: first link beat not from the input register one edge back");
+      end
+      if (rst_n && $past(rst_n, 2) && link_valid && !link_first) begin
+        assert ($past(beat_valid, 2) && link_data == $past(re_word[127:64], 2))
+          else $error("re_extractor: second link beat not from the input register two edges back");
       end
     end
   end else begin : g_one_beat
-    assign link_valid = first_beat;
-    assign link_data  = re_word;
-
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(pin_grant)) begin
+      if (grant) begin
+        link_word <= re_word;
+      end
+    end
+
+    assign link_valid = first_beat;
+
+    // Link latency
+    // A beat sampled at edge 1 leaves after edge 2, and the partition holds
+    // it at edge 3 and writes it at edge 5.
+    always_ff @(posedge clk) begin
+      if (rst_n && $past(rst_n) && $past(grant)) begin
         assert (link_valid && link_first)
           else $error("re_extractor: link beat late");
+      end
+      if (rst_n && $past(rst_n) && link_valid) begin
+        assert ($past(beat_valid) && link_data == $past(re_word))
+          else $error("re_extractor: link beat not from the input register one edge back");
       end
     end
   end
@@ -393,8 +447,8 @@ module re_extractor
   // Spacing in force
   if (BEATS > 1) begin : g_spacing_check
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(pin_grant)) begin
-        assert (!pin_grant)
+      if (rst_n && $past(rst_n) && $past(grant)) begin
+        assert (!grant)
           else $error("re_extractor: granted beats closer than the link allows");
       end
     end
