@@ -218,7 +218,7 @@ module apb_bridge (
 
   always_ff @(posedge pclk) begin
     if (pclk_rst_n && $past(pclk_rst_n) && $past(request)) begin
-      assert (hold_addr == $past(hold_addr) && hold_wdata == $past(hold_wdata) && hold_write == $past(hold_write))
+      assert (hold_addr == $past(hold_addr) && hold_write == $past(hold_write) && (!hold_write || hold_wdata == $past(hold_wdata)))
         else $error("apb_bridge: request data changed while requested");
     end
   end

@@ -69,12 +69,15 @@ module dmrs_estimator (
   logic [2:0]  half_length;
   logic        symbol_in_range;
   logic        symbol_is_dmrs;
+  logic [15:0] mask_wide;
   logic [10:0] symbol_factor;
   logic [9:0]  symbol_base;
 
+  // Symbols 14 and 15 read as data, so the index never leaves the mask
+  assign mask_wide       = {2'b00, dmrs_mask};
   assign half_length     = symbol_length[3:1];
   assign symbol_in_range = (symbol < symbol_end) && (symbol <= 5'd13);
-  assign symbol_is_dmrs  = symbol_in_range && dmrs_mask[symbol[3:0]];
+  assign symbol_is_dmrs  = symbol_in_range && mask_wide[symbol[3:0]];
   assign symbol_factor   = slot_term + 11'(symbol) + 11'd1;
   assign symbol_base     = {symbol[3:0], 6'b0} + {3'b0, symbol[3:0], 3'b0};
 

@@ -45,14 +45,41 @@ lib  = { slow = "build/pusch_carrier/views/pusch_carrier_SS.lib", typical = "bui
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "presetn"]
-modes  = ["func"]
-reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer in every domain that uses it"
+from   = ["rst_n"]
+to     = ["u_main_reset.stage1", "u_main_pclk_reset.stage1"]
+reason = "rst_n is asynchronous and is sampled as data by a two-flop reset synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_clk_reset.stage1"]
+reason = "presetn is asynchronous and is sampled as data by a two-flop reset synchronizer in pclk and in clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rst_n", "presetn"]
-reason = "outside reset pins, sampled as data by two-flop synchronizers"
+from   = ["u_apb_bridge.request"]
+to     = ["u_apb_bridge.u_req_sync.stage1"]
+reason = "request level of the four-phase APB handshake, from pclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge"]
+to     = ["u_apb_bridge.u_ack_sync.stage1"]
+reason = "acknowledge level of the four-phase APB handshake, from clk back into pclk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+to       = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+gated_by = ["u_apb_bridge.u_req_sync.stage2"]
+reason   = "the request data are loaded with the request and held until the next access, and clk takes them only when the synchronized request first shows"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb_bridge.answer_error", "u_apb_bridge.answer_rdata"]
+to       = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
+gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
+reason   = "the answer is loaded with the acknowledge and held until the next access, and pclk takes it only when the synchronized acknowledge first shows"
 
 # ----------------------------------------------------------------------------
 # Scan
