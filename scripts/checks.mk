@@ -1,0 +1,188 @@
+# ============================================================================
+# checks.mk : the project's own checks of netlists and layouts
+# ============================================================================
+
+PYTHON       ?= python3
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+CHECKS       := build/checks
+
+# Database stem under build/LEVEL/ that the checks read. CI can point it at
+# global, sign-off leaves it at the routed design.
+CHECK_STAGE  ?= final/final
+CARRIER_LEF  ?= build/pusch_carrier/views/pusch_carrier.lef
+NETLISTS     := $(CHECKS)/netlists/$(subst /,_,$(CHECK_STAGE))
+
+# ----------------------------------------------------------------------------
+# Limits of the specification
+# ----------------------------------------------------------------------------
+SLVT_MAX_PCT        := 32
+UTILIZATION_PCT     := 53
+CHANNEL_MAX_UM      := 10
+PARTITIONS          := 8
+WEST_TO_BUFFER_MAX  := 6
+READ_TO_LLR_MAX     := 12
+
+SIM_MODELS  := $(sort $(wildcard scripts/sim_models/*.v))
+CELL_MODELS := $(CHECKS)/cells/asap7_sequential.v
+
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+
+# ----------------------------------------------------------------------------
+# Netlists and models
+# ----------------------------------------------------------------------------
+$(NETLISTS)/%.v: build/%/$(CHECK_STAGE).odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	    || { rm -f $@; tail -20 $(@:.v=.log); exit 1; }
+
+$(CELL_MODELS): scripts/cell_models.py scripts/design_files.py
+	$(PYTHON) scripts/cell_models.py --platform $(PLATFORM_DIR) --out $(@D) > /dev/null
+
+# $(call four_state,FILE_LIST,TOP,LOG,PLUSARGS) keeps the exit in LOG.exit
+define four_state
+	@test -n '$(FOUR_STATE_SIM)' || { echo "no simulator command: include tools/tools_checks.mk"; exit 1; }
+	$(call FOUR_STATE_SIM,$(1),$(2),$(4)) > $(3) 2>&1; echo $$? > $(3).exit
+endef
+
+# ----------------------------------------------------------------------------
+# Cell shares, utilization and channels
+# ----------------------------------------------------------------------------
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR) --max $(SLVT_MAX_PCT) --lef $(CARRIER_LEF) \
+	    --level pusch_top=build/pusch_top/$(CHECK_STAGE).def \
+	    --level pusch_carrier=build/pusch_carrier/$(CHECK_STAGE).def
+
+check-utilization:
+	$(PYTHON) scripts/utilization.py --platform $(PLATFORM_DIR) --target $(UTILIZATION_PCT) \
+	    --floorplan build/pusch_carrier/floorplan.def --final build/pusch_carrier/$(CHECK_STAGE).def
+
+check-channels:
+	$(PYTHON) scripts/channel_widths.py --platform $(PLATFORM_DIR) --def build/pusch_top/$(CHECK_STAGE).def \
+	    --partition pusch_carrier --lef $(CARRIER_LEF) --max $(CHANNEL_MAX_UM) --count $(PARTITIONS)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+# $(call scan_shift,LEVEL,NETLISTS,WORK)
+define scan_shift
+	$(PYTHON) scripts/scan_shift_sim.py prepare --level $(1) --design designs/$(1).json \
+	    $(2:%=--netlist %) --cells $(CHECKS)/cells --work $(3) $(SIM_MODELS:%=--macro-model %)
+	$(call four_state,$(3)/files.f,scan_shift_tb,$(3)/simulate.log)
+	@$(PYTHON) scripts/scan_shift_sim.py judge --work $(3) --simulation-exit $(3)/simulate.log.exit
+endef
+
+check-scan-pusch_carrier: $(NETLISTS)/pusch_carrier.v $(CELL_MODELS)
+	$(call scan_shift,pusch_carrier,$<,$(CHECKS)/scan/pusch_carrier)
+
+check-scan-pusch_top: $(NETLISTS)/pusch_top.v $(NETLISTS)/pusch_carrier.v $(CELL_MODELS)
+	$(call scan_shift,pusch_top,$(NETLISTS)/pusch_top.v $(NETLISTS)/pusch_carrier.v,$(CHECKS)/scan/pusch_top)
+
+check-scan: check-scan-pusch_carrier check-scan-pusch_top
+
+# ----------------------------------------------------------------------------
+# Control outputs after reset
+# ----------------------------------------------------------------------------
+define reset_xcheck
+	$(call four_state,$(1),$(2),$(3))
+	@sed -nE '/reset +output/,/^XCHECK/p' $(3) | grep -vE '^(ERROR|  +Time:)'
+	@if [ "$$(cat $(3).exit)" != 0 ] || ! grep -q '^XCHECK PASS' $(3); then \
+	    echo "reset_xcheck: FAIL, $(3) (exit $$(cat $(3).exit))"; exit 1; fi
+endef
+
+$(CHECKS)/xcheck/%_rtl.f: designs/%.json $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call design_files,$*) $(SIM_MODELS) $(CELL_MODELS) scripts/reset_xcheck/$*_xcheck.sv > $@
+
+$(CHECKS)/xcheck/pusch_carrier_netlist.f: $(NETLISTS)/pusch_carrier.v $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $< $(SIM_MODELS) $(CHECKS)/cells/*.v scripts/reset_xcheck/pusch_carrier_xcheck.sv > $@
+
+$(CHECKS)/xcheck/pusch_top_netlist.f: $(NETLISTS)/pusch_top.v $(NETLISTS)/pusch_carrier.v $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(filter %.v,$(filter-out $(CELL_MODELS),$^)) $(SIM_MODELS) $(CHECKS)/cells/*.v \
+	    scripts/reset_xcheck/pusch_top_xcheck.sv > $@
+
+check-xcheck-pusch_carrier: $(CHECKS)/xcheck/pusch_carrier_rtl.f $(CHECKS)/xcheck/pusch_carrier_netlist.f
+	$(call reset_xcheck,$(word 1,$^),pusch_carrier_xcheck,$(CHECKS)/xcheck/pusch_carrier_rtl.log)
+	$(call reset_xcheck,$(word 2,$^),pusch_carrier_xcheck,$(CHECKS)/xcheck/pusch_carrier_netlist.log)
+
+check-xcheck-pusch_top: $(CHECKS)/xcheck/pusch_top_rtl.f $(CHECKS)/xcheck/pusch_top_netlist.f
+	$(call reset_xcheck,$(word 1,$^),pusch_top_xcheck,$(CHECKS)/xcheck/pusch_top_rtl.log)
+	$(call reset_xcheck,$(word 2,$^),pusch_top_xcheck,$(CHECKS)/xcheck/pusch_top_netlist.log)
+
+check-xcheck: check-xcheck-pusch_carrier check-xcheck-pusch_top
+
+# ----------------------------------------------------------------------------
+# Latency bounds
+# ----------------------------------------------------------------------------
+# One granted slot on carrier 0 through the netlists, with every macro
+# access logged at the macro's pins.
+$(CHECKS)/latency/netlist.f: $(NETLISTS)/pusch_top.v $(NETLISTS)/pusch_carrier.v $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(NETLISTS)/pusch_top.v $(NETLISTS)/pusch_carrier.v $(SIM_MODELS) $(CHECKS)/cells/*.v \
+	    scripts/latency_bounds/pusch_top_latency.sv > $@
+
+$(CHECKS)/latency/rtl.f: designs/pusch_top.json $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call design_files,pusch_top) $(SIM_MODELS) $(CELL_MODELS) \
+	    scripts/latency_bounds/pusch_top_latency.sv > $@
+
+# $(call latency,FILE_LIST,LOG)
+define latency
+	$(call four_state,$(1),pusch_top_latency,$(2),+macro_log)
+	@if [ "$$(cat $(2).exit)" != 0 ]; then grep -vE '^(BEAT|MACRO)' $(2) | tail -20; \
+	    echo "latency_bounds: FAIL, the workload ended with exit $$(cat $(2).exit)"; exit 1; fi
+	$(PYTHON) scripts/latency_bounds.py --log $(2) --west-max $(WEST_TO_BUFFER_MAX) --llr-max $(READ_TO_LLR_MAX)
+endef
+
+check-latency: $(CHECKS)/latency/netlist.f
+	$(call latency,$<,$(CHECKS)/latency/netlist.log)
+
+check-latency-rtl: $(CHECKS)/latency/rtl.f
+	$(call latency,$<,$(CHECKS)/latency/rtl.log)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each script must reject a case that breaks its rule, with exit 1.
+# $(call expect_failure,NAME,COMMAND)
+define expect_failure
+	@mkdir -p $(CHECKS)/cases
+	@$(2) > $(CHECKS)/cases/$(1).log 2>&1; status=$$?; cat $(CHECKS)/cases/$(1).log; \
+	if [ $$status -ne 1 ]; then echo "$(1): exit $$status on a bad input, where 1 is expected"; exit 1; fi
+	@echo "$(1): the bad input was caught"
+endef
+
+check-cases: $(CELL_MODELS)
+	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR) \
+	    --level pusch_carrier=tests/cases/slvt_heavy/pusch_carrier.v --max $(SLVT_MAX_PCT))
+	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py --platform $(PLATFORM_DIR) \
+	    --floorplan tests/cases/over_utilization/floorplan.def --target $(UTILIZATION_PCT))
+	$(call expect_failure,channel_widths,$(PYTHON) scripts/channel_widths.py --platform $(PLATFORM_DIR) \
+	    --def tests/cases/wide_channel/pusch_top.def --partition pusch_carrier \
+	    --lef tests/cases/wide_channel/pusch_carrier.lef --max $(CHANNEL_MAX_UM) --count $(PARTITIONS))
+	$(PYTHON) scripts/scan_shift_sim.py prepare --level broken_scan --design designs/pusch_carrier.json \
+	    --netlist tests/cases/broken_scan/netlist.v --cells $(CHECKS)/cells --work $(CHECKS)/cases/broken_scan
+	$(call four_state,$(CHECKS)/cases/broken_scan/files.f,scan_shift_tb,$(CHECKS)/cases/broken_scan/simulate.log)
+	$(call expect_failure,scan_shift_sim,$(PYTHON) scripts/scan_shift_sim.py judge --work $(CHECKS)/cases/broken_scan \
+	    --simulation-exit $(CHECKS)/cases/broken_scan/simulate.log.exit)
+	@printf '%s\n' tests/cases/unreset_valid/pusch_carrier.sv scripts/reset_xcheck/pusch_carrier_xcheck.sv \
+	    > $(CHECKS)/cases/unreset_valid.f
+	$(call four_state,$(CHECKS)/cases/unreset_valid.f,pusch_carrier_xcheck,$(CHECKS)/cases/unreset_valid.log)
+	@sed -nE '/reset +output/,/^XCHECK/p' $(CHECKS)/cases/unreset_valid.log | grep -vE '^(ERROR|  +Time:)'
+	@if [ "$$(cat $(CHECKS)/cases/unreset_valid.log.exit)" != 1 ] || ! grep -q '^XCHECK FAIL' $(CHECKS)/cases/unreset_valid.log; then \
+	    echo "reset_xcheck: the unreset valid was not caught"; exit 1; fi
+	@echo "reset_xcheck: the bad input was caught"
+	$(call expect_failure,latency_bounds,$(PYTHON) scripts/latency_bounds.py \
+	    --log tests/cases/late_llr/latency.log --west-max $(WEST_TO_BUFFER_MAX) --llr-max $(READ_TO_LLR_MAX))
+
+# ----------------------------------------------------------------------------
+# All
+# ----------------------------------------------------------------------------
+checks: check-slvt check-utilization check-channels check-scan check-xcheck check-latency check-cases
+
+.PRECIOUS: $(NETLISTS)/%.v
+
+.PHONY: checks check-slvt check-utilization check-channels check-scan check-scan-pusch_carrier \
+    check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
+    check-latency-rtl check-cases
