@@ -6,20 +6,24 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 
 include tools/tools.mk
+include tools/equiv.mk
+include tools/tools_checks.mk
 include flow/flow.mk
+include flow/backend.mk
+include scripts/checks.mk
 
 SIGNOFF := signoff run
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-model ci-flow ci-equiv ci-early
+ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-cases
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels
 ci-function:
-	$(SIGNOFF) signoff/pusch_carrier.toml --only lock,design,bench --out build/ci/pusch_carrier
-	$(SIGNOFF) signoff/pusch_top.toml --only lock,design,bench --out build/ci/pusch_top
+	$(SIGNOFF) signoff/pusch_carrier.toml --only lock,design,bench,coverage,mutants --out build/ci/pusch_carrier
+	$(SIGNOFF) signoff/pusch_top.toml --only lock,design,bench,coverage,mutants --out build/ci/pusch_top
 
 # Reference model self-test and the LLR schedule sweep
 ci-model: sweep sweep-fails
