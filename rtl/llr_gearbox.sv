@@ -40,16 +40,27 @@ module llr_gearbox (
   assign beat = link_valid && link_ready;
   assign push = beat && (fill == 2'd3 || link_last);
 
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      for (int i = 0; i < 4; i++) begin
-        if (2'(i) == fill) begin
-          entry_data[write_pointer][i] <= link_data;
-        end else if (push && 2'(i) > fill) begin
-          entry_data[write_pointer][i] <= '0;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic write_here;
+
+    assign write_here = beat && (write_pointer == 1'(e));
+
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      always_ff @(posedge clk) begin
+        if (write_here) begin
+          if (fill == 2'(q)) begin
+            entry_data[e][q] <= link_data;
+          end else if (push && fill < 2'(q)) begin
+            entry_data[e][q] <= '0;
+          end
         end
       end
-      entry_last[write_pointer] <= link_last;
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_here) begin
+        entry_last[e] <= link_last;
+      end
     end
   end
 

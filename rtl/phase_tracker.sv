@@ -193,8 +193,11 @@ module phase_tracker (
         estimate_file[2] <= estimate_file[1];
         estimate_file[1] <= estimate_file[0];
       end
-      if (estimate_valid) begin
-        estimate_file[0][12*estimate_index +: 12] <= estimate_value;
+      // Constant slices, so that every reader of the RTL sees one field written
+      for (int c = 0; c < 8; c++) begin
+        if (estimate_valid && (estimate_index == 3'(c))) begin
+          estimate_file[0][12*c +: 12] <= estimate_value;
+        end
       end
     end
   end
@@ -250,7 +253,11 @@ module phase_tracker (
     if (capture_bundle || (capture_estimate && fresh)) begin
       bundle_word <= bundle_rdata;
     end else if (final_valid) begin
-      bundle_word[16*final_component +: 16] <= final_value;
+      for (int c = 0; c < 8; c++) begin
+        if (final_component == 3'(c)) begin
+          bundle_word[16*c +: 16] <= final_value;
+        end
+      end
     end
   end
 
