@@ -75,8 +75,9 @@ run that covers it. Bench runs are named by their `+test` argument.
      - REs three cycles apart use the spare edge of the 6-cycle ingest
        bound.
      - medium
-     - The extractor decides the grant a cycle early and holds the RE for
-       both link beats; the RE-buffer write is at edge 4.
+     - The extractor registers every pin bit with nothing in front,
+       decides the grant in the next cycle and holds the RE for both link
+       beats; the RE-buffer write is at edge 5, one spare edge left.
      - Bench run `spacing` (far-column stream at alternating 2- and 3-cycle
        spacing) with the ingest latency assertion; timing of the column-3
        link.

@@ -294,6 +294,21 @@ assertions:
 - West pin to RE-buffer write: at most 6 cycles, from the edge that
   samples the beat at the top's input register to the edge at which the
   RE-buffer macro samples the write.
+
+The following table gives the ingest pipeline edge by edge. Every stream
+pin lands in a register with nothing in front, because the 356 ps input
+budget leaves no room for the grant decision in the first cycle.
+
+====  ==============================================================
+Edge  Stage
+====  ==============================================================
+1     Extractor input register (every pin bit, no logic in front)
+2     Grant, spacing check and markers decided, first link beat launched
+3     First beat in the partition's link register
+4     Second beat in the link register
+5     RE-buffer write, never delayed
+6     Spare
+====  ==============================================================
 - RE-buffer read to LLR written back: at most 12 cycles, from the edge at
   which the RE-buffer macro samples the read address to the edge at which an
   LLR bank samples the write that holds each of the RE's LLRs.
