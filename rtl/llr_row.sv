@@ -143,8 +143,9 @@ module llr_row (
     end else begin
       sum_clamped = sum[7:0];
     end
-    merged = base;
-    merged[8*add_byte +: 8] = sum_clamped;
+    for (int m = 0; m < 8; m++) begin
+      merged[8*m +: 8] = (add_byte == 3'(m)) ? sum_clamped : base[8*m +: 8];
+    end
   end
 
   // ==========================================================================
