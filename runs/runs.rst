@@ -18,7 +18,11 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 1     pusch_carrier  synthesis         (note 1)   --       --         --      --        --     14,673        001_first_synthesis.rst
 2     pusch_top      placement         (note 1)   -119.6   -32,602.8  +40.3   --        --     214,569 die   002_first_placement.rst
 3     pusch_carrier  placement         f9d44ea    -36.6    -1,389.2   +28.2   --        --     22,530 die    002_first_placement.rst
+4     pusch_top      mutation reading  (note 2)   --       --         --      --        --     --            003_rtl_reading.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
 control units were being completed, before commit f9d44ea.
+
+Note 2: run 4 is a functional run of the mutation check, recorded because
+it changed the RTL.
