@@ -399,6 +399,28 @@ core area less the macro area. The base revision starts at 53%. The macro
 area of a partition is 8,778 um2 (five 16.72 x 84.0 um, two 16.72 x 42.0 um
 and one 8.36 x 42.0 um).
 
+The first synthesis replaced the plan's estimate of 3,500 um2 of cells by
+6,590 um2 (run 1, with scan flops), so the core is 8,778 + 6,590 / 0.53 =
+21,216 um2. The partition's height is not free, because two rows of four
+partitions with their channels must make a 3:1 top. With channels c and a
+core margin m, 4 (Pw + 2m) + 5c = 3 (2 (Ph + 2m) + 3c), and the core area
+fixes Pw Ph. Rounded down to whole multiples of eight rows, so that the
+mirrored copies stay on the M4 track grid, this gives the outline in the
+following table (run 3).
+
+==================  =================  ===================================
+Item                Value              Note
+==================  =================  ===================================
+Partition die       189.65 x 118.80    um, core 185.33 x 114.48
+Core area           21,216 um2         macros 8,778 um2
+Utilization         52.98%             the plan's definition, target 53%
+Top die             801.8 x 267.6      um, 2.997:1
+Channels            8.64 and 9.98      um, between columns and rows
+==================  =================  ===================================
+
+The height leaves a strip of about 30 um above the 84 um macros, which
+holds the register bus and the combiner's outputs.
+
 The macros stand upright in pairs that face a shared pin channel, because
 every fakeram pin is on the macro's west edge on M4. The RE buffer's two
 pairs sit at the west end next to the RE link pins on the south edge. The
