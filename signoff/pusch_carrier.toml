@@ -56,6 +56,14 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset bypass or test mux; test_mode is part of the fixed partition port list, which the top drives for every copy"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
