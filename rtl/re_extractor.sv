@@ -47,6 +47,25 @@ module re_extractor
   output logic              link_swap
 );
 
+  // PRB count clamp
+  // A count of 0 is taken as 1 and 7 as 6, as in the partition.
+  logic [2:0] active_span;
+  logic [2:0] next_span;
+
+  assign active_span = (active_nprb == 3'd0) ? 3'd1 : ((active_nprb == 3'd7) ? 3'd6 : active_nprb);
+  assign next_span   = (next_nprb == 3'd0) ? 3'd1 : ((next_nprb == 3'd7) ? 3'd6 : next_nprb);
+
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int LINK_BEATS = (LINK_W == 128) ? 1 : 2;
   localparam logic [3:0] LAST_SUBCARRIER = 4'd11;
 
@@ -121,8 +140,7 @@ module re_extractor
   assign next_first_grant = slot_forward
                             && (next_first_sym == '0)
                             && (next_nsym != '0)
-                            && (next_prb1 == '0)
-                            && (next_nprb != '0);
+                            && (next_prb1 == '0);
 
   assign sampled_marker = re_word_sym || re_word_slot;
 
@@ -233,7 +251,7 @@ module re_extractor
     assign update_forward  = slot_forwarded;
     assign entry_prb1      = active_prb1;
     assign entry_prb2      = active_prb2;
-    assign entry_nprb      = active_nprb;
+    assign entry_nprb      = active_span;
     assign entry_first_sym = active_first_sym;
     assign entry_nsym      = active_nsym;
     assign entry_hop       = active_hop;
@@ -244,7 +262,7 @@ module re_extractor
     assign update_forward  = slot_marker ? slot_forward : slot_forwarded;
     assign entry_prb1      = slot_marker ? next_prb1 : active_prb1;
     assign entry_prb2      = slot_marker ? next_prb2 : active_prb2;
-    assign entry_nprb      = slot_marker ? next_nprb : active_nprb;
+    assign entry_nprb      = slot_marker ? next_span : active_span;
     assign entry_first_sym = slot_marker ? next_first_sym : active_first_sym;
     assign entry_nsym      = slot_marker ? next_nsym : active_nsym;
     assign entry_hop       = slot_marker ? next_hop : active_hop;
@@ -331,7 +349,7 @@ module re_extractor
     end
   end
 
-  assign region_marker = (new_start == '0) && (entry_nprb != '0);
+  assign region_marker = (new_start == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -343,7 +361,7 @@ module re_extractor
       grant_next_sym <= 1'b0;
     end else if (update_valid) begin
       symbol         <= new_symbol[3:0];
-      grant_next_sym <= after_allocated && after_start_zero && (entry_nprb != '0);
+      grant_next_sym <= after_allocated && after_start_zero;
       if (update_marker) begin
         subcarrier    <= 4'd1;
         skip          <= new_start;
@@ -403,19 +421,19 @@ module re_extractor
     // partition holds its halves at edges 3 and 4 and writes it at edge 5,
     // within the six-cycle bound from the west pins.
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(grant)) begin
+      if (checks_armed && rst_n && $past(rst_n) && $past(grant)) begin
         assert (link_valid && link_first)
           else $error("re_extractor: first link beat late");
       end
-      if (rst_n && $past(rst_n) && $past(rst_n, 2) && $past(grant, 2)) begin
+      if (checks_armed && rst_n && $past(rst_n) && $past(rst_n, 2) && $past(grant, 2)) begin
         assert (link_valid && !link_first && second_beat)
           else $error("re_extractor: second link beat late");
       end
-      if (rst_n && $past(rst_n) && link_valid && link_first) begin
+      if (checks_armed && rst_n && $past(rst_n) && link_valid && link_first) begin
         assert ($past(beat_valid) && link_data == $past(re_word[63:0]))
           else $error("re_extractor: first link beat not from the input register one edge back");
       end
-      if (rst_n && $past(rst_n, 2) && link_valid && !link_first) begin
+      if (checks_armed && rst_n && $past(rst_n, 2) && link_valid && !link_first) begin
         assert ($past(beat_valid, 2) && link_data == $past(re_word[127:64], 2))
           else $error("re_extractor: second link beat not from the input register two edges back");
       end
@@ -433,11 +451,11 @@ module re_extractor
     // A beat sampled at edge 1 leaves after edge 2, and the partition holds
     // it at edge 3 and writes it at edge 5.
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(grant)) begin
+      if (checks_armed && rst_n && $past(rst_n) && $past(grant)) begin
         assert (link_valid && link_first)
           else $error("re_extractor: link beat late");
       end
-      if (rst_n && $past(rst_n) && link_valid) begin
+      if (checks_armed && rst_n && $past(rst_n) && link_valid) begin
         assert ($past(beat_valid) && link_data == $past(re_word))
           else $error("re_extractor: link beat not from the input register one edge back");
       end
@@ -447,7 +465,7 @@ module re_extractor
   // Spacing in force
   if (BEATS > 1) begin : g_spacing_check
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n) && $past(grant)) begin
+      if (checks_armed && rst_n && $past(rst_n) && $past(grant)) begin
         assert (!grant)
           else $error("re_extractor: granted beats closer than the link allows");
       end

@@ -33,7 +33,7 @@ module repetition_start
   logic [3:0]  nsym;
   logic [13:0] dmrs_mask;
 
-  assign nprb      = params[set].nprb;
+  assign nprb      = (params[set].nprb == 3'd0) ? 3'd1 : ((params[set].nprb == 3'd7) ? 3'd6 : params[set].nprb);
   assign first_sym = params[set].first_sym;
   assign nsym      = params[set].nsym;
   assign dmrs_mask = params[set].dmrs_mask;
