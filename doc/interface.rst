@@ -129,8 +129,8 @@ APB3 addresses are byte addresses of 32-bit registers, and `apb_paddr[1:0]`
 is ignored. An access to an address that the following table does not list
 completes with PSLVERR, as does every access while any clk-domain logic is
 in reset (while pclk's copy of the clk-domain reset is asserted the error
-returns without a handshake). A write to a read-only register is ignored
-and completes without error. A partition read whose answer does not come
+returns without a handshake). PRDATA reads 0 with every PSLVERR. A write to a read-only
+register is ignored and completes without error. A partition read whose answer does not come
 back completes with PSLVERR.
 
 ==================  =========  ======  ===========================================================

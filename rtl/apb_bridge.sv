@@ -206,18 +206,40 @@ module apb_bridge (
 
   assign req_valid = (clk_state == C_ISSUE) && !main_in_reset;
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit pclk_checks_armed = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      pclk_checks_armed <= 1'b1;
+    end
+  end
+
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit clk_checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!clk_apb_rst_n) begin
+      clk_checks_armed <= 1'b1;
+    end
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (clk_apb_rst_n && $past(clk_apb_rst_n) && $past(clk_state == C_ACK)) begin
+    if (clk_checks_armed && clk_apb_rst_n && $past(clk_apb_rst_n) && $past(clk_state == C_ACK)) begin
       assert (answer_rdata == $past(answer_rdata) && answer_error == $past(answer_error))
         else $error("apb_bridge: answer changed while acknowledged");
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (pclk_rst_n && $past(pclk_rst_n) && $past(request)) begin
+    if (pclk_checks_armed && pclk_rst_n && $past(pclk_rst_n) && $past(request)) begin
       assert (hold_addr == $past(hold_addr) && hold_write == $past(hold_write) && (!hold_write || hold_wdata == $past(hold_wdata)))
         else $error("apb_bridge: request data changed while requested");
     end

@@ -239,9 +239,20 @@ module cfg_fabric
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Partition answers on time
   always_ff @(posedge clk) begin
-    if (rst_n && state == WINDOW && !req_write && (step == 3'd4 || step == 3'd6)) begin
+    if (checks_armed && rst_n && state == WINDOW && !req_write && (step == 3'd4 || step == 3'd6)) begin
       assert (return_valid != '0 && (return_valid & (return_valid - 1'b1)) == '0)
         else $error("cfg_fabric: partition read not answered two cycles after the request");
     end
@@ -249,7 +260,7 @@ module cfg_fabric
 
   // One access at a time
   always_ff @(posedge clk) begin
-    if (rst_n && req_valid) begin
+    if (checks_armed && rst_n && req_valid) begin
       assert (state == IDLE)
         else $error("cfg_fabric: request while an access is in progress");
     end
@@ -257,7 +268,7 @@ module cfg_fabric
 
   // Request rate
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(cfg_valid)) begin
+    if (checks_armed && rst_n && $past(rst_n) && $past(cfg_valid)) begin
       assert (!cfg_valid)
         else $error("cfg_fabric: register bus beats closer than two cycles");
     end

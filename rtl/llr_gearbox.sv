@@ -99,9 +99,20 @@ module llr_gearbox (
   assign word_data  = entry_data[read_pointer];
   assign word_last  = entry_last[read_pointer];
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // FIFO bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!push || count != 2'(DEPTH) || word_pop)
         else $error("llr_gearbox: push into a full FIFO");
       assert (!word_pop || word_valid)

@@ -110,11 +110,22 @@ module llr_merge
     end
   end
 
+  // Checks armed by the first reset
+  // The flag only gates assertions, so synthesis drops it. It starts at 0
+  // so that no check runs on a random start state before reset has acted.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n) && $past(llr_tvalid && !llr_tready)) begin
+    if (checks_armed && rst_n && $past(rst_n) && $past(llr_tvalid && !llr_tready)) begin
       assert (llr_tvalid && llr_tdata == $past(llr_tdata) && llr_tlast == $past(llr_tlast) && llr_tid == $past(llr_tid))
         else $error("llr_merge: stream changed before its handshake");
     end
