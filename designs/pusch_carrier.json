@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +seed=7",
       "+test=apb_reset",
-      "+test=refused"
+      "+test=refused",
+      "+test=store_limit"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,7 @@
 # pusch_model.py : bit-accurate reference model of the carrier datapath
 # ============================================================================
 
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from functools import lru_cache
 
 import numpy as np
@@ -16,6 +16,8 @@ WORDS_PER_SYMBOL = 72
 RE_BUFFER_WORDS = 1024
 STORE_POSITIONS = 4096
 MAX_JOINED = 16
+MAX_PRBS = 6
+MAX_REPETITIONS = 16
 FILLER_LLR = 127
 GOLD_NC = 1600
 
@@ -587,8 +589,11 @@ class Carrier:
         self.next_rep = 0
 
     def start_bundle(self, params):
-        # Fields are cut to their register widths, as the partition sees them
-        self.params = CarrierParams.from_registers(params.registers())
+        # Fields are cut to their register widths, as the partition sees them,
+        # and counts outside their ranges are taken as the nearest legal one
+        fields = CarrierParams.from_registers(params.registers())
+        self.params = replace(fields, nprb=min(max(fields.nprb, 1), MAX_PRBS),
+                              reps=min(max(fields.reps, 1), MAX_REPETITIONS))
         self._clear_bundle()
 
     def drop_bundle(self):

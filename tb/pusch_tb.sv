@@ -44,6 +44,7 @@ module pusch_tb;
   localparam logic [7:0] OP_SWEEP       = 8'h11;
   localparam logic [7:0] OP_NOTE        = 8'h12;
   localparam logic [7:0] OP_WAIT_DONE   = 8'h13;
+  localparam logic [7:0] OP_ORDER       = 8'h14;
 
   // APB response policy
   localparam int RESP_OKAY  = 0;
@@ -543,6 +544,38 @@ module pusch_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Round-robin order
+  // --------------------------------------------------------------------------
+  // Armed only while every carrier of the mask keeps a word waiting, so that
+  // each beat must go to the next carrier of the mask after the last one.
+  int          order_left = 0;
+  int          order_last;
+  logic [7:0]  order_mask;
+
+  task automatic check_order(input int k);
+    int want;
+
+    if (order_left == 0)
+      return;
+    if (!order_mask[k]) begin
+      fail($sformatf("carrier %0d sent a beat during the order check of carriers %08b", k,
+                     order_mask));
+    end else if (order_last >= 0) begin
+      want = order_last;
+      for (int step = 0; step < STREAMS; step++) begin
+        want = (want + 1) % STREAMS;
+        if (order_mask[want])
+          break;
+      end
+      if (k != want)
+        fail($sformatf("carrier %0d served after carrier %0d, round robin over %08b gives %0d",
+                       k, order_last, order_mask, want));
+    end
+    order_last = k;
+    order_left--;
+  endtask
+
   // sampled mid-cycle, so every value is the one the edge after will take
   always @(negedge clk) begin
     if (axi_watch) begin
@@ -553,8 +586,10 @@ module pusch_tb;
           fail($sformatf("beat changed while waiting: %016h tid %0d -> %016h tid %0d",
                          prev_data, prev_tid, llr_tdata, llr_tid));
       end
-      if (llr_tvalid && llr_tready)
+      if (llr_tvalid && llr_tready) begin
+        check_order(int'(llr_tid));
         take_beat(int'(llr_tid), llr_tdata, llr_tlast);
+      end
       prev_valid = llr_tvalid;
       prev_ready = llr_tready;
       prev_data  = llr_tdata;
@@ -619,6 +654,8 @@ module pusch_tb;
         if (apb_pready) begin
           rdata = apb_prdata;
           error = apb_pslverr;
+          if (apb_pslverr && apb_prdata !== '0)
+            fail($sformatf("PRDATA %08h with PSLVERR", apb_prdata));
           @(posedge pclk);
           break;
         end
@@ -1059,6 +1096,20 @@ module pusch_tb;
           start = cycle;
           while (!all_done() && cycle - start < longint'(c))
             @(posedge clk);
+        end
+
+        OP_ORDER: begin
+          order_mask = a[7:0];
+          order_last = -1;
+          order_left = int'(b);
+          start      = cycle;
+          while (order_left > 0 && cycle - start < longint'(c))
+            @(posedge clk);
+          if (order_left > 0) begin
+            fail($sformatf("order check of carriers %08b: %0d beats missing after %0d cycles",
+                           a[7:0], order_left, c));
+            order_left = 0;
+          end
         end
 
         default: begin

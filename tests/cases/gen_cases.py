@@ -66,6 +66,7 @@ STATUS_REFUSED = 1 << 0
 STATUS_DROPPED = 1 << 1
 STATUS_SETTLED = 1 << 8
 STATUS_BUSY = 3 << 9
+STATUS_SET1_BUSY = 1 << 10
 STATUS_READOUT = 1 << 11
 
 
@@ -112,6 +113,7 @@ OP_FIGURE = 0x10
 OP_SWEEP = 0x11
 OP_NOTE = 0x12
 OP_WAIT_DONE = 0x13
+OP_ORDER = 0x14
 
 CMD_MAGIC = 0x5055_5343
 
@@ -227,6 +229,12 @@ class Run:
 
     def sweep(self, kind, addr, value, length_ps=MIN_RESET_PS):
         self.command(OP_SWEEP, kind | (addr << 8), value, length_ps)
+
+    def order(self, carriers, beats, timeout=20_000):
+        mask = 0
+        for k in carriers:
+            mask |= 1 << k
+        self.command(OP_ORDER, mask, beats, timeout)
 
     def end(self):
         self.command(OP_END)
@@ -675,7 +683,7 @@ def case_reps(seed):
 
     cases = [
         (0, grant(mcs=2, nprb=1, carrier=0, dmrs=(2, 6, 7, 11), reps=16), 2),
-        (1, grant(mcs=15, nprb=6, carrier=1, dmrs=(2, 6, 7, 11), reps=4), 6),
+        (1, grant(mcs=10, nprb=6, carrier=1, dmrs=(2, 6, 7, 11), reps=4), 6),
         (2, grant(mcs=4, nprb=6, carrier=2, dmrs=(2, 6, 7, 11), reps=4), 6),
         (3, grant(mcs=7, nprb=6, carrier=3, dmrs=(2, 6, 7, 11), reps=4), 6),
         (4, grant(mcs=10, nprb=6, carrier=4, dmrs=(2, 6, 7, 11), reps=4), 6),
@@ -704,18 +712,21 @@ def case_grants(seed):
     run.note("grants")
     standard_reset(run)
 
+    # Carrier 2 estimates hop 1 from the last symbol of the slot, and on a
+    # three-PRB grid the next slot's ingest reaches the hop's data eight
+    # symbols (576 cycles) later. That leaves room to estimate three PRBs but
+    # not six.
     cases = [
         (0, grant(mcs=0, nprb=1, carrier=0, dmrs=(2, 6, 7, 11), hop=1, prb1=0, prb2=2), 3),
         (1, grant(mcs=14, nprb=6, carrier=1, dmrs=(2, 6, 7, 11), hop=1, prb1=2, prb2=0), 8),
-        (2, grant(mcs=11, nprb=1, carrier=2, first_sym=2, nsym=10, dmrs=(2, 7), hop=0, prb1=1,
-                  prb2=0), 2),
+        (2, grant(mcs=11, nprb=3, carrier=2, first_sym=3, nsym=11, dmrs=(7, 13), hop=0, reps=3), 3),
         (3, grant(mcs=5, nprb=6, carrier=3, first_sym=1, nsym=12, dmrs=(3, 9), hop=0), 6),
-        (4, grant(mcs=13, nprb=2, carrier=4, first_sym=0, nsym=7, dmrs=(2, 4), hop=1, prb1=2,
+        (4, grant(mcs=13, nprb=2, carrier=4, first_sym=7, nsym=7, dmrs=(8, 11), hop=1, prb1=2,
                   prb2=0), 4),
-        (5, grant(mcs=6, nprb=3, carrier=5, first_sym=4, nsym=4, dmrs=(4, 6), hop=1, prb1=0,
+        (5, grant(mcs=6, nprb=3, carrier=5, first_sym=5, nsym=4, dmrs=(5, 7), hop=1, prb1=0,
                   prb2=0), 3),
         (6, grant(mcs=10, nprb=5, carrier=6, dmrs=(2, 6, 11), hop=1, prb1=0, prb2=1, reps=2), 6),
-        (7, grant(mcs=8, nprb=4, carrier=7, first_sym=2, nsym=12, dmrs=(2, 3, 8, 9), hop=0,
+        (7, grant(mcs=8, nprb=4, carrier=7, first_sym=1, nsym=12, dmrs=(2, 3, 8, 9), hop=0,
                   reps=2), 4),
     ]
     bundles = {}
@@ -726,6 +737,7 @@ def case_grants(seed):
     run.wait_done()
     for k, params, _ in cases:
         run.read(reg(k, REG_LLR_DROPPED), bundles[k].carrier.llr_dropped & 0xFFFF, 0xFFFF)
+        run.read(reg(k, REG_TRACKER), bundles[k].tracker_word())
     check_idle_flags(run, range(CARRIERS), [1] * CARRIERS)
     run.end()
     run.watchdog = 36_000
@@ -743,57 +755,69 @@ def case_backpressure(seed):
     # carrier 2 meets the held readout with a one-slot bundle, which waits
     first = grant(mcs=3, nprb=1, carrier=2, dmrs=(2, 6, 7, 11), zc=24)
     second = grant(mcs=12, nprb=1, carrier=2, dmrs=(2, 6, 7, 11), zc=16, qam16=1, rnti=0x3131)
-    # carrier 5 meets it with a two-slot bundle, which the second slot drops
-    held = grant(mcs=2, nprb=1, carrier=5, dmrs=(2, 6, 7, 11), zc=24)
-    dropped = grant(mcs=4, nprb=1, carrier=5, dmrs=(2, 6, 7, 11), zc=16, reps=2, rnti=0x5151)
-    after = grant(mcs=13, nprb=1, carrier=5, dmrs=(2, 6, 7, 11), zc=16, qam16=1, rnti=0x5252)
     late = grant(mcs=6, nprb=1, carrier=2, dmrs=(2, 6, 7, 11), zc=16, rnti=0x2323)
+
+    # carriers 5 and 0 meet it with a two-slot bundle, which the second slot drops
+    dropping = (5, 0)
+    held, dropped, after = {}, {}, {}
+    for k in dropping:
+        held[k] = grant(mcs=2, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=24)
+        dropped[k] = grant(mcs=4, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=16, reps=2,
+                           rnti=0x5151 + 0x100 * k)
+        after[k] = grant(mcs=13, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=16, qam16=1,
+                         rnti=0x5252 + 0x100 * k)
 
     run_bundle(run, 2, first, 1)
     run_bundle(run, 2, second, 1)
-    run_bundle(run, 5, held, 1)
-    dropped_markers = []
-    for rep in range(dropped.reps):
-        grid = make_grid(run, dropped, rep, 1)
-        dropped_markers.append(run.slot(5, grid, hold=(rep == 0)))
-    run_bundle(run, 5, after, 1)
+    for k in dropping:
+        run_bundle(run, k, held[k], 1)
+        for rep in range(dropped[k].reps):
+            grid = make_grid(run, dropped[k], rep, 1)
+            run.slot(k, grid, hold=(rep == 0))
+        run_bundle(run, k, after[k], 1)
     run_bundle(run, 2, late, 1)
 
     program(run, 2, first)
-    program(run, 5, held)
+    for k in dropping:
+        program(run, k, held[k])
     run.ready(READY_LOW)
-    run.go([2, 5])
-    run.wait_beat(2, slot_records(1))
-    run.wait_beat(5, slot_records(1))
+    run.go((2,) + dropping)
+    for k in (2,) + dropping:
+        run.wait_beat(k, slot_records(1))
     program(run, 2, second)
-    program(run, 5, dropped)
-    run.go([2, 5])
+    for k in dropping:
+        program(run, k, dropped[k])
+    run.go((2,) + dropping)
     run.wait_clk(20_000)
 
-    run.read(reg(5, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED | STATUS_REFUSED)
+    for k in dropping:
+        run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED | STATUS_REFUSED)
     run.read(reg(2, REG_STATUS), 0, STATUS_DROPPED | STATUS_REFUSED)
     run.read(reg(2, REG_COUNTS), counts_word(), 0x00FF_FF00)
     run.ready(READY_HIGH)
     run.wait_packets(2, 2)
-    run.wait_packets(5, 1)
-    run.poll(reg(5, REG_STATUS), 0, STATUS_BUSY | STATUS_READOUT)
-    run.write(reg(5, REG_STATUS), 0)
-    run.read(reg(5, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED)
-    run.write(reg(5, REG_STATUS), STATUS_DROPPED)
-    run.read(reg(5, REG_STATUS), 0, STATUS_DROPPED | STATUS_REFUSED)
-    run.read(reg(5, REG_COUNTS), counts_word(0, 0, 1, 1), 0xFFFF_FF00)
+    for k in dropping:
+        run.wait_packets(k, 1)
+        run.poll(reg(k, REG_STATUS), 0, STATUS_BUSY | STATUS_READOUT)
+        run.write(reg(k, REG_STATUS), 0)
+        run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED)
+        run.write(reg(k, REG_STATUS), STATUS_DROPPED)
+        run.read(reg(k, REG_STATUS), 0, STATUS_DROPPED | STATUS_REFUSED)
+        run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 1), 0xFFFF_FF00)
 
     # random ready for the bundles after the drop
     run.ready(READY_RANDOM, 100)
-    program(run, 5, after)
+    for k in dropping:
+        program(run, k, after[k])
     program(run, 2, late)
-    run.go([2, 5])
-    run.wait_packets(2)
-    run.wait_packets(5)
+    run.go((2,) + dropping)
+    for k in (2,) + dropping:
+        run.wait_packets(k)
     run.ready(READY_HIGH)
     run.wait_done()
     check_idle_flags(run, (2,), [0, 0, 3, 0, 0, 0, 0, 0])
-    run.read(reg(5, REG_COUNTS), counts_word(0, 0, 1, 2), 0xFFFF_FF00)
+    for k in dropping:
+        run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 2), 0xFFFF_FF00)
     run.end()
     run.watchdog = 50_000
     return run
@@ -991,50 +1015,67 @@ def case_refuse(seed):
     standard_reset(run)
 
     # A holds its readout, B waits behind it, so C finds no free set
-    first = grant(mcs=9, nprb=1, carrier=1, dmrs=(2, 6, 7, 11), zc=96)
-    second = grant(mcs=2, nprb=1, carrier=1, dmrs=(2, 6, 7, 11), zc=12, rnti=0x1B1B)
-    refused = grant(mcs=5, nprb=1, carrier=1, dmrs=(2, 6, 7, 11), zc=12, reps=2, rnti=0x1C1C)
-    last = grant(mcs=11, nprb=1, carrier=1, dmrs=(2, 6, 7, 11), zc=12, qam16=1, rnti=0x1D1D)
+    refusing = (1, 7)
+    first, second, refused, last, refused_markers = {}, {}, {}, {}, {}
+    for k in refusing:
+        first[k] = grant(mcs=9, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=96)
+        second[k] = grant(mcs=2, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12,
+                          rnti=0x1B1B + 0x100 * (k - 1))
+        refused[k] = grant(mcs=5, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, reps=2,
+                           rnti=0x1C1C + 0x100 * (k - 1))
+        last[k] = grant(mcs=11, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, qam16=1,
+                        rnti=0x1D1D + 0x100 * (k - 1))
 
-    run_bundle(run, 1, first, 1)
-    run_bundle(run, 1, second, 1)
-    refused_markers = [run.slot(1, make_grid(run, refused, rep, 1), hold=True)
-                       for rep in range(refused.reps)]
-    run_bundle(run, 1, last, 1)
+        run_bundle(run, k, first[k], 1)
+        run_bundle(run, k, second[k], 1)
+        refused_markers[k] = [run.slot(k, make_grid(run, refused[k], rep, 1), hold=True)
+                              for rep in range(refused[k].reps)]
+        run_bundle(run, k, last[k], 1)
 
-    program(run, 1, first)
+    for k in refusing:
+        program(run, k, first[k])
     run.ready(READY_LOW)
-    run.go([1])
-    run.wait_beat(1, slot_records(1))
-    program(run, 1, second)
-    run.go([1])
-    run.wait_beat(1, 2 * slot_records(1))
+    run.go(refusing)
+    for k in refusing:
+        run.wait_beat(k, slot_records(1))
+    for k in refusing:
+        program(run, k, second[k])
+    run.go(refusing)
+    for k in refusing:
+        run.wait_beat(k, 2 * slot_records(1))
     run.wait_clk(400)
-    run.read(reg(1, REG_STATUS), STATUS_BUSY, STATUS_BUSY | STATUS_REFUSED)
+    for k in refusing:
+        run.read(reg(k, REG_STATUS), STATUS_BUSY, STATUS_BUSY | STATUS_REFUSED)
 
-    program(run, 1, refused)
-    run.go([1])
-    run.wait_beat(1, refused_markers[0] + 20)
-    run.read(reg(1, REG_STATUS), STATUS_BUSY | STATUS_REFUSED | STATUS_READOUT,
-             STATUS_BUSY | STATUS_REFUSED | STATUS_READOUT | STATUS_DROPPED)
-    run.read(ACTIVE, 1 << 1)
-    run.read(active_alc(1), 1 << 16, 0x001F_0000)
-    run.read(reg(1, REG_COUNTS), counts_word(0, 1, 0, 0), 0xFFFF_FF00)
-    run.go([1])
-    run.wait_beat(1, refused_markers[1] + 20)
+    for k in refusing:
+        program(run, k, refused[k])
+    run.go(refusing)
+    for k in refusing:
+        run.wait_beat(k, refused_markers[k][0] + 20)
+    for k in refusing:
+        run.read(reg(k, REG_STATUS), STATUS_BUSY | STATUS_REFUSED | STATUS_READOUT,
+                 STATUS_BUSY | STATUS_REFUSED | STATUS_READOUT | STATUS_DROPPED)
+        run.read(active_alc(k), 1 << 16, 0x001F_0000)
+        run.read(reg(k, REG_COUNTS), counts_word(0, 1, 0, 0), 0xFFFF_FF00)
+    run.read(ACTIVE, (1 << 1) | (1 << 7))
+    run.go(refusing)
+    for k in refusing:
+        run.wait_beat(k, refused_markers[k][1] + 20)
     run.read(ACTIVE, 0)
 
     run.ready(READY_HIGH)
-    run.wait_packets(1, 2)
-    run.poll(reg(1, REG_STATUS), 0, STATUS_BUSY | STATUS_READOUT)
-    run.write(reg(1, REG_STATUS), 0)
-    run.read(reg(1, REG_STATUS), STATUS_REFUSED, STATUS_REFUSED)
-    run.write(reg(1, REG_STATUS), STATUS_REFUSED)
-    run.read(reg(1, REG_STATUS), 0, STATUS_REFUSED | STATUS_DROPPED)
-    program(run, 1, last)
-    run.go([1])
-    run.wait_packets(1)
-    run.read(reg(1, REG_COUNTS), counts_word(0, 1, 0, 3), 0xFFFF_FF00)
+    for k in refusing:
+        run.wait_packets(k, 2)
+        run.poll(reg(k, REG_STATUS), 0, STATUS_BUSY | STATUS_READOUT)
+        run.write(reg(k, REG_STATUS), 0)
+        run.read(reg(k, REG_STATUS), STATUS_REFUSED, STATUS_REFUSED)
+        run.write(reg(k, REG_STATUS), STATUS_REFUSED)
+        run.read(reg(k, REG_STATUS), 0, STATUS_REFUSED | STATUS_DROPPED)
+        program(run, k, last[k])
+    run.go(refusing)
+    for k in refusing:
+        run.wait_packets(k)
+        run.read(reg(k, REG_COUNTS), counts_word(0, 1, 0, 3), 0xFFFF_FF00)
 
     # a commit during a bundle waits for its last repetition
     running = grant(mcs=4, nprb=1, carrier=6, dmrs=(2, 6, 7, 11), zc=12, reps=4)
@@ -1075,6 +1116,98 @@ def case_refuse(seed):
     return run
 
 
+# ----------------------------------------------------------------------------
+# LLRs beyond the store and a dropped bundle on every carrier
+# ----------------------------------------------------------------------------
+def case_store_limit(seed):
+    run = Run("store_limit", seed)
+    run.note("store limit")
+    standard_reset(run)
+    carriers = tuple(range(CARRIERS))
+
+    # On even carriers Zc 384 puts 8,448 LLRs of four 16QAM repetitions beyond
+    # the store, and the full gain drives the LLR clamp at both ends. On odd
+    # carriers Zc 320 makes row 3 of repetition 2 wrap at an index above 8191.
+    wide = {}
+    for k in carriers:
+        if k % 2 == 0:
+            params = grant(mcs=12, nprb=6, carrier=k, dmrs=(2, 6, 7, 11), reps=4, zc=384,
+                           llr_gain=255)
+        else:
+            params = grant(mcs=12, nprb=6, carrier=k, dmrs=(2, 6, 7, 11), reps=4, zc=320)
+        program(run, k, params)
+        wide[k], _ = run_bundle(run, k, params, 6)
+        if k % 2 == 0 and not 8192 <= wide[k].carrier.llr_dropped < 16384:
+            raise RuntimeError("store limit case: the wide bundle misses bit 13 of LLR_DROPPED")
+    run.go(carriers)
+
+    # all eight readouts run at once, so the merge must take them in turn
+    for k in carriers:
+        run.wait_rx(k, 16)
+    run.order(carriers, 64)
+    for k in carriers:
+        run.wait_packets(k, timeout=40_000)
+        run.read(reg(k, REG_LLR_DROPPED), wide[k].carrier.llr_dropped)
+
+    # a bundle with no LLR beyond the store on the same set clears the count
+    for k in carriers:
+        params = grant(mcs=3, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, rnti=0x0B00 + k)
+        program(run, k, params)
+        run_bundle(run, k, params, 1)
+    run.go(carriers)
+    for k in carriers:
+        run.wait_packets(k)
+        run.read(reg(k, REG_LLR_DROPPED), 0)
+
+    # The partition expects two repetitions and the grant table sends one, so
+    # the next swap drops the bundle after its fillers have pushed LLRs
+    # beyond the store. Its silent readout must leave LLR_DROPPED alone. The
+    # next bundle runs on set 1 with other gain and modulation, and its last
+    # slot waits until LLR_DROPPED has been read.
+    taking, taking_bundles, partial_markers = {}, {}, {}
+    for k in carriers:
+        partial = grant(mcs=4, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=96, reps=2,
+                        filler_start=16, filler_count=4400, llr_gain=40, rnti=0x0D00 + k)
+        program(run, k, partial, commit=False)
+        _, alc_word = partial.grant_entry()
+        run.write(grant_alc(k), (alc_word & ~0x001F_0000) | (1 << 16))
+        run.write(COMMIT, 1 << k)
+        partial_markers[k] = run.slot(k, make_grid(run, partial, 0, 1), hold=True)
+
+        taking[k] = grant(mcs=11, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, reps=3, qam16=1,
+                          llr_gain=90, rnti=0x0E00 + k)
+        taking_bundles[k] = Bundle(taking[k])
+        for rep in range(taking[k].reps):
+            grid = make_grid(run, taking[k], rep, 4)
+            taking_bundles[k].slot(grid)
+            run.slot(k, grid, grant=taking[k], hold=(rep != 1))
+        run.expect(k, taking_bundles[k].packet)
+
+    run.go(carriers)
+    for k in carriers:
+        run.wait_beat(k, partial_markers[k] + slot_records(1))
+    run.wait_clk(1_500)
+    for k in carriers:
+        program(run, k, taking[k])
+    run.go(carriers)
+    for k in carriers:
+        run.poll(reg(k, REG_STATUS), STATUS_DROPPED | STATUS_SET1_BUSY,
+                 STATUS_DROPPED | STATUS_BUSY)
+        run.read(reg(k, REG_LLR_DROPPED), 0)
+    run.go(carriers)
+    for k in carriers:
+        run.wait_packets(k)
+        run.read(reg(k, REG_LLR_DROPPED), taking_bundles[k].carrier.llr_dropped)
+        run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 3), 0xFFFF_FF00)
+        run.write(reg(k, REG_STATUS), STATUS_DROPPED)
+        run.read(reg(k, REG_STATUS), 0, STATUS_DROPPED | STATUS_REFUSED | STATUS_BUSY)
+    run.wait_done()
+    run.read(ACTIVE, 0)
+    run.end()
+    run.watchdog = 80_000
+    return run
+
+
 CASES = {
     "workload": case_workload,
     "swaps": case_swap,
@@ -1086,6 +1219,7 @@ CASES = {
     "resets": case_resets,
     "apb_reset": case_apb_reset,
     "refused": case_refuse,
+    "store_limit": case_store_limit,
 }
 
 
