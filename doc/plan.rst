@@ -24,7 +24,12 @@ with hold also at FF. The clock `clk` runs at 1.125 GHz (889 ps).
 ==================
 
 Every msg3 grant in the following table is supported. Values outside it give
-undefined LLRs but never stop the design.
+undefined LLRs, with one exception that is still open: a parameter set whose
+LDPC values do not follow from the grant, so that two interleaver rows start
+fewer than 16 circular-buffer positions apart (k C mod Nv below 16 for some
+row offset k), makes a row wait for ever on a word that its neighbour holds,
+and the partition stalls until a clk-domain reset. A 16QAM grant of five
+PRBs and 14 symbols with Zc = 12 shows it.
 
 =======================  ===============================================
 Parameter                Range
