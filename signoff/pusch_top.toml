@@ -82,10 +82,18 @@ gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
 reason   = "the answer is loaded with the acknowledge and held until the next access, and pclk takes it only when the synchronized acknowledge first shows"
 
 # ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the byte address bits are ignored, as the interface specifies"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "g_carrier*.u_carrier/scan_in*"]
 stage  = "layout"
-reason = "the top's scan flops are swapped and stitched by the layout flow after placement"
+reason = "the top's scan flops are swapped and stitched by the layout flow after placement, and each partition's first chain then starts behind the top's own flops"
