@@ -25,9 +25,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # Functional mode
 # ----------------------------------------------------------------------------
 if {$mode eq "func"} {
-    # The chains carry data only in scan shift, at 10 ns, and the pins keep
-    # their 4.5 ns budget in the functional mode too. Six clk cycles (5.3 ns)
-    # cover the budget at the chain ends, and keep them timed.
+    # With scan_en low, scan_in reaches no register and scan_out carries no
+    # result. The equivalence proof of the CI flow holds scan_en at 0, takes
+    # scan_out off the compare, and finds the netlist equal to the RTL, in
+    # which scan_in only feeds through to scan_out. The chains carry data in
+    # scan shift alone, at 10 ns. Six clk cycles (5.3 ns) cover the 4.5 ns
+    # pin budgets at the chain ends and keep them timed in this mode.
     set_multicycle_path -setup 6 -from [get_ports {scan_in[*]}]
     set_multicycle_path -hold 5 -from [get_ports {scan_in[*]}]
     set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]

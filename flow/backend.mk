@@ -67,18 +67,19 @@ $(foreach level,$(LEVELS),$(eval $(call backend_stages,$(level))))
 # ----------------------------------------------------------------------------
 # Partition views from the final layout
 # ----------------------------------------------------------------------------
-# Each corner's Liberty is written in a session of its own, from the
-# constraints without the driving cell, with the extracted parasitics.
-build/pusch_carrier/views/final.sha256: build/pusch_carrier/final/final.gds FORCE
+# This rule alone writes build/pusch_carrier/views/, so that the top is
+# balanced to the routed partition's insertion delay. Each corner's Liberty
+# is written in a session of its own, from the constraints without the
+# driving cell, with the extracted parasitics.
+$(CARRIER_VIEWS)/final.sha256: build/pusch_carrier/final/final.gds FORCE
 	$(call content_hash,build/pusch_carrier/final/final.odb build/pusch_carrier/final/final.spef \
 	    $(pusch_carrier_SDC) $(FLOW_SCRIPTS) flow/pusch_carrier.tcl flow/abstract.tcl)
 
-build/pusch_carrier/views/final.stamp: build/pusch_carrier/views/final.sha256
+$(CARRIER_VIEW_FILES) &: $(CARRIER_VIEWS)/final.sha256
 	$(foreach corner,$(VIEW_CORNERS),$(pusch_carrier_ENV) TIMING_VIEW=1 VIEW_CORNER=$(corner) \
 	    $(LAYOUT) flow/abstract.tcl > build/pusch_carrier/logs/abstract_$(corner).log 2>&1 \
 	    || { tail -20 build/pusch_carrier/logs/abstract_$(corner).log; exit 1; };)
-	@touch $@
 
-abstract-pusch_carrier: build/pusch_carrier/views/final.stamp
+abstract-pusch_carrier: $(CARRIER_VIEW_FILES)
 
 .PHONY: abstract-pusch_carrier

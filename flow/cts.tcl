@@ -111,8 +111,10 @@ detailed_placement
 # Timing with the tree
 # ----------------------------------------------------------------------------
 # Reading the constraints again moves the port budgets onto the tree's mean
-# arrival.
+# arrival. They measure it as they are read, so the tree's wires are
+# estimated first.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_constraints
 report_corners eco_start
 
 # ----------------------------------------------------------------------------
@@ -119,4 +120,5 @@ route_in_detail eco
 save_stage eco
 
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_constraints
 report_corners eco

@@ -38,6 +38,7 @@ write_verilog $final_dir/final.v
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $final_dir/final.spef
 read_spef $final_dir/final.spef
+read_constraints
 report_corners final
 
 set report_dir $build_dir/reports

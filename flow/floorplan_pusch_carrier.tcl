@@ -145,7 +145,9 @@ set x [expr {$x + [width_of $bundle] + $channel(combiner)}]
 put_macro $scale $x $y R0
 set llr_x [expr {$core_urx - [width_of $llr0]}]
 put_macro $llr0 $llr_x $y R0
-put_macro $llr1 $llr_x [expr {$y + [height_of $llr0]}] R0
+# The upper bank stands six M4 pitches above the lower one. Abutted, the
+# router left an M4 spacing fault at the seam between them.
+put_macro $llr1 $llr_x [expr {$y + [height_of $llr0] + $llr_bank_gap}] R0
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -78,11 +78,12 @@ for {set carrier 0} {$carrier < 8} {incr carrier} {
 # ----------------------------------------------------------------------------
 # Regions
 # ----------------------------------------------------------------------------
-# The extractors' input registers stay in the west channel, next to the RE
-# stream pins, and their other registers there or in the west ends of the row
-# channels. The merge stays in the east channel and the east end of the
-# spine, next to the LLR stream pins.
-proc region_of {name boxes pattern} {
+# The extractors' datapath fills the west channel beside the RE stream pins,
+# so that only the 64-bit link words and a few enables cross its edge. The
+# merge takes the east end of the spine, where the LLR links arrive, and the
+# east channel beside the LLR stream pins. Global placement keeps every other
+# cell out of a region, so the regions never overlap.
+proc region_of {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -91,33 +92,74 @@ proc region_of {name boxes pattern} {
         odb::dbBox_create $region $x1 $y1 $x2 $y2
     }
     set group [odb::dbGroup_create $region $name]
-    set count 0
+    set named 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
-            $group addInst $inst
-            incr count
+        if {[$inst getGroup] ne "NULL"} continue
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr named
+                break
+            }
         }
     }
-    puts "floorplan: $count cells held in region $name"
+    if {$named == 0} { error "no cell matches $patterns for region $name" }
+
+    # The flat netlist names only the registers. The logic that feeds the
+    # region's cells alone joins them.
+    set logic 0
+    set joined 1
+    while {$joined} {
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            set loads 0
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[llength [$net getBTerms]]} { set inside 0 }
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    if {[[$load getInst] getGroup] ne $group} { set inside 0 }
+                }
+            }
+            if {$inside && $loads} {
+                $group addInst $inst
+                incr logic
+                set joined 1
+            }
+        }
+    }
+    puts "floorplan: $named named cells and $logic logic cells held in region $name"
 }
 
-set west_reach [expr {$column_gap + $partition_width * $west_region_share}]
 set east_reach [expr {$die_width - $column_gap - $partition_width * $east_region_share}]
 set core_top   [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
+set west_channel [expr {$column_gap - $macro_halo}]
 region_of re_inputs [list \
-    [list $core_margin $core_margin [expr {$column_gap - $macro_halo}] $core_top]] \
-    $input_register_cells
-region_of extractors [list \
-    [list $core_margin $core_margin [expr {$column_gap - $macro_halo}] $core_top] \
-    [list $core_margin $core_margin $west_reach [expr {$row_gap - $macro_halo}]] \
-    [list $core_margin [expr {$spine_low + $macro_halo}] $west_reach [expr {$spine_high - $macro_halo}]] \
-    [list $core_margin [expr {$die_height - $row_gap + $macro_halo}] $west_reach $core_top]] \
+    [list $core_margin $core_margin $west_channel $core_top]] \
     $extractor_cells
+set east_channel [expr {$die_width - $column_gap + $macro_halo}]
 region_of merge [list \
-    [list [expr {$die_width - $column_gap + $macro_halo}] $core_margin $core_right $core_top] \
-    [list $east_reach [expr {$spine_low + $macro_halo}] $core_right [expr {$spine_high - $macro_halo}]]] \
+    [list $east_reach [expr {$spine_low + $macro_halo}] $east_channel [expr {$spine_high - $macro_halo}]] \
+    [list $east_channel [expr {$spine_low - $llr_reach}] $core_right [expr {$spine_high + $llr_reach}]]] \
     $merge_cells
+
+# ----------------------------------------------------------------------------
+# Channel junctions
+# ----------------------------------------------------------------------------
+# Where a column channel meets the spine, placement packs the control logic
+# that serves both, and the spine's wires overflow there. Partial blockages
+# thin the logic out around each junction.
+for {set column 0} {$column < 3} {incr column} {
+    set left  [expr {[lindex $column_x $column] + $partition_width - $junction_reach}]
+    set right [expr {[lindex $column_x [expr {$column + 1}]] + $junction_reach}]
+    create_blockage -max_density $junction_density \
+        -region [list $left [expr {$spine_low - $junction_reach}] $right [expr {$spine_high + $junction_reach}]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -149,7 +191,7 @@ for {set stream 0} {$stream < 8} {incr stream} {
     set_io_pin_constraint -pin_names $names -group -order
 }
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region [span left $spine_low $spine_high]
-set_io_pin_constraint -pin_names [port_names {llr_*}] -region [span right [expr {$spine_low - 20}] [expr {$spine_high + 20}]]
+set_io_pin_constraint -pin_names [port_names {llr_*}] -region [span right [expr {$spine_low - $llr_reach}] [expr {$spine_high + $llr_reach}]]
 set_io_pin_constraint -pin_names [port_names [dict get $pin_sides bottom_west_half]] \
     -region [span bottom $row_gap [expr {$die_width / 2 - $row_gap}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $row_gap

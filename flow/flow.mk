@@ -35,12 +35,13 @@ $(1)_RTL   := $$(call rtl_files,$(1))
 $(1)_ENV   := DESIGN=$(1) BUILD_DIR=build/$(1) SDC_FILES="$$($(1)_SDC)" $$($(1)_BLOCK_ENV)
 
 # Synthesis
-$$($(1)_BUILD)/synth/inputs.sha256: $$($(1)_BLOCK_INPUTS) FORCE
-	$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/platform.tcl $$($(1)_BLOCK_INPUTS))
+$$($(1)_BUILD)/synth/inputs.sha256: FORCE
+	$$(call content_hash,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/platform.tcl)
 
 $$($(1)_BUILD)/synth/synth.v: $$($(1)_BUILD)/synth/inputs.sha256
 	@mkdir -p $$(@D)
-	$$($(1)_ENV) SYNTH_DIR=$$(@D) RTL_FILES="$$($(1)_RTL)" $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 \
+	DESIGN=$(1) SDC_FILES="$$($(1)_SDC)" $$($(1)_SYNTH_ENV) SYNTH_DIR=$$(@D) RTL_FILES="$$($(1)_RTL)" \
+	    $$(SYNTHESIZE) > $$(@D)/synth.log 2>&1 \
 	    || { tail -20 $$(@D)/synth.log; exit 1; }
 	@cat $$(@D)/vt_share.rpt
 
@@ -93,28 +94,18 @@ endef
 # ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
-# Each corner's Liberty is written in a session of its own, because with
-# several corners loaded every view takes the slow clock-to-output.
-pusch_top_BLOCK_INPUTS := $(CARRIER_VIEWS)/pusch_carrier.lef $(VIEW_CORNERS:%=$(CARRIER_VIEWS)/pusch_carrier_%.lib)
+# The top is synthesized against the partition's RTL ports alone, so that its
+# netlist does not follow each new layout of the partition. Its layout stages
+# read the LEF and the timing views that backend.mk writes from the
+# partition's final layout.
+CARRIER_VIEW_FILES := $(CARRIER_VIEWS)/pusch_carrier.lef $(VIEW_CORNERS:%=$(CARRIER_VIEWS)/pusch_carrier_%.lib)
+
+pusch_top_SYNTH_ENV    := BLACKBOXES=pusch_carrier
+pusch_top_BLOCK_INPUTS := $(CARRIER_VIEW_FILES)
 pusch_top_BLOCK_ENV    := BLACKBOXES=pusch_carrier \
     BLOCK_LEFS=$(CARRIER_VIEWS)/pusch_carrier.lef \
-    BLOCK_LIBS=$(CARRIER_VIEWS)/pusch_carrier_SS.lib \
     $(foreach corner,$(VIEW_CORNERS),BLOCK_LIBS_$(corner)=$(CARRIER_VIEWS)/pusch_carrier_$(corner).lib)
 pusch_top_CHECK_LEFS   := --lef $(CARRIER_VIEWS)/pusch_carrier.lef
-
-build/pusch_carrier/views.sha256: build/pusch_carrier/placed.odb FORCE
-	$(call content_hash,$< constraints/pusch_carrier.sdc $(FLOW_SCRIPTS) flow/pusch_carrier.tcl flow/views.tcl)
-
-$(CARRIER_VIEWS)/pusch_carrier.lef: build/pusch_carrier/views.sha256
-	@mkdir -p $(CARRIER_VIEWS)
-	$(foreach corner,$(VIEW_CORNERS),DESIGN=pusch_carrier BUILD_DIR=build/pusch_carrier \
-	    SDC_FILES="constraints/pusch_carrier.sdc constraints/pusch_carrier_scan.sdc" TIMING_VIEW=1 \
-	    VIEW_CORNER=$(corner) $(LAYOUT) flow/views.tcl > build/pusch_carrier/logs/views_$(corner).log 2>&1 \
-	    || { tail -20 build/pusch_carrier/logs/views_$(corner).log; exit 1; };)
-
-$(VIEW_CORNERS:%=$(CARRIER_VIEWS)/pusch_carrier_%.lib): $(CARRIER_VIEWS)/pusch_carrier.lef
-
-views-pusch_carrier: $(CARRIER_VIEWS)/pusch_carrier.lef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
@@ -137,4 +128,4 @@ check-floorplan-fails:
 
 FORCE:
 
-.PHONY: FORCE views-pusch_carrier ci-flow check-floorplan-fails
+.PHONY: FORCE ci-flow check-floorplan-fails

@@ -15,7 +15,7 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $build_dir/final/final.def
 
 # Fill, supply straps and signal wires hide the cells and macros at this size.
-save_image -width 1200 \
+save_image -width 800 \
     -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \

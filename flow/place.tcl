@@ -9,6 +9,21 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# Cells that must stay in their region are held where they now stand.
+if {[info exists kept_in_place]} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $kept_in_place {
+            if {[string match $pattern [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+                incr kept
+                break
+            }
+        }
+    }
+    puts "place: $kept cells held in place"
+}
+
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

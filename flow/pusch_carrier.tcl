@@ -15,6 +15,7 @@ set top_channel         10.0
 set macro_column_height 92.0
 set macro_halo      0.54
 set hold_keepout    2.7
+set llr_bank_gap    0.288
 
 # Upright only (R0, MY), with the pins facing a channel of rows this wide.
 set macro_orientations {N FN}
@@ -55,9 +56,11 @@ set sync_first_stages {}
 # Placement
 # ----------------------------------------------------------------------------
 set place_density   0.62
+set place_options   {}
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set min_routing_layer M2
 set max_routing_layer M6
+set routing_adjustment 0.25

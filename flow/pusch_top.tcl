@@ -16,13 +16,18 @@ set aspect_ratio     3.0
 set macro_halo       1.08
 set macro_orientations {N FS}
 
-# Register regions, reaching this share of a partition's width into the row
-# channels.
-set input_register_cells {*u_extractor.re_word*}
-set extractor_cells    {*u_extractor.*}
+# Placement regions. The west channel takes the extractors' datapath, from
+# the input word to the link word. The merge reaches this share of a
+# partition's width into the spine, and this far above and below it along
+# the east edge, as the LLR stream pins do.
+set extractor_cells    {*u_extractor.re_word* *u_extractor.g_two_beats.upper_half* *u_extractor.link_word*}
 set merge_cells        {u_llr_merge.*}
-set west_region_share  0.5
 set east_region_share  0.5
+set llr_reach          20.0
+
+# Once legal, the datapath registers are held in the west channel, where
+# timing repair would otherwise drag a few link registers east.
+set kept_in_place      $extractor_cells
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -41,7 +46,9 @@ set north_to_south {re0_* re1_* re2_* re3_* re4_* re5_* re6_* re7_*}
 # ----------------------------------------------------------------------------
 set supply_pin_layer M7
 set strap_pitch      5.4
-set top_strap_pitch  10.8
+# Each partition draws some 56 mW through the M7 straps over it. At a
+# 10.8 um pitch the top's own share of the drop came to 1.9%, against 1.5%.
+set top_strap_pitch  5.4
 set top_strap_width  0.544
 
 # ----------------------------------------------------------------------------
@@ -56,10 +63,33 @@ set sync_first_stages *.stage1*
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density 0.55
+set place_density 0.40
+
+# The grant tables and the extractors' control gather where the spine meets
+# the first column channel, and crowd its wires unless the placer spreads
+# them by the routing estimate.
+set place_options {-routability_driven}
+
+# Cell density, in percent, within this reach of each junction of a column
+# channel with the spine.
+set junction_reach   15.0
+set junction_density 30
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Every RE input register needs some 60 ps of hold at SS, because the inputs
+# have no minimum delay and count from a tree of about 570 ps with 5% derates
+# on both sides. The hold cells give that in one cell where a buffer takes
+# three, so hold repair may use them here.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set min_routing_layer M2
 set max_routing_layer M7
+
+# The top's tracks are in its channels alone, and a quarter held back for
+# the detailed router left the spine at its junctions short.
+set routing_adjustment 0.15

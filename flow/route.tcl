@@ -15,9 +15,11 @@ file mkdir $report_dir
 # ----------------------------------------------------------------------------
 # The router stops with an error while any overflow is left, so congestion
 # is judged here and never carried into detailed routing.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_corners global_route
 
@@ -71,4 +73,5 @@ save_stage routed
 # Timing on extracted wires
 # ----------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_constraints
 report_corners routed

@@ -76,25 +76,31 @@ puts "scan stitch: [llength $flops] flip-flops, [dict size $follower] synchroniz
 # Order by location
 # ----------------------------------------------------------------------------
 # Columns of equal width, walked down and up in turn, keep each chain in one
-# part of the die and its links short.
+# part of the die and its links short. Within a column the walk sweeps bands
+# ten rows high from side to side, so that it crosses the edge of a channel
+# once a band, not at every flip-flop.
 lassign [list [[$block getCoreArea] xMin] [[$block getCoreArea] xMax]] core_left core_right
+set core_bottom [[$block getCoreArea] yMin]
 set columns [expr {4 * $scan_chains}]
 set column_width [expr {double($core_right - $core_left) / $columns}]
+set band_height [expr {10 * [[[lindex $flops 0] getMaster] getHeight]}]
 set keyed {}
 foreach inst $flops {
     if {[dict exists $second_stage $inst]} continue
     lassign [$inst getLocation] x y
     set column [expr {min($columns - 1, int(($x - $core_left) / $column_width))}]
-    set height [expr {$column % 2 ? $y : -$y}]
-    lappend keyed [list $column $height [$inst getName] $inst]
+    set band [expr {($y - $core_bottom) / $band_height}]
+    set band_key [expr {$column % 2 ? $band : -$band}]
+    set across [expr {$band % 2 ? $x : -$x}]
+    lappend keyed [list $column $band_key $across [$inst getName] $inst]
 }
 set domain_size [dict create]
 foreach inst $flops { dict incr domain_size $domain($inst) }
 set main_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_size] 0]
 set main_order {}
 set other_order {}
-foreach item [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
-    set inst [lindex $item 3]
+foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]] {
+    set inst [lindex $item 4]
     set unit [list $inst]
     if {[dict exists $follower $inst]} { lappend unit [dict get $follower $inst] }
     if {$domain($inst) eq $main_domain} { lappend main_order {*}$unit } else { lappend other_order {*}$unit }

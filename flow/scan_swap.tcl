@@ -3,8 +3,9 @@
 # ============================================================================
 
 # DFFHQNxN becomes SDFHxN (DFFLQN, SDFL alike). Both store D and drive QN, so
-# only CLK, D and QN move across; SE joins scan_en now and SI waits for the
-# stitch after the first global placement.
+# only CLK, D and QN move across. SE joins scan_en now and SI waits for the
+# stitch after the first global placement. The new flop takes the old one's
+# placement group, which would otherwise be lost with it.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -17,6 +18,7 @@ foreach inst [$block getInsts] {
     if {$twin eq "NULL"} { error "no scan twin for $master_name" }
 
     set name [$inst getName]
+    set group [$inst getGroup]
     set nets [dict create]
     foreach pin {CLK D QN} {
         set net [[$inst findITerm $pin] getNet]
@@ -25,6 +27,7 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
     dict for {pin net} $nets { [$scan_flop findITerm $pin] connect $net }
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }

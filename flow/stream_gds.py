@@ -4,6 +4,8 @@
 
 import argparse
 import fnmatch
+import os
+import re
 import sys
 
 import klayout.db as db
@@ -20,13 +22,15 @@ args = parser.parse_args()
 # ----------------------------------------------------------------------------
 # DEF with the platform's layer map
 # ----------------------------------------------------------------------------
-# The technology file's LEF paths count from the DEF's folder, so every LEF
-# is given here by its full path. Without them the vias would be lost.
+# The reader takes LEF paths from the DEF's folder, so every LEF is given
+# here by its full path. A LEF that is not found costs the vias, or leaves a
+# block as an empty cell that mirrored rows then place a block's height off,
+# with warnings only.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 
 # Keep-outs and regions are placement aids, and no GDS layer holds them.
@@ -36,6 +40,16 @@ lefdef.produce_regions = False
 layout = db.Layout()
 layout.read(args.def_file, options)
 top = layout.top_cell()
+
+# A master that the LEFs lack comes in as an empty stand-in.
+macros = set()
+for path in args.lef:
+    with open(path) as handle:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", handle.read(), re.MULTILINE))
+unread = sorted({layout.cell(index).name for index in top.called_cells()} - macros)
+unread = [name for name in unread if not name.startswith("VIA_")]
+if unread:
+    sys.exit(f"stream_gds: no LEF macro for {', '.join(unread[:8])}")
 
 # ----------------------------------------------------------------------------
 # Cell layouts

@@ -356,6 +356,24 @@ def check_keepouts(report, settings, floorplan, placed, masters):
                   f"{len(macros)} macros with {kind}" if not problems else "; ".join(problems[:8]))
 
 
+def check_west_region(report, settings, design, masters):
+    """Every register of the extractors' datapath stands west of the first column."""
+    if "extractor_cells" not in settings:
+        return
+    patterns = tcl_words(settings["extractor_cells"])
+    macros = [component_box(design, masters, name) for name, c in design["components"].items()
+              if is_macro(masters, c["master"]) and c["x"] is not None]
+    if not macros:
+        raise InputError("the placed DEF has no partitions")
+    edge = min(box[0] for box in macros)
+    found = [name for name in design["components"] if any(matches(name, p) for p in patterns)]
+    outside = [name for name in found if component_box(design, masters, name)[2] > edge]
+    report.result("west_region", found and not outside,
+                  f"{len(found)} datapath registers west of {edge / design['units']:.2f} um" if found and not outside
+                  else f"{len(outside)} of {len(found)} datapath registers east of the west channel: "
+                  + " ".join(outside[:4]))
+
+
 def check_channels(report, settings, design, masters):
     if "max_channel" not in settings:
         return
@@ -590,6 +608,7 @@ def main():
         check_macros(report, settings, placed, masters)
         check_keepouts(report, settings, floorplan, placed, masters)
         check_channels(report, settings, placed, masters)
+        check_west_region(report, settings, placed, masters)
         check_pins(report, settings, placed)
         check_layers(report, settings, limits, placed)
         check_scan(report, settings, placed, masters)
