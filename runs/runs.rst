@@ -19,6 +19,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 2     pusch_top      placement         (note 1)   -119.6   -32,602.8  +40.3   --        --     214,569 die   002_first_placement.rst
 3     pusch_carrier  placement         f9d44ea    -36.6    -1,389.2   +28.2   --        --     22,530 die    002_first_placement.rst
 4     pusch_top      mutation reading  (note 2)   --       --         --      --        --     --            003_rtl_reading.rst
+5     pusch_top      placement         975d09d    +53.3    0          +28.5   --        --     214,569 die   004_top_extractor.rst
+6     pusch_carrier  sign-off          1246a5c    +25.9    0          +12.9   0         0      22,498 die    005_partition_signoff.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's

@@ -71,3 +71,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the layout flow after placement"
+
+# ----------------------------------------------------------------------------
+# Registers the RTL check cannot pair by name
+# ----------------------------------------------------------------------------
+# Synthesis names the bits of these multi-dimensional register arrays field
+# by field (partial[0][3][5]), where the RTL reader names them by row
+# (partial[0][77]), so the arrays and the registers that they feed are not
+# paired one to one. The equivalence proof of the CI flow (tools/equiv.mk)
+# proves the whole partition equal to the RTL with registers free.
+[[retimed]]
+registers = ["u_llr_path.u_combiner.partial", "u_llr_path.u_combiner.z_i", "u_llr_path.u_combiner.z_q",
+             "u_llr_path.u_llr_unit.next_class", "u_llr_path.u_llr_unit.u_repetition_start.k0",
+             "u_sequencer.set_data_mask", "u_sequencer.set_first_data", "u_sequencer.set_trigger_end",
+             "u_sequencer.comb_addr", "u_sequencer.comb_symbol", "u_sequencer.est_triggered",
+             "u_sequencer.next_symbol", "u_sequencer.next_symbol_valid"]
+reason    = "register arrays named field by field in the netlist and by row in the RTL; proved equal by the equivalence checker with registers free"
