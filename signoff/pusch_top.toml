@@ -94,6 +94,6 @@ reason = "registers are 32 bits wide and the byte address bits are ignored, as t
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "g_carrier*.u_carrier/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's scan flops are swapped and stitched by the layout flow after placement, and each partition's first chain then starts behind the top's own flops"
+reason = "the top's scan flops are swapped and stitched by the layout flow after placement"

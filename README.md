@@ -10,6 +10,8 @@ soft combining in circular-buffer order. The top (`pusch_top`) extracts the
 granted PRBs from eight RE streams, holds the grant tables behind APB3 and
 merges the finished LLRs onto one 64-bit AXI4-Stream to the decoder.
 
+![pusch_carrier, routed](runs/pusch_carrier.png)
+
 The specification is doc/plan.rst, the ports and registers are in
 doc/interface.rst, the review findings and their fixes in
 doc/design_review.rst, and the notes for chip integration in
@@ -17,7 +19,34 @@ doc/integration.rst.
 
 ## Status
 
-STATUS_TABLE
+Neither level is signed off: no whole run of the sign-off command has
+given SIGNOFF PASS yet. The following table gives the targets against the
+measured results. Partition figures come from run 6 (commit 1246a5c, the
+whole sign-off run recorded in runs/signoff.csv), top figures from the run
+named, bench figures from the bench on commit 41407c0.
+
+| Target                                   | Limit             | Measured                                  | Source                  |
+|------------------------------------------|-------------------|-------------------------------------------|-------------------------|
+| clk at SS with 5% OCV, partition         | 889 ps            | setup +25.9 ps, hold +12.9 ps at FF (1)   | run 6, sign-off         |
+| clk at SS with 5% OCV, top               | 889 ps            | see the top row of runs/runs.rst          | top sign-off run        |
+| Sustained rate, bench_cycles_per_re      | at most 2.0       | 2.0, nothing dropped                      | bench run workload      |
+| West pin to RE-buffer write              | at most 6 cycles  | 5 by construction, asserted               | RTL assertions          |
+| RE-buffer read to LLR written back       | at most 12 cycles | 12, asserted on every LLR                 | RTL assertions, sweep   |
+| Partition utilization at floorplan       | 53%               | 52.98%                                    | run 3, check script     |
+| Top outline and channels                 | 3:1, at most 10 um| 2.997:1, 8.64 and 9.98 um                 | run 5, check script     |
+| SLVT share                               | at most 32%       | 18.9% partition, 8.7% top, 18.3% in all   | check script, run 5     |
+| Static IR drop, partition                | at most 1.5%      | 0.64%                                     | run 6                   |
+| Partition DRC, LVS, routing              | clean             | clean (18,526 markers of stock rules)     | run 6                   |
+| Mutants, partition                       | 26 of 30, 14 of 20| 27 of 30, 17 of 20                        | run 6                   |
+| Mutants, top                             | 26 of 30, 14 of 20| 28 of 30, 17 of 20                        | bench on 41407c0        |
+| Coverage, lines and branches             | 90%               | 98.8% and 98.1%                           | bench on 41407c0        |
+
+(1) Paths and power through the fakeram macros rest on their typical-only
+views and are estimates.
+
+What is open is listed in signoff/pending with its figure, and in section 2
+of the specification (the row-sharing stall of inconsistent LDPC
+parameters). The RTL is not frozen yet.
 
 ## Building and testing
 
