@@ -28,7 +28,9 @@ named, bench figures from the bench on commit 41407c0.
 | Target                                   | Limit             | Measured                                  | Source                  |
 |------------------------------------------|-------------------|-------------------------------------------|-------------------------|
 | clk at SS with 5% OCV, partition         | 889 ps            | setup +25.9 ps, hold +12.9 ps at FF (1)   | run 6, sign-off         |
-| clk at SS with 5% OCV, top               | 889 ps            | see the top row of runs/runs.rst          | top sign-off run        |
+| clk at SS with 5% OCV, top               | 889 ps            | setup +44.7 ps, hold +13.9 ps (1)         | run 7, sign-off         |
+| Top routing, DRC, LVS                    | clean             | 76 router markers at the spine crossing   | run 7                   |
+| Static IR drop, top                      | at most 1.5%      | passes in run 7                           | run 7                   |
 | Sustained rate, bench_cycles_per_re      | at most 2.0       | 2.0, nothing dropped                      | bench run workload      |
 | West pin to RE-buffer write              | at most 6 cycles  | 5 by construction, asserted               | RTL assertions          |
 | RE-buffer read to LLR written back       | at most 12 cycles | 12, asserted on every LLR                 | RTL assertions, sweep   |
