@@ -35,6 +35,13 @@ if {$mode eq "func"} {
     set_multicycle_path -hold 5 -from [get_ports {scan_in[*]}]
     set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]
     set_multicycle_path -hold 5 -to [get_ports {scan_out[*]}]
+
+    # A partition's scan inputs take the end of a top segment or of the
+    # partition chain before it. The partition's own proof, with scan_en at
+    # 0, shows that they reach no register there either, so the links to
+    # them keep the same six cycles.
+    set_multicycle_path -setup 6 -to [get_pins */scan_in*]
+    set_multicycle_path -hold 5 -to [get_pins */scan_in*]
 }
 
 # The flow keeps scan_en and test_mode free in the functional mode for hold

@@ -87,3 +87,15 @@ proc route_in_detail {stage} {
     puts "$stage: $violations router violations, $antenna_nets antenna nets"
     return $violations
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# A level's hold delay cells are freed for hold repair alone. Left free, they
+# would also serve as slow repeaters on long wires.
+proc repair_hold {margin args} {
+    global hold_delay_cells
+    if {[info exists hold_delay_cells]} { unset_dont_use $hold_delay_cells }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[info exists hold_delay_cells]} { set_dont_use $hold_delay_cells }
+}

@@ -131,7 +131,7 @@ report_corners cts_built
 set setup_margin 10
 set hold_margin  15
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -53,7 +53,7 @@ if {[worst_slack -max -corner SS] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 }
 if {[worst_slack -min -corner FF] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
+    repair_hold $hold_margin -skip_cell_moves
 }
 
 # Hold repair can leave a few ends in every round (RSZ-0064). Each gets a

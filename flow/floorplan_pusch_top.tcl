@@ -81,8 +81,9 @@ for {set carrier 0} {$carrier < 8} {incr carrier} {
 # The extractors' datapath fills the west channel beside the RE stream pins,
 # so that only the 64-bit link words and a few enables cross its edge. The
 # merge takes the east end of the spine, where the LLR links arrive, and the
-# east channel beside the LLR stream pins. Global placement keeps every other
-# cell out of a region, so the regions never overlap.
+# east channel beside the LLR stream pins. The synchronizers of rst_n stand
+# in the spine next to its pin. Global placement keeps every other cell out
+# of a region, so the regions never overlap.
 proc region_of {name boxes patterns} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -142,6 +143,10 @@ set west_channel [expr {$column_gap - $macro_halo}]
 region_of re_inputs [list \
     [list $core_margin $core_margin $west_channel $core_top]] \
     $extractor_cells
+set spine_west [expr {$column_gap + $macro_halo}]
+region_of reset_syncs [list \
+    [list $spine_west [expr {$spine_low + $macro_halo}] [expr {$spine_west + $reset_sync_reach}] [expr {$spine_high - $macro_halo}]]] \
+    $reset_sync_cells
 set east_channel [expr {$die_width - $column_gap + $macro_halo}]
 region_of merge [list \
     [list $east_reach [expr {$spine_low + $macro_halo}] $east_channel [expr {$spine_high - $macro_halo}]] \
@@ -151,14 +156,40 @@ region_of merge [list \
 # ----------------------------------------------------------------------------
 # Channel junctions
 # ----------------------------------------------------------------------------
-# Where a column channel meets the spine, placement packs the control logic
-# that serves both, and the spine's wires overflow there. Partial blockages
-# thin the logic out around each junction.
+# Where a column channel meets the spine, the spine's wires, the partitions'
+# pins and the logic that gathered there left the router short. The rows are
+# cut out of each junction, so that it carries wires alone.
+proc cut_rows_in {box} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2 || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} continue
+        set site  [$row getSite]
+        set pitch [$site getWidth]
+        set name  [$row getName]
+        set orient [$row getOrient]
+        set left  [$row_box xMin]
+        set right [$row_box xMax]
+        set y     [$row_box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {($x1 - $left) / $pitch}]
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $pitch
+        }
+        set east_start [expr {$left + (($x2 - $left + $pitch - 1) / $pitch) * $pitch}]
+        set east_sites [expr {($right - $east_start) / $pitch}]
+        if {$east_sites > 0} {
+            odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $pitch
+        }
+    }
+}
+
 for {set column 0} {$column < 3} {incr column} {
-    set left  [expr {[lindex $column_x $column] + $partition_width - $junction_reach}]
+    set left  [expr {[lindex $column_x $column] + $partition_width - $junction_reach / 2}]
     set right [expr {[lindex $column_x [expr {$column + 1}]] + $junction_reach}]
-    create_blockage -max_density $junction_density \
-        -region [list $left [expr {$spine_low - $junction_reach}] $right [expr {$spine_high + $junction_reach}]]
+    cut_rows_in [list $left [expr {$spine_low - $junction_reach}] $right [expr {$spine_high + $junction_reach}]]
 }
 
 # ----------------------------------------------------------------------------

@@ -19,11 +19,10 @@ proc read_views {corner} {
 }
 
 proc read_constraints {} {
-    global rc_file dont_use_cells hold_delay_cells
+    global rc_file dont_use_cells
     foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
     source $rc_file
     set_dont_use $dont_use_cells
-    if {[info exists hold_delay_cells]} { unset_dont_use $hold_delay_cells }
 }
 
 proc set_layers {} {

@@ -25,6 +25,11 @@ set merge_cells        {u_llr_merge.*}
 set east_region_share  0.5
 set llr_reach          20.0
 
+# The synchronizers of rst_n stand this far into the spine from the west
+# channel, beside the pin, because its path keeps a bound of one period.
+set reset_sync_cells   {u_main_reset.* u_main_pclk_reset.*}
+set reset_sync_reach   12.0
+
 # Once legal, the datapath registers are held in the west channel, where
 # timing repair would otherwise drag a few link registers east.
 set kept_in_place      $extractor_cells
@@ -46,8 +51,9 @@ set north_to_south {re0_* re1_* re2_* re3_* re4_* re5_* re6_* re7_*}
 # ----------------------------------------------------------------------------
 set supply_pin_layer M7
 set strap_pitch      5.4
-# Each partition draws some 56 mW through the M7 straps over it. At a
-# 10.8 um pitch the top's own share of the drop came to 1.9%, against 1.5%.
+# Each partition draws some 56 mW through the M7 straps over it, and its M6
+# supply pins carry the current to the nearest one. At a 10.8 um pitch the
+# top's own share of the drop came to 1.9%, against 1.5%.
 set top_strap_pitch  5.4
 set top_strap_width  0.544
 
@@ -70,10 +76,9 @@ set place_density 0.40
 # them by the routing estimate.
 set place_options {-routability_driven}
 
-# Cell density, in percent, within this reach of each junction of a column
-# channel with the spine.
-set junction_reach   15.0
-set junction_density 30
+# Rows are cut this far round each junction of a column channel with the
+# spine.
+set junction_reach 8.0
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -81,7 +86,7 @@ set junction_density 30
 # Every RE input register needs some 60 ps of hold at SS, because the inputs
 # have no minimum delay and count from a tree of about 570 ps with 5% derates
 # on both sides. The hold cells give that in one cell where a buffer takes
-# three, so hold repair may use them here.
+# three, so hold repair may use them here, and nothing else.
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------

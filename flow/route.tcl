@@ -26,16 +26,30 @@ report_corners global_route
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Hold keeps a small margin here and takes its full one in the ECO, on
+# extracted wires. Padding every end to 15 ps again put some 750 cells into
+# the top's crowded spine, and the wires rerouted round them lost setup.
 set setup_margin 5
-set hold_margin  15
+set hold_margin  5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 
 estimate_parasitics -global_routing
+
+# Nets that the repair touched are routed again, and at the top some detour
+# round the crowded spine. Setup that they lose gets a second round.
+if {[worst_slack -max -corner SS] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_corners global_repair
 
 # Detailed routing starts only on timing that is nearly met, because the
