@@ -22,6 +22,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 5     pusch_top      placement         975d09d    +53.3    0          +28.5   --        --     214,569 die   004_top_extractor.rst
 6     pusch_carrier  sign-off          1246a5c    +25.9    0          +12.9   0         0      22,498 die    005_partition_signoff.rst
 7     pusch_top      routing, ECO      24319ea    +44.7    0          +13.9   ~1,100    76     214,410 die   006_top_first_pass.rst
+8     pusch_carrier  sign-off PASS     24319ea    +29.5    0          +14.3   0         0      22,498 die    007_signoff_pass.rst
+9     pusch_top      sign-off          545b17c    +65.3    0          +13.9   0.2%      0      214,405 die   007_signoff_pass.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's

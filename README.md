@@ -19,36 +19,34 @@ doc/integration.rst.
 
 ## Status
 
-Neither level is signed off: no whole run of the sign-off command has
-given SIGNOFF PASS yet. The following table gives the targets against the
-measured results. Partition figures come from run 6 (commit 1246a5c, the
-whole sign-off run recorded in runs/signoff.csv), top figures from the run
-named, bench figures from the bench on commit 41407c0.
+`pusch_carrier` is signed off: its last whole run gave SIGNOFF PASS (run 8).
+`pusch_top` is not: its last whole run (run 9, flow of commit 545b17c)
+fails only on the items in signoff/pending, two of them faults of the
+sign-off command. The following table gives the targets against the
+measured results, from runs 8 and 9 unless named; runs/ has the records.
 
-| Target                                   | Limit             | Measured                                  | Source                  |
-|------------------------------------------|-------------------|-------------------------------------------|-------------------------|
-| clk at SS with 5% OCV, partition         | 889 ps            | setup +25.9 ps, hold +12.9 ps at FF (1)   | run 6, sign-off         |
-| clk at SS with 5% OCV, top               | 889 ps            | setup +44.7 ps, hold +13.9 ps (1)         | run 7, sign-off         |
-| Top routing, DRC, LVS                    | clean             | 76 router markers at the spine crossing   | run 7                   |
-| Static IR drop, top                      | at most 1.5%      | passes in run 7                           | run 7                   |
-| Sustained rate, bench_cycles_per_re      | at most 2.0       | 2.0, nothing dropped                      | bench run workload      |
-| West pin to RE-buffer write              | at most 6 cycles  | 5 by construction, asserted               | RTL assertions          |
-| RE-buffer read to LLR written back       | at most 12 cycles | 12, asserted on every LLR                 | RTL assertions, sweep   |
-| Partition utilization at floorplan       | 53%               | 52.98%                                    | run 3, check script     |
-| Top outline and channels                 | 3:1, at most 10 um| 2.997:1, 8.64 and 9.98 um                 | run 5, check script     |
-| SLVT share                               | at most 32%       | 18.9% partition, 8.7% top, 18.3% in all   | check script, run 5     |
-| Static IR drop, partition                | at most 1.5%      | 0.64%                                     | run 6                   |
-| Partition DRC, LVS, routing              | clean             | clean (18,526 markers of stock rules)     | run 6                   |
-| Mutants, partition                       | 26 of 30, 14 of 20| 27 of 30, 17 of 20                        | run 6                   |
-| Mutants, top                             | 26 of 30, 14 of 20| 28 of 30, 17 of 20                        | bench on 41407c0        |
-| Coverage, lines and branches             | 90%               | 98.8% and 98.1%                           | bench on 41407c0        |
+| Target                               | Limit              | pusch_carrier         | pusch_top             |
+|--------------------------------------|--------------------|-----------------------|-----------------------|
+| clk at SS with 5% OCV, setup (1)     | 889 ps             | +29.5 ps              | +65.3 ps              |
+| Hold at FF (1)                       | 0                  | +14.3 ps              | +13.9 ps              |
+| Static IR drop                       | at most 1.5% each  | 0.64%                 | 1.00%                 |
+| Routing, DRC, LVS                    | clean              | clean                 | clean                 |
+| Sustained rate, bench_cycles_per_re  | at most 2.0        | 2.0                   | 2.0                   |
+| West pin to RE-buffer write          | at most 6 cycles   | 5, asserted           |                       |
+| RE-buffer read to LLR written back   | at most 12 cycles  | 12, asserted          |                       |
+| Utilization at floorplan             | 53%                | 52.99%                |                       |
+| Outline, channels                    | 3:1, at most 10 um |                       | 2.997:1, 8.64/9.98 um |
+| SLVT share                           | at most 32%        | 20.0%                 | 24.3%                 |
+| Mutants (bench on 41407c0)           | 26/30, 14/20       | 27/30, 17/20          | 28/30, 17/20          |
+| Coverage, lines and branches         | 90%                | 98.8%, 98.1%          | 98.8%, 98.1%          |
 
-(1) Paths and power through the fakeram macros rest on their typical-only
-views and are estimates.
+(1) Paths through the fakeram macros rest on their typical-only views and
+are estimates.
 
-What is open is listed in signoff/pending with its figure, and in section 2
-of the specification (the row-sharing stall of inconsistent LDPC
-parameters). The RTL is not frozen yet.
+Also open: `make signoff` has not run end to end on the final scripts, flat
+timing across the hierarchy has not been run, the RTL is not frozen, and
+section 2 of the specification lists a stall with inconsistent LDPC
+parameters.
 
 ## Building and testing
 
