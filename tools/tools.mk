@@ -16,9 +16,11 @@ EQUIV_TOOL  ?= eqcheck
 # Commands used by the flow
 # ----------------------------------------------------------------------------
 # SYNTHESIZE runs tools/synth.tcl with DESIGN, SYNTH_DIR, RTL_FILES and
-# SDC_FILES in the environment. LAYOUT runs one OpenROAD Tcl script and ends.
-SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
-LAYOUT     = $(LAYOUT_TOOL) -exit
+# SDC_FILES in the environment. LAYOUT runs one OpenROAD Tcl script and ends;
+# LAYOUT_HOOKS holds the options that only laypnr takes.
+SYNTHESIZE   = $(SYNTH_TOOL) tools/synth.tcl
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT       = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -exit
 
 # ----------------------------------------------------------------------------
 # Versions

@@ -1,0 +1,11 @@
+# ============================================================================
+# layout_hooks.tcl : laypnr options beyond OpenROAD's commands
+# ============================================================================
+# flow/open.tcl sources this file when LAYOUT_HOOKS names it (tools.mk), in
+# place of its own plain OpenROAD defaults.
+
+# laypnr's clock tree builder trades skew for slack unless -max_skew bounds
+# it. The bound itself is the flow's setting (flow/cts.tcl).
+proc tree_skew_options {max_skew_ps} {
+    return [list -max_skew $max_skew_ps]
+}
