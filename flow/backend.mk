@@ -17,7 +17,7 @@ define backend_stages
 
 # Clock tree and repair behind it
 $$($(1)_BUILD)/cts.sha256: $$($(1)_BUILD)/placed.odb FORCE
-	$$(call content_hash,$$< $$($(1)_SDC) $$(BACKEND_SCRIPTS) flow/$(1).tcl flow/cts.tcl)
+	$$(call content_hash,$$< $$($(1)_SDC) $$(BACKEND_SCRIPTS) flow/$(1).tcl flow/cts.tcl $$(LAYOUT_HOOKS))
 
 $$($(1)_BUILD)/cts.odb: $$($(1)_BUILD)/cts.sha256
 	$$($(1)_ENV) $$(LAYOUT) flow/cts.tcl > $$($(1)_BUILD)/logs/cts.log 2>&1 \

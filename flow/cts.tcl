@@ -35,11 +35,13 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 set_wire_rc -clock -layer M5
 
 # The skew bound keeps the builder from trading skew for slack, which would
-# break the port budgets and the partition's balance at the top.
+# break the port budgets and the partition's balance at the top. OpenROAD's
+# tree command takes no such bound; the tool hook, where one is loaded, adds
+# it (open.tcl).
 set clock_buffers  {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root     BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}[tree_skew_options $clock_max_skew]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -9,6 +9,14 @@ set design    $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# Options that only some layout tools take come from a hook file, which the
+# make include of the tools names in LAYOUT_HOOKS. Without it, plain OpenROAD
+# commands run.
+proc tree_skew_options {max_skew_ps} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_views {corner} {
     global macro_libs
     foreach lib [corner_libs $corner] { read_liberty $lib }
