@@ -496,6 +496,21 @@ top. For analysis each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each
 Scan flops replace every flop after the floorplan, and the chains are
 stitched by location after the first global placement. A partition has four
 chains (`scan_in[3:0]`, `scan_out[3:0]`) and the top eight. Top chain k
-runs through the top's own flops and then through the four chains of
-partition k in order. No chain ends on a synchronizer's first stage.
-`scan_en` reaches the flops through a buffer tree.
+runs from `scan_in[k]` through the four chains of partition k in order, as
+the RTL connects them, and then through its share of the top's own flops to
+`scan_out[k]`. The partitions' scan inputs thus keep the drivers that the
+RTL gives them, and only the top's `scan_out` ports are rewired by the
+layout. No chain ends on a synchronizer's first stage. `scan_en` reaches the
+flops through a buffer tree.
+
+The chain count follows from the ports and the lengths from the flop
+counts, which the stitch step prints (flow of this revision, runs/ run 10):
+
+- Partition: 7,088 flops in four chains of 1,772.
+- Top: 4,569 own flops in eight segments of 571 or 572. Top chain k is the
+  segment plus partition k's four chains, 7,659 or 7,660 flops; the eight are
+  equal because the partitions are.
+- Shift at the 10 ns test clock: 7,660 cycles, 76.6 us a load, and the
+  eight top chains shift in parallel. More top chains would need more
+  partition scan ports; four a partition keep the partition's own test at
+  17.7 us a load.

@@ -2,8 +2,8 @@
 # scan_stitch.tcl : stitch the scan flip-flops into chains by location
 # ============================================================================
 
-# Chain i starts at scan_in[i]. SDFH drives QN only, so the chains invert at
-# every stage.
+# Chain i runs from scan_in[i] to scan_out[i]. SDFH drives QN only, so the
+# chains invert at every stage.
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -135,9 +135,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-# Each segment is spliced in right behind its scan_in pin. Whatever the pin
-# fed before now follows the segment's last flip-flop. Where the pin fed
-# nothing, the segment ends at scan_out, which a tie cell held low until now.
+# A segment whose scan_in pin feeds nothing yet is spliced in right behind
+# it and ends at scan_out, which a tie cell held low until now. Where the pin
+# feeds a partition's chains already, as at the top, the segment goes in
+# front of scan_out instead, behind whatever drove that port: the partitions'
+# scan inputs then keep the drivers that the RTL gives them.
 set buffer_master [[ord::get_db] findMaster $port_buffer]
 proc place_near {inst bterm} {
     set box [$bterm getBBox]
@@ -162,34 +164,55 @@ foreach chain $chains {
     set out_port [$block findBTerm "scan_out\[$index\]"]
     if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan ports of chain $index missing" }
 
-    # Head: a buffer of its own behind the port. What the port fed before,
-    # a feedthrough to scan_out or a partition's chains, follows the segment.
     set port_net [$in_port getNet]
-    set followers {}
+    set feeds_logic 0
     foreach iterm [$port_net getITerms] {
-        if {![$iterm isOutputSignal]} { lappend followers $iterm }
+        if {![$iterm isOutputSignal]} { set feeds_logic 1 }
     }
-    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
-    set head [odb::dbNet_create $block scan_in_net_$index]
-    [$in_buffer findITerm A] connect $port_net
-    [$in_buffer findITerm Y] connect $head
-    place_near $in_buffer $in_port
+    set out_net [$out_port getNet]
 
-    set previous $head
-    foreach inst $chain {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-    }
-
-    if {[llength $followers]} {
-        foreach iterm $followers {
-            $iterm disconnect
-            $iterm connect $previous
+    if {$feeds_logic} {
+        # Tail: the driver of scan_out's net moves to a net of its own, which
+        # feeds the first flip-flop, and a new buffer drives the port's net
+        # from the last QN. The port's net keeps its name, so that netlist
+        # and parasitics agree.
+        lassign [source_of $out_net] kind what
+        if {$kind eq "none"} { error "scan_out\[$index\] has no driver" }
+        set driver ""
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
         }
+        if {$driver eq ""} { error "scan_out\[$index\] is driven straight from a port" }
+        set tail_net [odb::dbNet_create $block scan_tail_net_$index]
+        $driver disconnect
+        $driver connect $tail_net
+        set previous $tail_net
+        foreach inst $chain {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+        [$out_buffer findITerm A] connect $previous
+        [$out_buffer findITerm Y] connect $out_net
+        place_near $out_buffer $out_port
+        set where "behind [expr {$kind eq "port" ? $what : "[[$what getInst] getName]/[[$what getMTerm] getName]"}]"
     } else {
-        # Tail: the port buffer of scan_out takes the last QN in place of the
-        # tie cell, or a new buffer replaces the tie cell.
-        set out_net [$out_port getNet]
+        # Head: a buffer of its own behind the port, and the segment ends at
+        # scan_out in place of the tie cell.
+        set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+        set head [odb::dbNet_create $block scan_in_net_$index]
+        [$in_buffer findITerm A] connect $port_net
+        [$in_buffer findITerm Y] connect $head
+        place_near $in_buffer $in_port
+
+        set previous $head
+        foreach inst $chain {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+
+        # The port buffer of scan_out takes the last QN in place of the tie
+        # cell, or a new buffer replaces the tie cell.
         set driver_inst ""
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} { set driver_inst [$iterm getInst] }
@@ -213,8 +236,9 @@ foreach chain $chains {
         } else {
             error "scan_out\[$index\] is driven by something other than a tie cell"
         }
+        set where "behind scan_in\[$index\]"
     }
 
-    puts "scan stitch: chain $index has [llength $chain] flip-flops[expr {[llength $followers] ? " ahead of [join [lmap iterm $followers { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }] {, }]" : ""}]"
+    puts "scan stitch: chain $index has [llength $chain] flip-flops $where"
     incr index
 }
