@@ -3,8 +3,10 @@
 # ============================================================================
 # Included by the Makefile after flow/backend.mk and scripts/checks.mk.
 
-SIGNOFF      ?= signoff run
-SIGNOFF_JOBS ?= 8
+SIGNOFF        ?= signoff run
+SIGNOFF_JOBS   ?= 8
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
+SIGNOFF_RECORD ?=
 
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
@@ -16,9 +18,9 @@ signoff:
 	rm -rf build/pusch_carrier build/pusch_top $(CHECKS)
 	@status=0; \
 	$(MAKE) finish-pusch_carrier || exit 1; \
-	$(SIGNOFF) signoff/pusch_carrier.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) signoff/pusch_carrier.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) abstract-pusch_carrier finish-pusch_top || exit 1; \
-	$(SIGNOFF) signoff/pusch_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) signoff/pusch_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks CHECK_STAGE=final/final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or a check failed"; fi; \
 	exit $$status

@@ -142,6 +142,43 @@ check-latency-rtl: $(CHECKS)/latency/rtl.f
 	$(call latency,$<,$(CHECKS)/latency/rtl.log)
 
 # ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+# Each corner and mode in a session of its own: both levels' final netlists,
+# the top's parasitics, and the partition's once for each copy.
+FLAT_CORNERS := SS FF
+FLAT_MODES   := func shift
+FLAT_SDC     := constraints/pusch_top.sdc constraints/pusch_top_scan.sdc
+FLAT_CASE    := tests/cases/flat_hold
+
+# The files of each run, as the script's environment
+FLAT_LEVELS   = FLAT_TOP=pusch_top FLAT_BLOCK=pusch_carrier FLAT_SDC="$(FLAT_SDC)" $\
+    FLAT_TOP_NETLIST=build/pusch_top/$(CHECK_STAGE).v FLAT_TOP_SPEF=build/pusch_top/$(CHECK_STAGE).spef $\
+    FLAT_BLOCK_NETLIST=build/pusch_carrier/$(CHECK_STAGE).v $\
+    FLAT_BLOCK_SPEF=build/pusch_carrier/$(CHECK_STAGE).spef
+FLAT_BAD      = FLAT_TOP=flat_top FLAT_BLOCK=flat_block FLAT_SDC=$(FLAT_CASE)/clocks.sdc $\
+    FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef $\
+    FLAT_BLOCK_NETLIST=$(FLAT_CASE)/block.v FLAT_BLOCK_SPEF=$(FLAT_CASE)/block.spef
+
+# $(call flat_timing,FILES,CORNER,MODE,REPORT)
+flat_timing = $(1) FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_REPORT=$(4) $(LAYOUT) scripts/flat_timing.tcl
+
+define flat_check
+check-flat-$(1)-$(2):
+	@mkdir -p $(CHECKS)/flat
+	@$$(call flat_timing,$$(FLAT_LEVELS),$(1),$(2),$$(CHECKS)/flat/$(1)_$(2).rpt) \
+	    > $$(CHECKS)/flat/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -E '^(flat_timing:|parasitics:|setup |hold )' $$(CHECKS)/flat/$(1)_$(2).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^flat_timing: pass' $$(CHECKS)/flat/$(1)_$(2).log; then \
+	    tail -5 $$(CHECKS)/flat/$(1)_$(2).log; echo "flat_timing: FAIL, $(1) $(2) (exit $$$$status)"; exit 1; fi
+
+.PHONY: check-flat-$(1)-$(2)
+endef
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_check,$(corner),$(mode)))))
+
+check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat-$(corner)-$(mode)))
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each script must reject a case that breaks its rule, with exit 1.
@@ -173,16 +210,18 @@ check-cases: $(CELL_MODELS)
 	@if [ "$$(cat $(CHECKS)/cases/unreset_valid.log.exit)" != 1 ] || ! grep -q '^XCHECK FAIL' $(CHECKS)/cases/unreset_valid.log; then \
 	    echo "reset_xcheck: the unreset valid was not caught"; exit 1; fi
 	@echo "reset_xcheck: the bad input was caught"
+	$(call expect_failure,flat_timing,$(call flat_timing,$(FLAT_BAD),FF,func,$(CHECKS)/cases/flat_hold.rpt))
 	$(call expect_failure,latency_bounds,$(PYTHON) scripts/latency_bounds.py \
 	    --log tests/cases/late_llr/latency.log --west-max $(WEST_TO_BUFFER_MAX) --llr-max $(READ_TO_LLR_MAX))
 
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-checks: check-slvt check-utilization check-channels check-scan check-xcheck check-latency check-cases
+checks: check-slvt check-utilization check-channels check-scan check-xcheck check-latency check-flat-timing \
+    check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
 .PHONY: checks check-slvt check-utilization check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
-    check-latency-rtl check-cases
+    check-latency-rtl check-flat-timing check-cases
