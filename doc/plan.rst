@@ -20,6 +20,11 @@ are given in the Sanukite-PUSCH ports and registers document.
 The design is built in ASAP7 and signed off at SS, 0.63 V, 100 C with 5% OCV,
 with hold also at FF. The clock `clk` runs at 1.125 GHz (889 ps).
 
+The RTL is frozen at commit f264c8d. The files under rtl/ have not changed
+since, and both levels were signed off on them. A later RTL change needs a
+reason from a sign-off or check report, a review finding or a failing test,
+and that reason is recorded with it in the design review.
+
 2 Supported grants
 ==================
 

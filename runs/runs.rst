@@ -24,6 +24,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 7     pusch_top      routing, ECO      24319ea    +44.7    0          +13.9   ~1,100    76     214,410 die   006_top_first_pass.rst
 8     pusch_carrier  sign-off PASS     24319ea    +29.5    0          +14.3   0         0      22,498 die    007_signoff_pass.rst
 9     pusch_top      sign-off          545b17c    +65.3    0          +13.9   0.2%      0      214,405 die   007_signoff_pass.rst
+10    pusch_carrier  sign-off PASS     58c81a5    +18.3    0          +13.2   0         0      22,498 die    008_both_levels_pass.rst
+11    pusch_top      sign-off PASS     58c81a5    +44.2    0          +14.1   0.2%      0      214,405 die   008_both_levels_pass.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -31,3 +33,6 @@ control units were being completed, before commit f9d44ea.
 
 Note 2: run 4 is a functional run of the mutation check, recorded because
 it changed the RTL.
+
+Note 3: runs 10 and 11 come from one call of `make signoff`, which rebuilt
+both levels from the committed files before the sign-off runs.

@@ -19,34 +19,51 @@ doc/integration.rst.
 
 ## Status
 
-`pusch_carrier` is signed off: its last whole run gave SIGNOFF PASS (run 8).
-`pusch_top` is not: its last whole run (run 9, flow of commit 545b17c)
-fails only on the items in signoff/pending, two of them faults of the
-sign-off command. The following table gives the targets against the
-measured results, from runs 8 and 9 unless named; runs/ has the records.
+Both levels are signed off. One call of `make signoff` on commit 58c81a5
+rebuilt both from the committed files, and the sign-off command gave
+SIGNOFF PASS on `pusch_carrier` (run 10) and on `pusch_top` (run 11); the
+project's own checks passed in the same call, and runs/signoff.csv holds
+both runs' figures. The RTL is frozen at commit f264c8d (unchanged since).
+The following table gives the targets against the measured results of runs
+10 and 11; runs/ has the records.
 
 | Target                               | Limit              | pusch_carrier         | pusch_top             |
 |--------------------------------------|--------------------|-----------------------|-----------------------|
-| clk at SS with 5% OCV, setup (1)     | 889 ps             | +29.5 ps              | +65.3 ps              |
-| Hold at FF (1)                       | 0                  | +14.3 ps              | +13.9 ps              |
-| Static IR drop                       | at most 1.5% each  | 0.64%                 | 1.00%                 |
+| clk at SS with 5% OCV, setup (1)     | 889 ps             | +18.3 ps              | +44.2 ps              |
+| Hold at FF (1)                       | 0                  | +13.2 ps              | +14.1 ps              |
+| Flat timing, setup SS and hold FF    | 0                  |                       | +8.8 ps, +13.8 ps     |
+| Static IR drop                       | at most 1.5% each  | 0.63%                 | 1.00%                 |
 | Routing, DRC, LVS                    | clean              | clean                 | clean                 |
 | Sustained rate, bench_cycles_per_re  | at most 2.0        | 2.0                   | 2.0                   |
-| West pin to RE-buffer write          | at most 6 cycles   | 5, asserted           |                       |
-| RE-buffer read to LLR written back   | at most 12 cycles  | 12, asserted          |                       |
+| West pin to RE-buffer write          | at most 6 cycles   | 4 on the netlists     |                       |
+| RE-buffer read to LLR written back   | at most 12 cycles  | 12 on the netlists    |                       |
 | Utilization at floorplan             | 53%                | 52.99%                |                       |
-| Outline, channels                    | 3:1, at most 10 um |                       | 2.997:1, 8.64/9.98 um |
-| SLVT share                           | at most 32%        | 20.0%                 | 24.3%                 |
-| Mutants (bench on 41407c0)           | 26/30, 14/20       | 27/30, 17/20          | 28/30, 17/20          |
-| Coverage, lines and branches         | 90%                | 98.8%, 98.1%          | 98.8%, 98.1%          |
+| Outline, channels                    | 3:1, at most 10 um |                       | 2.995:1, 8.48 to 9.98 um |
+| SLVT share of cells                  | at most 32%        | 17.4%                 | 24.9%, 17.9% in all   |
+| Scan shift, every chain              | no wrong bit       | 4 chains of 1,772     | 8 of 7,659 or 7,660   |
+| Mutants, all and control             | 85% and 70%        | 27/30, 17/20          | 29/30, 17/20          |
+| Coverage, lines and branches         | 90%                | 98.6%, 97.9%          | 98.8%, 98.0%          |
 
 (1) Paths through the fakeram macros rest on their typical-only views and
 are estimates.
 
-Also open: `make signoff` has not run end to end on the final scripts, flat
-timing across the hierarchy has not been run, the RTL is not frozen, and
-section 2 of the specification lists a stall with inconsistent LDPC
-parameters.
+Open:
+
+- Section 2 of the specification lists a stall with inconsistent LDPC
+  parameters (two interleaver rows closer than 16 positions).
+- Ten mutants survive at the two levels, within the bars. Run record 008
+  gives each one's analysis: eight show no output difference and are taken
+  as equivalent by reading the RTL, not by proof, one (partition 96) only
+  shifts a cycle that the specification leaves free, and partition mutant
+  110 is open, since no test yet reaches the narrow swap timing that shows
+  it.
+- An exploratory case with the grant table's repetition count below the
+  partition's fired an RTL assertion of the LLR unit. That programming is
+  outside the supported grants, and the case was not analysed further.
+- The project writes no clock-pin slew check, because the constraints set
+  no slew limit; the sign-off command's electrical check holds every pin to
+  0.32 ns.
+- The narrowed revision has not been started.
 
 ## Building and testing
 
