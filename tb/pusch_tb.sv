@@ -45,6 +45,7 @@ module pusch_tb;
   localparam logic [7:0] OP_NOTE        = 8'h12;
   localparam logic [7:0] OP_WAIT_DONE   = 8'h13;
   localparam logic [7:0] OP_ORDER       = 8'h14;
+  localparam logic [7:0] OP_DROP_CHECK  = 8'h15;
 
   // APB response policy
   localparam int RESP_OKAY  = 0;
@@ -912,6 +913,45 @@ module pusch_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Bundles that a later slot may drop
+  // --------------------------------------------------------------------------
+  // Reads the dropped count of the partition's COUNTS register. One more drop
+  // than the group has seen so far means that the carrier's next expected
+  // packet never comes, so it is taken off the queue before any later packet
+  // arrives. The group counts drops as early and kept bundles as late.
+  task automatic drop_check(input int group, input int k, input logic [15:0] addr, input int base);
+    logic [31:0] data;
+    bit          error;
+    int          previous;
+
+    apb_read(addr, RESP_OKAY, data, error);
+    if (error)
+      return;
+    previous = (base + early_seen[group]) % 256;
+    if (int'(data[23:16]) == (previous + 1) % 256) begin
+      if (exp_first[k].size() == 0) begin
+        fail($sformatf("carrier %0d dropped a bundle with no packet expected", k));
+      end else if (beats_rx[k] != 0) begin
+        fail($sformatf("carrier %0d packet %0d sent %0d beats, then its bundle was dropped", k,
+                       packets_rx[k], beats_rx[k]));
+      end else begin
+        void'(exp_first[k].pop_front());
+        void'(exp_beats[k].pop_front());
+        void'(exp_alt[k].pop_front());
+        void'(exp_group[k].pop_front());
+        // counted as handled, so that packet counts of later waits still hold
+        packets_rx[k]++;
+      end
+      early_seen[group]++;
+    end else if (int'(data[23:16]) == previous) begin
+      late_seen[group]++;
+    end else begin
+      fail($sformatf("carrier %0d counts %0d dropped bundles, expected %0d or %0d", k, data[23:16],
+                     previous, (previous + 1) % 256));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Command interpreter
   // --------------------------------------------------------------------------
   task automatic wait_cycles(input longint count);
@@ -1111,6 +1151,9 @@ module pusch_tb;
             order_left = 0;
           end
         end
+
+        OP_DROP_CHECK:
+          drop_check(int'(a[3:0]), int'(a[6:4]), a[23:8], int'(b));
 
         default: begin
           fail($sformatf("unknown command %02h at %0d", op, pc));

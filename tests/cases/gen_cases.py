@@ -114,6 +114,7 @@ OP_SWEEP = 0x11
 OP_NOTE = 0x12
 OP_WAIT_DONE = 0x13
 OP_ORDER = 0x14
+OP_DROP_CHECK = 0x15
 
 CMD_MAGIC = 0x5055_5343
 
@@ -235,6 +236,9 @@ class Run:
         for k in carriers:
             mask |= 1 << k
         self.command(OP_ORDER, mask, beats, timeout)
+
+    def drop_check(self, group, k, base=0):
+        self.command(OP_DROP_CHECK, group | (k << 4) | (reg(k, REG_COUNTS) << 8), base)
 
     def end(self):
         self.command(OP_END)
@@ -611,11 +615,82 @@ def case_swap(seed, trials=6):
     run.outcomes(3)
     run.wait_packets(0, 2, timeout=40_000)
     run.read(reg(0, REG_COUNTS), counts_word(finished=2), 0xFF00_0000)
-    run.wait_done()
+    for k in (3, 5, 6):
+        run.wait_packets(k)
     check_idle_flags(run, (0, 3, 5, 6), [2, 0, 0, trials, 0, trials, trials, 0])
+
+    overtake_sweep(run, 0, 4, range(6, 26))
     run.end()
-    run.watchdog = 50_000
+    run.watchdog = 110_000
     return run
+
+
+# ----------------------------------------------------------------------------
+# Swap slots overtaking the bundle before them
+# ----------------------------------------------------------------------------
+def overtake_sweep(run, k, group, delays):
+    """Single-slot bundles in pairs, the second overtaking the first.
+
+    Hop 0 holds only DMRS, so the first RE of a repetition opens hop 1. On a
+    one-PRB grid the second slot's symbol 12 reaches the RE buffer while the
+    first bundle's hop 1 is still being estimated or has just been entered.
+    Each step of the delay before the second marker moves that write by one
+    cycle against the combiner's entry. The first bundle is either dropped
+    or kept, and the group must see both.
+    """
+    base = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
+    granted_from = 11 * 12
+
+    # beats three cycles apart in symbols 12 and 13 leave the RE buffer a free cycle
+    def second_gap(delay):
+        return lambda count: 2 + delay if count == 0 else (2 if count < granted_from + 12 else 3)
+
+    # The stream runs without holds after the first marker, so every trial
+    # keeps its place against the partition's even and odd cycles. Each delay
+    # is tried twice, and the pause after the first try flips that phase.
+    def pause_gap(extra):
+        return lambda count: 3 + extra if count == slot_records(1) - 1 else 3
+
+    trials = []
+    for delay in delays:
+        for flip in (1, 0):
+            first = dataclasses.replace(base, rnti=0x3100 + len(trials))
+            second = dataclasses.replace(base, rnti=0x3900 + len(trials))
+            response = channel.random_channel(run.rng, 1)
+            markers = []
+            for params, gap in ((first, 2), (second, second_gap(delay))):
+                bundle = Bundle(params)
+                grid = make_grid(run, params, 0, 1, channel=response)
+                bundle.slot(grid)
+                hold = not trials and params is first
+                markers.append(run.slot(k, grid, grant=params, gap=gap, hold=hold))
+                run.expect(k, bundle.packet)
+            idle = make_grid(run, base, 0, 1, channel=response)
+            markers.append(run.slot(k, idle, gap=pause_gap((delay + flip) % 2)))
+            trials.append((first, second, markers))
+
+    # The second bundle's commit follows the first marker, its SCRAMBLE the
+    # first swap, and the next trial's writes the pause slot's marker.
+    program(run, k, trials[0][0])
+    run.go([k])
+    for trial, (first, second, markers) in enumerate(trials):
+        run.wait_beat(k, markers[0] + 2)
+        run.write(COMMIT, 1 << k)
+        run.wait_beat(k, markers[0] + granted_from + 1)
+        run.write(reg(k, REG_SCRAMBLE), second.registers()[REG_SCRAMBLE])
+        run.wait_beat(k, markers[2] + 1)
+        run.drop_check(group, k)
+        if trial + 1 < len(trials):
+            run.write(reg(k, REG_SCRAMBLE), trials[trial + 1][0].registers()[REG_SCRAMBLE])
+            run.write(COMMIT, 1 << k)
+
+    run.wait_done()
+    run.outcomes(group)
+    run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_REFUSED | STATUS_DROPPED | STATUS_BUSY)
+    run.write(reg(k, REG_STATUS), STATUS_DROPPED)
+    run.read(reg(k, REG_STATUS), 0, STATUS_DROPPED)
+    run.read(ACTIVE, 0)
+    run.read(COMMIT, 0)
 
 
 # ----------------------------------------------------------------------------
