@@ -131,10 +131,7 @@ part.  18     LLR unit clock gate enable at 1    no output can differ (gated reg
 part.  96     dropped record at hop 0            one cycle later, same state: the
                                                  specification fixes no such timing
 part.  98     readout queue pop inverted         equivalent: a set is never pushed while queued
-part.  110    word ready ignores a drop          open: one RE of a dropped record issues if a
-                                                 swap cuts the bundle within about a cycle of
-                                                 the combiner entering hop 1, with hop 0 empty;
-                                                 no test reaches it yet
+part.  110    word ready ignores a drop          caught since commit 2437a0b (section 2)
 top    3      store re-read held at 0            equivalent: the re-read gets the same words
 top    95     switch rule outside PHASE_RUN      equivalent: the rule is redundant with the
                                                  prefetch wait (40 filler positions tried)
@@ -145,7 +142,48 @@ top    111    combiner r_held load inverted      equivalent: issues are 2 or mor
 
 In one exploratory case with the grant table's repetition count (1) below
 the partition's (2), the unmutated design fired the LLR unit's assertion
-that its parameters changed less than 24 cycles before a repetition. Such
-programming lies outside the supported grants, and whether consistent
-programming can reach the same state was not analysed. The case is not in
-the bench.
+that its parameters changed less than 24 cycles before a repetition. The
+store_limit run programs the same mismatch on purpose, to force a dropped
+bundle, and passes. The exploratory case (one PRB, S = 11, L = 3) was not
+analysed further and is not in the bench.
+
+2 Mutant 110
+============
+
+Partition mutant 110 issues one RE of a dropped record in the cycle after
+the drop. It shows only when the drop falls within about a cycle of the
+combiner opening hop 1 of a repetition, with hop 0 holding DMRS alone. A
+swap cannot cut a bundle at the top with consistent programming, because
+the grant table holds a commit until the repetitions are used up. The drop
+comes instead from section 4 of the specification: the next slot's ingest
+reaches RE-buffer words that the slot before has not released, so that
+slot's bundle is dropped.
+
+The bench's twelve runs are the most that the design check allows, so the
+sweep was added to the swaps run (commit 2437a0b). On carrier 0 it sends 40
+pairs of single-slot bundles (one PRB, MCS 1, S = 11, L = 3, DMRS in
+symbols 11 and 13), with the second marker 6 to 25 cycles after the first,
+each delay in both cycle phases. After each pair the bench reads the
+dropped count, which may rise by at most one. A dropped bundle must not
+have started its packet, every other bundle must give its exact packet,
+and both outcomes must occur (25 dropped and 15 kept). The swaps run grew
+from 28,901 to 79,171 cycles.
+
+With the mutant the bench fails ("counts 18 dropped bundles, expected 16 or
+17"), and later packets differ. The function checks were run again on
+commit 2437a0b at both levels (run 12, `--only
+design,bench,coverage,mutants,gatesim`), and all passed. The following
+table gives their figures against runs 10 and 11.
+
+==========================  ====================  ====================
+Figure                      pusch_carrier         pusch_top
+==========================  ====================  ====================
+Mutants, all                27/30, unchanged      29/30, unchanged
+Mutants, control            17/20 to 18/20        17/20, unchanged
+Coverage, lines             98.6% to 98.7%        98.8% to 98.9%
+Coverage, branches          97.9% to 98.0%        98.0% to 98.1%
+Bench, gatesim              pass                  pass
+==========================  ====================  ====================
+ The margin is thin: about four of the 40
+pairs fall in the window that shows the mutant, so a later change of the
+bench's timing could lose the catch without a check failing.

@@ -26,6 +26,7 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 9     pusch_top      sign-off          545b17c    +65.3    0          +13.9   0.2%      0      214,405 die   007_signoff_pass.rst
 10    pusch_carrier  sign-off PASS     58c81a5    +18.3    0          +13.2   0         0      22,498 die    008_both_levels_pass.rst
 11    pusch_top      sign-off PASS     58c81a5    +44.2    0          +14.1   0.2%      0      214,405 die   008_both_levels_pass.rst
+12    both           function checks   2437a0b    --       --         --      --        --     --            008_both_levels_pass.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -36,3 +37,7 @@ it changed the RTL.
 
 Note 3: runs 10 and 11 come from one call of `make signoff`, which rebuilt
 both levels from the committed files before the sign-off runs.
+
+Note 4: run 12 repeats only the design, bench, coverage, mutant and gate
+simulation checks, after a bench change; the layouts are those of runs 10
+and 11.

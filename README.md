@@ -41,25 +41,29 @@ The following table gives the targets against the measured results of runs
 | Outline, channels                    | 3:1, at most 10 um |                       | 2.995:1, 8.48 to 9.98 um |
 | SLVT share of cells                  | at most 32%        | 17.4%                 | 24.9%, 17.9% in all   |
 | Scan shift, every chain              | no wrong bit       | 4 chains of 1,772     | 8 of 7,659 or 7,660   |
-| Mutants, all and control             | 85% and 70%        | 27/30, 17/20          | 29/30, 17/20          |
-| Coverage, lines and branches         | 90%                | 98.6%, 97.9%          | 98.8%, 98.0%          |
+| Mutants, all and control (2)         | 85% and 70%        | 27/30, 18/20          | 29/30, 17/20          |
+| Coverage, lines and branches (2)     | 90%                | 98.7%, 98.0%          | 98.9%, 98.1%          |
 
 (1) Paths through the fakeram macros rest on their typical-only views and
 are estimates.
+(2) From run 12, the function checks repeated on commit 2437a0b after the
+bench gained a sweep for a surviving mutant.
 
 Open:
 
 - Section 2 of the specification lists a stall with inconsistent LDPC
   parameters (two interleaver rows closer than 16 positions).
-- Ten mutants survive at the two levels, within the bars. Run record 008
-  gives each one's analysis: eight show no output difference and are taken
-  as equivalent by reading the RTL, not by proof, one (partition 96) only
-  shifts a cycle that the specification leaves free, and partition mutant
-  110 is open, since no test yet reaches the narrow swap timing that shows
-  it.
+- Nine mutants survive at the two levels, within the bars. Run record 008
+  gives each one's analysis. Eight show no output difference in any bench
+  run: seven are taken as equivalent by reading the RTL, not by proof, and
+  partition 96 only delays an internal step by a cycle. Top 98 changes APB
+  read data only while PSEL is low, where APB defines no value. Partition
+  mutant 110 is caught since commit 2437a0b, with a thin timing margin that
+  the record describes.
 - An exploratory case with the grant table's repetition count below the
-  partition's fired an RTL assertion of the LLR unit. That programming is
-  outside the supported grants, and the case was not analysed further.
+  partition's (one PRB, S = 11, L = 3) fired an RTL assertion of the LLR
+  unit. The store_limit run uses the same mismatch to force a drop and
+  passes; the exploratory case was not analysed further.
 - The project writes no clock-pin slew check, because the constraints set
   no slew limit; the sign-off command's electrical check holds every pin to
   0.32 ns.
