@@ -30,3 +30,7 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_re"   # FIGURE cycles_per_re from the sustained workload
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"          # outline at 53% utilization of the frozen netlist
+max = 22500

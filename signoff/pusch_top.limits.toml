@@ -80,3 +80,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_re"   # FIGURE cycles_per_re from the sustained workload
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"          # 3:1 outline around eight partitions, channels at most 10 um
+max = 214500
