@@ -410,23 +410,32 @@ area of a partition is 8,778 um2 (five 16.72 x 84.0 um, two 16.72 x 42.0 um
 and one 8.36 x 42.0 um).
 
 The first synthesis replaced the plan's estimate of 3,500 um2 of cells by
-6,590 um2 (run 1, with scan flops), so the core is 8,778 + 6,590 / 0.53 =
-21,216 um2. The partition's height is not free, because two rows of four
-partitions with their channels must make a 3:1 top. With channels c and a
-core margin m, 4 (Pw + 2m) + 5c = 3 (2 (Ph + 2m) + 3c), and the core area
-fixes Pw Ph. Rounded down to whole multiples of eight rows, so that the
-mirrored copies stay on the M4 track grid, this gives the outline in the
-following table (run 3).
+6,590 um2 (run 1, with scan flops). The outline was fixed at RTL freeze from
+the frozen netlist, whose cells take 6,574 um2 with their scan twins (run
+10), so the core is 8,778 + 6,574 / 0.53 = 21,182 um2. The partition's
+height is not free, because two rows of four partitions with their channels
+must make a 3:1 top. With channels c and a core margin m, 4 (Pw + 2m) + 5c =
+3 (2 (Ph + 2m) + 3c), and the core area fixes Pw Ph. The core height is
+rounded down to a whole multiple of eight rows (424 rows), so that the
+mirrored copies stay on the M4 track grid, and the width up to whole sites
+(3,427). The floorplan scripts take the outline in the following table as
+given. A later netlist changes only the utilization, which the utilization
+check reports against the 53%.
 
 ==================  =================  ===================================
 Item                Value              Note
 ==================  =================  ===================================
-Partition die       189.65 x 118.80    um, core 185.33 x 114.48
-Core area           21,216 um2         macros 8,778 um2
-Utilization         52.98%             the plan's definition, target 53%
-Top die             801.8 x 267.6      um, 2.997:1
+Partition die       189.378 x 118.800  um, 22,498 um2, core margin 2.16 um
+Partition core      185.058 x 114.480  um, 21,185 um2, macros 8,778 um2
+Utilization         52.99%             frozen netlist, target 53%
+Top die             801.360 x 267.552  um, 214,405 um2, 2.995:1
 Channels            8.64 and 9.98      um, between columns and rows
 ==================  =================  ===================================
+
+The top's row channels are 10 um rounded down to the 0.048 um M4 grid, and
+its column channels are what a 3:1 die leaves (9.03 um), rounded down to
+the 0.432 um grid of sites and M5 tracks. The east channel takes the
+remainder of the die width (8.91 um).
 
 The height leaves a strip of about 30 um above the 84 um macros, which
 holds the register bus and the combiner's outputs.

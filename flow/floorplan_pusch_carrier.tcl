@@ -40,8 +40,9 @@ set llr_banks    [macros_named $llr_macros fakeram_256x64 2]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Utilization counts the cells of the netlist with their scan twins, before
-# taps, tree and repair, over the core less the macros.
+# The outline is fixed, so the cell area only sets the utilization that is
+# reported here. It counts the cells with their scan twins, before taps, tree
+# and repair, over the core less the macros.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -57,23 +58,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# Two rows of four partitions with channels c between and around them make
-# the top's aspect ratio a when the partition is a (2 Ph + 3 c) / 4 - 5 c / 4
-# wide. With the core area fixed by the utilization, that sets the height.
-set core_area   [expr {$macro_area + $cell_area / $utilization}]
-set slope       [expr {$top_aspect_ratio / 2.0}]
-set offset      [expr {(4 * $top_aspect_ratio * $core_margin + (3 * $top_aspect_ratio - 5) * $top_channel) / 4.0 - 2 * $core_margin}]
-set core_height [expr {(-$offset + sqrt($offset * $offset + 4 * $slope * $core_area)) / (2 * $slope)}]
-# Whole multiples of eight rows keep the outline on the M4 track grid
-# (0.048 um), so that mirrored copies in the top stay on track.
-set core_rows   [expr {8 * int(floor($core_height / $row_height / 8))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width  [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_rows   [expr {round($core_height / $row_height)}]
+set core_sites  [expr {round($core_width / $site_width)}]
+if {abs($core_rows * $row_height - $core_height) > 1e-6 || $core_rows % 8 != 0} {
+    error [format "core height %.3f um is not a whole multiple of eight rows" $core_height]
+}
+if {abs($core_sites * $site_width - $core_width) > 1e-6} {
+    error [format "core width %.3f um is not a whole number of sites" $core_width]
+}
 if {$core_height < $macro_column_height} {
     error [format "core height %.2f um leaves no room above the macros" $core_height]
 }
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 set core_llx    $core_margin
 set core_lly    $core_margin
 set core_urx    [expr {$core_margin + $core_width}]
@@ -85,8 +82,8 @@ initialize_floorplan -site $site_name \
 source $tracks_file
 set_layers
 
-puts [format "floorplan: cells %.1f um2 with scan twins, macros %.1f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2 with scan twins, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 
 # ----------------------------------------------------------------------------
 # Macro placement

@@ -32,10 +32,13 @@ set partition_height [expr {double([$master getHeight]) / $dbu}]
 set x_grid 0.432
 set y_grid 0.048
 
-set row_gap     [snap_down $row_channel $y_grid]
-set die_height  [expr {2 * $partition_height + 3 * $row_gap}]
-set column_gap  [expr {($aspect_ratio * $die_height - 4 * $partition_width) / 5}]
-set column_gap  [snap_down [expr {min($column_gap, $max_channel - $x_grid)}] $x_grid]
+# The die is fixed at RTL freeze. The channels share what the partitions
+# leave, rounded down to the grid, and the east channel takes the rest.
+set row_gap     [expr {($die_height - 2 * $partition_height) / 3}]
+set column_gap  [snap_down [expr {($die_width - 4 * $partition_width) / 5}] $x_grid]
+if {abs($row_gap - [snap_down $row_gap $y_grid]) > 1e-6} {
+    error [format "rows %.3f um apart are off the %.3f um grid" $row_gap $y_grid]
+}
 if {$column_gap < 2 * $macro_halo} {
     error [format "partitions %.2f um wide leave %.2f um channels" $partition_width $column_gap]
 }
@@ -43,7 +46,12 @@ set column_x {}
 for {set column 0} {$column < 4} {incr column} {
     lappend column_x [snap_up [expr {$column_gap + $column * ($partition_width + $column_gap)}] $x_grid]
 }
-set die_width [snap_up [expr {[lindex $column_x 3] + $partition_width + $column_gap}] $x_grid]
+set east_gap [expr {$die_width - [lindex $column_x 3] - $partition_width}]
+foreach gap [list $row_gap $column_gap $east_gap] {
+    if {$gap > $max_channel + 1e-6 || $gap < 2 * $macro_halo} {
+        error [format "a channel of %.3f um is outside %.2f to %.1f um" $gap [expr {2 * $macro_halo}] $max_channel]
+    }
+}
 set core_margin 1.08
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

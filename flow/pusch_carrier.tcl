@@ -5,13 +5,15 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set utilization     0.53
+# Outline fixed at RTL freeze, from the frozen netlist at 53% utilization.
+# Eight rows of cells in y and whole sites in x keep mirrored copies in the
+# top on the M4 track grid.
+set die_width       189.378
+set die_height      118.800
 set core_margin     2.16
+set planned_utilization 0.53
 
-# The outline is shaped for the top's 3:1 rectangle with 10 um channels, and
-# keeps at least this much height for the strip above the macros.
-set top_aspect_ratio    3.0
-set top_channel         10.0
+# Height kept for the strip above the macros
 set macro_column_height 92.0
 set macro_halo      0.54
 set hold_keepout    2.7

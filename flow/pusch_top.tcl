@@ -10,7 +10,10 @@
 # faces the spine.
 set partition_master pusch_carrier
 set partition_names  {g_carrier[%d].u_carrier}
-set row_channel      10.0
+# Outline fixed at RTL freeze: two rows of four partitions, 3:1, with
+# channels of at most 10 um between them and along every edge.
+set die_width        801.360
+set die_height       267.552
 set max_channel      10.0
 set aspect_ratio     3.0
 set macro_halo       1.08

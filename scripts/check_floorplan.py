@@ -246,9 +246,9 @@ def is_macro(masters, master):
 
 
 def check_utilization(report, settings, design, masters):
-    if "utilization" not in settings:
+    if "planned_utilization" not in settings:
         return
-    target = float(settings["utilization"])
+    target = float(settings["planned_utilization"])
     units2 = design["units"] ** 2
     cells = 0.0
     macros = 0.0
@@ -261,7 +261,7 @@ def check_utilization(report, settings, design, masters):
             cells += size
     core = area(core_box(design)) / units2
     measured = cells / (core - macros)
-    report.result("utilization", target - 0.01 <= measured <= target + 0.002,
+    report.result("utilization", abs(measured - target) <= 0.005,
                   f"{100 * measured:.2f}% of the core less macros at the floorplan, target {100 * target:.1f}%"
                   f" ({cells:.0f} um2 of cells, {core:.0f} um2 core, {macros:.0f} um2 macros)")
 

@@ -2,7 +2,7 @@
 # settings.tcl : settings of the bad floorplan case
 # ============================================================================
 
-set utilization        0.53
+set planned_utilization 0.53
 set macro_halo         0.54
 set hold_keepout       2.7
 set macro_orientations {N FN}
