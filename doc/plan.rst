@@ -486,6 +486,67 @@ from an input pin to its register and from a register to an output pin
 inside the partition, after the 27 ps uncertainty. Every partition input
 goes straight to a register, and every output comes straight from one.
 
+7.4 Cell count
+--------------
+
+The plan counted 26,000 cells for a partition and 13,000 for the top's own
+logic, from an estimate of 3,500 um2 of partition cells. The frozen netlist
+(run 10) has 44,226 cells and 6,058 um2 at synthesis in a partition, and
+14,906 cells and 2,283 um2 in the top. The corrected planned size is that
+netlist. Layout then adds taps, the clock tree and repair buffers, which
+bring a partition to 49,611 placed cells without taps (2,819 cells from
+setup repair, 2,332 hold buffers, 275 clock buffers, 142 port buffers) and
+the top to 28,762 (5,361 slew and 3,877 setup repair buffers on the long
+channel wires, 3,014 hold buffers, 1,104 input buffers, 230 clock buffers).
+
+The following table gives a partition's synthesized cells by unit. Each
+logic cell is counted with the nearest register or memory that it feeds,
+so logic shared between units goes to one of them.
+
+============================  ======  =========  ========  =====
+Unit                          Cells   Registers  Area um2  Share
+============================  ======  =========  ========  =====
+LLR unit (u_llr_unit)         12,791  2,105      1,747.6   28.9%
+Combiner (u_combiner)         12,814  1,061      1,659.2   27.4%
+Phase tracker                 5,685   1,036      806.9     13.3%
+DMRS estimator                4,726   829        673.1     11.1%
+Registers (u_regs)            2,280   676        336.7     5.6%
+Sequencer                     2,441   628        357.4     5.9%
+Scale unit                    1,206   306        183.9     3.0%
+Readout                       1,225   251        167.7     2.8%
+RE ingest                     585     193        95.3      1.6%
+SRAM wrappers and the rest    473     6          29.6      0.5%
+Total                         44,226  7,091      6,057.5   100%
+============================  ======  =========  ========  =====
+
+Two units are well above an even share, and both follow from the pipeline.
+The combiner holds LANES = 2 lanes of four complex branch products and the
+scale multiply, each a two-stage multiplier with its pipeline registers,
+which alone is about 10,000 cells. The LLR unit holds the interleaver's row
+registers (944 registers and 4,434 cells in its row logic), the exit and
+repetition-start stages and the demapper, because it writes one packed LLR
+word a cycle per row into the two LLR banks.
+
+The top's own cells divide as follows (same counting).
+
+============================  ======  =========  ========  =====
+Unit                          Cells   Registers  Area um2  Share
+============================  ======  =========  ========  =====
+RE extractors, carrier feeds  6,893   2,368      1,113.9   48.8%
+LLR merge                     4,512   1,173      641.1     28.1%
+Grant table                   2,074   606        302.2     13.2%
+Register fabric               833     235        139.3     6.1%
+APB bridge and synchronizers  571     171        81.1      3.6%
+Resets and the rest           23      16         5.0       0.2%
+Total                         14,906  4,569      2,282.7   100%
+============================  ======  =========  ========  =====
+
+The extractors hold each carrier's RE word and link registers across the
+two beats of the RE link, and the merge holds eight LLR gearboxes, so both
+grow with the number of carriers. No register of either level is without a
+load or has a constant data input (scripts/unit_cells.py on the synthesized
+netlists of run 10), so every cell serves the function.
+
 8 Clocking and power
 ====================
 

@@ -56,6 +56,12 @@ check-utilization:
 	$(PYTHON) scripts/utilization.py --platform $(PLATFORM_DIR) --target $(UTILIZATION_PCT) \
 	    --floorplan build/pusch_carrier/floorplan.def --final build/pusch_carrier/$(CHECK_STAGE).def
 
+# Synthesized cells by unit, with no unread or constant register
+check-unit-cells:
+	$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) --netlist build/pusch_carrier/synth/synth.v
+	$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) --netlist build/pusch_top/synth/synth.v \
+	    --block pusch_carrier
+
 check-channels:
 	$(PYTHON) scripts/channel_widths.py --platform $(PLATFORM_DIR) --def build/pusch_top/$(CHECK_STAGE).def \
 	    --partition pusch_carrier --lef $(CARRIER_LEF) --max $(CHANNEL_MAX_UM) --count $(PARTITIONS)
@@ -211,17 +217,19 @@ check-cases: $(CELL_MODELS)
 	    echo "reset_xcheck: the unreset valid was not caught"; exit 1; fi
 	@echo "reset_xcheck: the bad input was caught"
 	$(call expect_failure,flat_timing,$(call flat_timing,$(FLAT_BAD),FF,func,$(CHECKS)/cases/flat_hold.rpt))
+	$(call expect_failure,unit_cells,$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) \
+	    --netlist tests/cases/unread_register/synth.v)
 	$(call expect_failure,latency_bounds,$(PYTHON) scripts/latency_bounds.py \
 	    --log tests/cases/late_llr/latency.log --west-max $(WEST_TO_BUFFER_MAX) --llr-max $(READ_TO_LLR_MAX))
 
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-checks: check-slvt check-utilization check-channels check-scan check-xcheck check-latency check-flat-timing \
+checks: check-slvt check-utilization check-unit-cells check-channels check-scan check-xcheck check-latency check-flat-timing \
     check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
-.PHONY: checks check-slvt check-utilization check-channels check-scan check-scan-pusch_carrier \
+.PHONY: checks check-slvt check-utilization check-unit-cells check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
     check-latency-rtl check-flat-timing check-cases
