@@ -37,6 +37,13 @@ set reset_sync_reach   12.0
 # timing repair would otherwise drag a few link registers east.
 set kept_in_place      $extractor_cells
 
+# Close views for the layout pictures: the west channel with the extractors
+# and the spine's west junction, and the merge in the east channel.
+set picture_views {
+    west {0 104 60 164}
+    east {741.36 104 801.36 164}
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
