@@ -11,6 +11,7 @@ include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/narrow_checks.mk
 include flow/signoff.mk
 
 SIGNOFF := signoff run
@@ -18,7 +19,7 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-cases
+ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-cases check-pin-cases
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels

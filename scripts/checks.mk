@@ -169,18 +169,20 @@ FLAT_BAD      = FLAT_TOP=flat_top FLAT_BLOCK=flat_block FLAT_SDC=$(FLAT_CASE)/cl
 # $(call flat_timing,FILES,CORNER,MODE,REPORT)
 flat_timing = $(1) FLAT_CORNER=$(2) SIGNOFF_MODE=$(3) FLAT_REPORT=$(4) $(LAYOUT) scripts/flat_timing.tcl
 
+# $(call flat_check,CORNER,MODE,TARGET_PREFIX,FILES_VARIABLE,FOLDER)
 define flat_check
-check-flat-$(1)-$(2):
-	@mkdir -p $(CHECKS)/flat
-	@$$(call flat_timing,$$(FLAT_LEVELS),$(1),$(2),$$(CHECKS)/flat/$(1)_$(2).rpt) \
-	    > $$(CHECKS)/flat/$(1)_$(2).log 2>&1; \
-	status=$$$$?; grep -E '^(flat_timing:|parasitics:|setup |hold )' $$(CHECKS)/flat/$(1)_$(2).log; \
-	if [ $$$$status -ne 0 ] || ! grep -q '^flat_timing: pass' $$(CHECKS)/flat/$(1)_$(2).log; then \
-	    tail -5 $$(CHECKS)/flat/$(1)_$(2).log; echo "flat_timing: FAIL, $(1) $(2) (exit $$$$status)"; exit 1; fi
+$(3)-$(1)-$(2):
+	@mkdir -p $(5)
+	@$$(call flat_timing,$$($(4)),$(1),$(2),$(5)/$(1)_$(2).rpt) \
+	    > $(5)/$(1)_$(2).log 2>&1; \
+	status=$$$$?; grep -E '^(flat_timing:|parasitics:|setup |hold )' $(5)/$(1)_$(2).log; \
+	if [ $$$$status -ne 0 ] || ! grep -q '^flat_timing: pass' $(5)/$(1)_$(2).log; then \
+	    tail -5 $(5)/$(1)_$(2).log; echo "flat_timing: FAIL, $(1) $(2) (exit $$$$status)"; exit 1; fi
 
-.PHONY: check-flat-$(1)-$(2)
+.PHONY: $(3)-$(1)-$(2)
 endef
-$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_check,$(corner),$(mode)))))
+$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval \
+    $(call flat_check,$(corner),$(mode),check-flat,FLAT_LEVELS,$(CHECKS)/flat))))
 
 check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat-$(corner)-$(mode)))
 
