@@ -4,7 +4,7 @@
 
 NARROW          ?= build/narrow
 NARROW_TOP      := $(NARROW)/pusch_top
-NARROW_CHECKS   := $(CHECKS)/narrow
+NARROW_CHECKS   := $(CHECKS)/$(notdir $(NARROW))
 NARROW_NETLISTS := $(NARROW_CHECKS)/netlists/$(subst /,_,$(CHECK_STAGE))
 
 # The partition is checked from the narrowed build only where the revision
