@@ -79,7 +79,8 @@ It runs the sign-off command's lock, design and bench checks at both
 levels, the reference model's self-test and the LLR write-back sweep, the
 flow of `pusch_carrier` through global placement with its constraint,
 macro and supply checks, the equivalence proof of that netlist against the
-RTL, the early constraint checks of both levels and the floorplan check.
+RTL, the early constraint checks of both levels, the floorplan check and
+the bad cases of the pin comparison.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off; only SIGNOFF PASS is signed off), Verilator, Yosys,
@@ -89,6 +90,13 @@ are listed in tools/README.rst; everything that names them is in tools/.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the
 sign-off command and the project's own check scripts. It runs outside CI.
+
+`make checks-narrow` runs the project's checks on the narrowed revision in
+build/narrow/: the pin comparison against the base, partition utilization
+(56% at most), channel widths, scan shift, four-state reset, latency bounds
+and flat timing. Where build/narrow/pusch_carrier is absent, the base
+partition is used. It builds nothing, and a missing narrowed file fails its
+check.
 
 ## Layout
 
