@@ -69,7 +69,12 @@ set_timing_derate -late  1.05 -net_delay
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Drivers are left out while the timing views are written, because
+# write_timing_model would count the driver into every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Port budgets
