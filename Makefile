@@ -10,6 +10,7 @@ include tools/equiv.mk
 include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include flow/signoff.mk
 
