@@ -10,11 +10,13 @@ Sanukite-PUSCH Integration Notes
 =======
 
 `pusch_top` is a hard block for the DU baseband SoC in ASAP7. It contains
-eight copies of the hardened partition `pusch_carrier` and is delivered as
-a routed database with GDS, an abstract (LEF), Liberty timing views at SS,
-TT and FF, the final netlist, parasitics (SPEF) and the SDC of each mode.
-The narrowed revision has the same netlist in an outline 2% narrower, with
-the east pins moved with the edge.
+eight copies of the hardened partition `pusch_carrier` and is delivered in
+two revisions. The base revision is the layout that was signed off. The
+narrowed revision has the same netlist in an outline 2% narrower, with the
+east pins moved with the edge. Each revision is delivered at both levels as
+a routed database with DEF and GDS, an abstract (LEF), Liberty timing views
+at SS, TT and FF, the final netlist, parasitics (SPEF) and the SDC of each
+mode, as listed in section 9.
 
 2 Clocks, resets and modes
 ==========================
@@ -50,16 +52,339 @@ apb_*                4.5 ns       On pclk, south edge, west half
 scan and test        4.5 ns       South edge, west half
 ===================  ===========  ==============================================
 
-4 Power
+In the delivered SDC the mean arrival is represented by the clock pin of the
+register nearest to it (``set_input_delay -reference_pin``). That pin exists
+only in the block's own netlist, so the SDC serves timing of the block on its
+netlist and SPEF, and the Liberty views serve the parent's timing.
+
+4 Base revision
+===============
+
+The tables of this section and of section 5 are generated from the final
+DEF and the Liberty views of the revision by ``scripts/integration_tables.py``
+(``make integration-tables-base``), and must not be edited by hand.
+
+4.1 Outline
+-----------
+
+.. generated base outline
+
+The following table gives the die of each level in the base revision, from the
+final DEF.
+
+=================  ==========  ===========  ==========  =======
+Level              Width (um)  Height (um)  Area (um2)  Aspect
+=================  ==========  ===========  ==========  =======
+``pusch_carrier``  189.378     118.800      22,498      1.594:1
+``pusch_top``      801.360     267.552      214,405     2.995:1
+=================  ==========  ===========  ==========  =======
+
+.. end generated
+
+4.2 Pins of the block
+---------------------
+
+.. generated base pins pusch_top
+
+The following table gives the 1,225 signal pins of ``pusch_top`` in the base
+revision by edge, from the final DEF. Positions are pin centres along the edge,
+measured from the south-west corner of the die.
+
+=====  ====================  =========  =====  =====  =========  =======
+Edge   Pins                  Direction  Count  Layer  From (um)  To (um)
+=====  ====================  =========  =====  =====  =========  =======
+east   ``llr_tdata[63:0]``   output     64     M4 M6  110.700    156.684
+east   ``llr_tid[2:0]``      output     3      M4 M6  134.288    135.756
+east   ``llr_tlast``         output     1      M4     134.988    134.988
+east   ``llr_tready``        input      1      M4     136.332    136.332
+east   ``llr_tvalid``        output     1      M6     136.336    136.336
+south  ``apb_paddr[15:0]``   input      16     M5 M7  9.996      205.644
+south  ``scan_in[7:0]``      input      8      M5 M7  61.164     390.544
+south  ``scan_out[7:0]``     output     8      M5 M7  62.220     390.672
+south  ``pclk``              input      1      M5     197.292    197.292
+south  ``apb_pwdata[31:0]``  input      32     M5 M7  197.388    201.516
+south  ``presetn``           input      1      M5     199.020    199.020
+south  ``apb_penable``       input      1      M5     201.612    201.612
+south  ``apb_psel``          input      1      M7     201.616    201.616
+south  ``apb_pready``        output     1      M5     201.804    201.804
+south  ``apb_pwrite``        input      1      M7     202.128    202.128
+south  ``apb_pslverr``       output     1      M7     202.896    202.896
+south  ``apb_prdata[31:0]``  output     32     M5 M7  203.536    208.140
+south  ``test_mode``         input      1      M5     308.076    308.076
+south  ``scan_en``           input      1      M5     368.940    368.940
+west   ``re7_valid``         input      1      M4     9.996      9.996
+west   ``re7_sym``           input      1      M4     10.092     10.092
+west   ``re7_slot``          input      1      M4     10.188     10.188
+west   ``re7_data[127:0]``   input      128    M4     10.284     22.476
+west   ``re6_valid``         input      1      M6     33.424     33.424
+west   ``re6_sym``           input      1      M6     33.552     33.552
+west   ``re6_slot``          input      1      M6     33.680     33.680
+west   ``re6_data[127:0]``   input      128    M6     33.808     50.064
+west   ``re5_valid``         input      1      M4     65.484     65.484
+west   ``re5_sym``           input      1      M4     65.580     65.580
+west   ``re5_slot``          input      1      M4     65.676     65.676
+west   ``re5_data[127:0]``   input      128    M4     65.772     77.964
+west   ``re4_valid``         input      1      M4     97.644     97.644
+west   ``re4_sym``           input      1      M4     97.740     97.740
+west   ``re4_slot``          input      1      M4     97.836     97.836
+west   ``re4_data[127:0]``   input      128    M4     97.932     110.124
+west   ``clk``               input      1      M4     128.844    128.844
+west   ``rst_n``             input      1      M6     130.064    130.064
+west   ``re3_valid``         input      1      M4     157.452    157.452
+west   ``re3_sym``           input      1      M4     157.548    157.548
+west   ``re3_slot``          input      1      M4     157.644    157.644
+west   ``re3_data[127:0]``   input      128    M4     157.740    169.932
+west   ``re2_valid``         input      1      M4     186.444    186.444
+west   ``re2_sym``           input      1      M4     186.540    186.540
+west   ``re2_slot``          input      1      M4     186.636    186.636
+west   ``re2_data[127:0]``   input      128    M4     186.732    198.924
+west   ``re1_valid``         input      1      M4     216.396    216.396
+west   ``re1_sym``           input      1      M4     216.492    216.492
+west   ``re1_slot``          input      1      M4     216.588    216.588
+west   ``re1_data[127:0]``   input      128    M4     216.684    228.876
+west   ``re0_valid``         input      1      M4     243.660    243.660
+west   ``re0_sym``           input      1      M4     243.756    243.756
+west   ``re0_slot``          input      1      M4     243.852    243.852
+west   ``re0_data[127:0]``   input      128    M4     243.948    256.140
+=====  ====================  =========  =====  =====  =========  =======
+
+.. end generated
+
+4.3 Pins of the partition
+-------------------------
+
+.. generated base pins pusch_carrier
+
+The following table gives the 145 signal pins of ``pusch_carrier`` in the base
+revision by edge, from the final DEF. Positions are pin centres along the edge,
+measured from the south-west corner of the die.
+
+=====  ===================  =========  =====  =====  =========  =======
+Edge   Pins                 Direction  Count  Layer  From (um)  To (um)
+=====  ===================  =========  =====  =====  =========  =======
+north  ``test_mode``        input      1      M5     2.220      2.220
+north  ``scan_in[3:0]``     input      4      M5     52.524     53.484
+north  ``scan_out[3:0]``    output     4      M5     52.716     53.580
+north  ``rst_n``            input      1      M5     52.908     52.908
+north  ``scan_en``          input      1      M5     63.084     63.084
+north  ``cfg_addr[8:0]``    input      9      M5     63.180     63.948
+north  ``cfg_rdata[15:0]``  output     16     M5     64.044     67.500
+north  ``cfg_rvalid``       output     1      M5     64.620     64.620
+north  ``cfg_wdata[15:0]``  input      16     M5     64.812     67.212
+north  ``cfg_sel``          input      1      M5     65.580     65.580
+north  ``cfg_valid``        input      1      M5     65.676     65.676
+north  ``cfg_write``        input      1      M5     67.308     67.308
+north  ``clk``              input      1      M5     93.708     93.708
+north  ``llr_data[15:0]``   output     16     M5     150.156    179.340
+north  ``llr_last``         output     1      M5     150.252    150.252
+north  ``llr_ready``        input      1      M5     150.348    150.348
+north  ``llr_valid``        output     1      M5     150.444    150.444
+south  ``re_data[63:0]``    input      64     M5     18.924     24.972
+south  ``re_valid``         input      1      M5     25.260     25.260
+south  ``re_sym``           input      1      M5     42.252     42.252
+south  ``re_slot``          input      1      M5     42.348     42.348
+south  ``re_first``         input      1      M5     43.884     43.884
+south  ``re_swap``          input      1      M5     45.132     45.132
+=====  ===================  =========  =====  =====  =========  =======
+
+.. end generated
+
+4.4 Supply pins
+---------------
+
+.. generated base supplies
+
+The following table gives the supply pins of both levels in the base revision,
+from the final DEF. Pitch is the distance between neighbouring straps of one
+net.
+
+=================  ===  =====  ==========  ======  ==========  ==========
+Level              Net  Layer  Direction   Straps  Width (um)  Pitch (um)
+=================  ===  =====  ==========  ======  ==========  ==========
+``pusch_carrier``  VDD  M6     horizontal  22      0.288       5.4
+``pusch_carrier``  VSS  M6     horizontal  22      0.288       5.4
+``pusch_top``      VDD  M7     vertical    148     0.544       5.4
+``pusch_top``      VSS  M7     vertical    148     0.544       5.4
+=================  ===  =====  ==========  ======  ==========  ==========
+
+.. end generated
+
+4.5 Clock insertion delay
+-------------------------
+
+.. generated base insertion
+
+The following table gives the clock insertion delay that each Liberty view of
+the base revision carries, for a rising edge at an input transition of 20 ps.
+Every figure is an estimate, because the SRAM clock pins load the tree with
+their typical view at every corner, and the figures of ``pusch_top`` also rest
+on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      187.5     212.0
+``pusch_carrier``  clk    TT      138.4     161.6
+``pusch_carrier``  clk    FF      110.9     133.2
+``pusch_top``      clk    SS      469.9     522.0
+``pusch_top``      pclk   SS      154.7     165.8
+``pusch_top``      clk    TT      357.4     405.0
+``pusch_top``      pclk   TT      122.4     128.9
+``pusch_top``      clk    FF      293.7     338.0
+``pusch_top``      pclk   FF      102.5     107.8
+=================  =====  ======  ========  ========
+
+.. end generated
+
+5 Narrowed revision
+===================
+
+The narrowed revision is built from the same netlists as the base. Where
+its build holds no partition of its own, the base partition and its views
+serve it, and the partition tables of this section then repeat those of
+section 4. The tables are filled by ``make integration-tables-narrow`` once
+the narrowed layouts exist.
+
+5.1 Outline
+-----------
+
+.. generated narrow outline
+
+The narrowed layouts have not been built, so this table is not filled yet.
+
+.. end generated
+
+5.2 Pins of the block
+---------------------
+
+.. generated narrow pins pusch_top
+
+The narrowed layouts have not been built, so this table is not filled yet.
+
+.. end generated
+
+5.3 Pins of the partition
+-------------------------
+
+.. generated narrow pins pusch_carrier
+
+The narrowed layouts have not been built, so this table is not filled yet.
+
+.. end generated
+
+5.4 Supply pins
+---------------
+
+.. generated narrow supplies
+
+The narrowed layouts have not been built, so this table is not filled yet.
+
+.. end generated
+
+5.5 Clock insertion delay
+-------------------------
+
+.. generated narrow insertion
+
+The narrowed layouts have not been built, so this table is not filled yet.
+
+.. end generated
+
+6 Power
 =======
 
 The block's supply pins are the M7 straps over the whole die, which the
-parent grid joins from above. The block uses no metal above M7. The static
+parent grid joins from above. The block uses no metal above M7. Inside the
+block the straps join the partitions' own M6 supply pins. The static
 IR-drop budget inside the block is 1.5% a rail, so the parent must keep its
 own share of the 3% limit below 1.5%.
 
-5 Software
-==========
+6.1 Power feed
+--------------
+
+The supply feed that the static IR-drop analysis assumes will be described
+in this section.
+
+7 Estimates
+===========
+
+The SRAM macros (fakeram) have a typical view only. The SS and FF analyses
+read that view at every corner and double the derate on the macros (10%
+early and late), and the macros have no layout. Figures that rest on them,
+or on a partition's abstract in place of its layout, are estimates. The
+following table gives what rests on each.
+
+===========================================  =====================================================
+Figure or view                               Rests on
+===========================================  =====================================================
+Setup and hold slack of paths through an     the SRAMs' typical timing, derated by 10%
+SRAM, at both levels
+Clock insertion delay of every view          the SRAMs' typical clock pin load, at every corner
+(sections 4.5 and 5.5)
+Liberty views and insertion delay of         the partition's LEF and Liberty views, with the
+``pusch_top``                                flat timing across the hierarchy as the check
+Static IR drop of both levels                the SRAM power that the Sanukite-PUSCH
+                                             Specification assumes (section 8)
+GDS of both levels                           no SRAM layout, so the parent must merge the
+                                             memories' own layouts into the SRAM cells
+===========================================  =====================================================
+
+The partition's own Liberty arcs do not pass through an SRAM, because every
+partition port meets a register.
+
+8 Timing views
+==============
+
+Each Liberty view is written from the routed database and its parasitics,
+one corner a session, with the constraints of the functional mode as the
+layout flow applies them. The views differ from the delivered SDC in three
+ways:
+
+- No input has a driving cell, because the model would count the driver
+  into every arc.
+- `scan_en` and `test_mode` carry hold checks only. Their setup matters in
+  mode `shift` alone, which the SDC of that mode times at 10 ns.
+- Exceptions with ``-to`` or ``-through`` are left out of the model. In
+  `pusch_top` these are the multicycle paths to `scan_out` and to the
+  partitions' scan inputs and the bounds of the APB crossing, so the view
+  is tighter than the SDC on those paths.
+
+One set of extraction rules covers ASAP7, so each level has one SPEF, which
+serves SS, TT and FF alike.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views of both revisions under
+``build/handoff/<revision>/<level>/`` and fails when a view of either is
+missing. It needs the narrowed layouts under ``build/narrow/``, and
+``make handoff-base`` writes the base revision alone. The runs table and
+the sign-off figures are copied beside the revisions. The following table
+gives the views of one level and how each is made.
+
+=========================  ==============================================================
+File                       Made by
+=========================  ==============================================================
+<level>.odb, <level>.def   The finish step, after fill, before extraction
+<level>.gds                The finish step, the DEF merged with the cells' layouts (and,
+                           for ``pusch_top``, the partition's GDS) by KLayout
+<level>.lef                ``write_abstract_lef -bloat_occupied_layers`` on the routed
+                           database
+<level>_SS.lib, _TT, _FF   ``write_timing_model``, one corner a session (section 8)
+<level>.v                  ``write_verilog`` in the finish step, with the fill and tap
+                           cells, the SRAMs and, in ``pusch_top``, the partitions as
+                           instances of their own modules
+<level>.spef               ``extract_parasitics`` in the finish step, one set of rules
+<level>_func.sdc,          ``write_sdc`` after the committed constraints are read with the
+<level>_shift.sdc          mode set as sign-off sets it, clocks propagated, on the routed
+                           database and its parasitics
+=========================  ==============================================================
+
+The driving cell in the SDC names no library, so that it is found at every
+corner.
+
+10 Software
+===========
 
 A grant is programmed in two places: the carrier's shadow grant entry at the
 top (GRANT_PRB, GRANT_ALC) and the shadow parameter set of the carrier's

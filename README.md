@@ -90,6 +90,15 @@ are listed in tools/README.rst; everything that names them is in tools/.
 `make signoff` rebuilds both levels from a clean checkout and runs the
 sign-off command and the project's own check scripts. It runs outside CI.
 
+`make handoff` writes the hand-off views of both revisions under
+build/handoff/, from the routed layouts: database, DEF, GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF and the SDC of each mode, with the runs
+table beside them. It fails if any view is missing, and it needs the
+narrowed layouts under build/narrow/, so `make handoff-base` writes the base
+revision alone. `make integration-tables-base` (or `-narrow`) writes the
+outline, pin, supply and clock tables of the integration notes from the
+same files.
+
 ## Layout
 
 | Folder       | Contents                                                  |
