@@ -345,8 +345,8 @@ ways:
 - `scan_en` and `test_mode` carry hold checks only. Their setup matters in
   mode `shift` alone, which the SDC of that mode times at 10 ns.
 - Exceptions with ``-to`` or ``-through`` are left out of the model. In
-  `pusch_top` this concerns the multicycle path to `scan_out`, which the
-  view times in one clk cycle where the SDC of mode `func` allows six.
+  `pusch_top` this concerns the multicycle path to `scan_out`, so the
+  parent must apply the six clk cycles of mode `func` itself.
 
 One set of extraction rules covers ASAP7, so each level has one SPEF, which
 serves SS, TT and FF alike.
