@@ -98,6 +98,15 @@ and flat timing. Where build/narrow/pusch_carrier is absent, the base
 partition is used. It builds nothing, and a missing narrowed file fails its
 check.
 
+`make handoff` writes the hand-off views of both revisions under
+build/handoff/, from the routed layouts: database, DEF, GDS, LEF, Liberty
+at SS, TT and FF, netlist, SPEF and the SDC of each mode, with the runs
+table beside them. It fails if any view is missing, and it needs the
+narrowed layouts under build/narrow/, so `make handoff-base` writes the base
+revision alone. `make integration-tables-base` (or `-narrow`) writes the
+outline, pin, supply and clock tables of the integration notes from the
+same files.
+
 ## Layout
 
 | Folder       | Contents                                                  |
