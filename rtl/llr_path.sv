@@ -26,6 +26,8 @@ module llr_path
   // Bundle control
   input  logic            drop,
   input  logic            drop_set,
+  input  logic            copy,
+  input  logic            copy_set,
   output logic            set_release,
   output logic            set_release_idx,
   output logic            readout_active,
@@ -106,6 +108,8 @@ module llr_path
     .re_ready            (re_ready),
     .drop                (drop),
     .drop_set            (drop_set),
+    .copy                (copy),
+    .copy_set            (copy_set),
     .x_valid             (x_valid),
     .x_tag               (x_tag),
     .x_i                 (x_i),

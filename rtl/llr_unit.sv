@@ -22,6 +22,8 @@ module llr_unit
   output logic               re_ready,
   input  logic               drop,
   input  logic               drop_set,
+  input  logic               copy,
+  input  logic               copy_set,
 
   // Combiner results
   input  logic               x_valid,
@@ -170,6 +172,9 @@ module llr_unit
       if (drop) begin
         next_class[drop_set] <= 2'd0;
         refresh[drop_set]    <= 1'b1;
+      end
+      if (copy) begin
+        refresh[copy_set] <= 1'b1;
       end
     end
   end
@@ -873,15 +878,27 @@ module llr_unit
     issue && phase != PHASE_IDLE |-> !issue_first)
     else $error("llr_unit: first RE inside a repetition");
 
-  // The start positions are recomputed in the background, each set every
-  // 14 cycles, so a set's parameters must be settled for 24 cycles before
-  // its repetition starts.
-  // verilator lint_off TICKCOUNT
-  a_params_settled : assert property (@(posedge clk) disable iff (look_back_off)
+  // The start positions of a set are current again once its fresh flag
+  // rises after a copy into it. These bits only gate an assertion, so
+  // synthesis drops them.
+  bit [1:0] positions_stale = '0;
+  bit [1:0] fresh_before    = '0;
+
+  always_ff @(posedge clk) begin
+    fresh_before <= fresh;
+    for (int s = 0; s < 2; s++) begin
+      if (copy && copy_set == 1'(s)) begin
+        positions_stale[s] <= 1'b1;
+      end else if (fresh[s] && !fresh_before[s]) begin
+        positions_stale[s] <= 1'b0;
+      end
+    end
+  end
+
+  a_positions_current : assert property (@(posedge clk) disable iff (look_back_off)
     issue && phase == PHASE_IDLE
-    |-> (issue_set ? params[1] == $past(params[1], 24) : params[0] == $past(params[0], 24)))
-    else $error("llr_unit: parameters changed less than 24 cycles before the repetition");
-  // verilator lint_on TICKCOUNT
+    |-> !positions_stale[issue_set] || (fresh[issue_set] && !fresh_before[issue_set]))
+    else $error("llr_unit: repetition started on start positions of replaced parameters");
 
   a_issue_candidate : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     issue && phase == PHASE_IDLE && readout_busy |-> issue_set == candidate_set)

@@ -374,6 +374,8 @@ module pusch_carrier
     .re_ready        (re_ready),
     .drop            (drop),
     .drop_set        (drop_set),
+    .copy            (copy),
+    .copy_set        (copy_set),
     .set_release     (set_release),
     .set_release_idx (set_release_idx),
     .readout_active  (readout_active),
