@@ -26,6 +26,7 @@
     "rtl/llr_unit.sv",
     "rtl/llr_readout.sv",
     "rtl/llr_path.sv",
+    "rtl/row_spacing_check.sv",
     "rtl/carrier_regs.sv",
     "rtl/carrier_sequencer.sv",
     "rtl/pusch_carrier.sv"

@@ -25,6 +25,7 @@ module carrier_regs
   output logic [4:0]      shadow_reps,
   output logic [6:0]      shadow_slot0,
   output carrier_params_t active [2],
+  output logic            shadow_ok,
   input  logic            copy,
   input  logic            copy_set,
 
@@ -38,6 +39,7 @@ module carrier_regs
 
   // Events
   input  logic            swap_refused,
+  input  logic            set_refused,
   input  logic            bundle_dropped,
   input  logic            bundle_finished,
   input  logic            bundle_started,
@@ -46,21 +48,22 @@ module carrier_regs
 
   localparam logic [31:0] ID_VALUE = 32'h5043_0001;
 
-  localparam logic [7:0] REG_ID          = 8'd0;
-  localparam logic [7:0] REG_GRANT       = 8'd1;
-  localparam logic [7:0] REG_PRB         = 8'd2;
-  localparam logic [7:0] REG_DMRS        = 8'd3;
-  localparam logic [7:0] REG_DMRS_ID     = 8'd4;
-  localparam logic [7:0] REG_SLOT        = 8'd5;
-  localparam logic [7:0] REG_SCRAMBLE    = 8'd6;
-  localparam logic [7:0] REG_LDPC        = 8'd7;
-  localparam logic [7:0] REG_FILLER      = 8'd8;
-  localparam logic [7:0] REG_EQ          = 8'd9;
-  localparam logic [7:0] REG_TRACK       = 8'd10;
-  localparam logic [7:0] REG_STATUS      = 8'd16;
-  localparam logic [7:0] REG_LLR_DROPPED = 8'd17;
-  localparam logic [7:0] REG_TRACKER     = 8'd18;
-  localparam logic [7:0] REG_COUNTS      = 8'd19;
+  localparam logic [7:0] REG_ID           = 8'd0;
+  localparam logic [7:0] REG_GRANT        = 8'd1;
+  localparam logic [7:0] REG_PRB          = 8'd2;
+  localparam logic [7:0] REG_DMRS         = 8'd3;
+  localparam logic [7:0] REG_DMRS_ID      = 8'd4;
+  localparam logic [7:0] REG_SLOT         = 8'd5;
+  localparam logic [7:0] REG_SCRAMBLE     = 8'd6;
+  localparam logic [7:0] REG_LDPC         = 8'd7;
+  localparam logic [7:0] REG_FILLER       = 8'd8;
+  localparam logic [7:0] REG_EQ           = 8'd9;
+  localparam logic [7:0] REG_TRACK        = 8'd10;
+  localparam logic [7:0] REG_STATUS       = 8'd16;
+  localparam logic [7:0] REG_LLR_DROPPED  = 8'd17;
+  localparam logic [7:0] REG_TRACKER      = 8'd18;
+  localparam logic [7:0] REG_COUNTS       = 8'd19;
+  localparam logic [7:0] REG_REFUSED_SETS = 8'd20;
 
   // --------------------------------------------------------------------------
   // Request register
@@ -185,6 +188,34 @@ module carrier_regs
   end
 
   // --------------------------------------------------------------------------
+  // Row spacing of the shadow set
+  // --------------------------------------------------------------------------
+  logic check_restart;
+  logic check_done;
+  logic check_ok;
+
+  assign check_restart = request_write
+                         && ((request_index == REG_GRANT) || (request_index == REG_DMRS)
+                          || (request_index == REG_LDPC) || (request_index == REG_FILLER));
+
+  row_spacing_check u_row_spacing (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .restart      (check_restart),
+    .nprb         (shadow.nprb),
+    .qam16        (shadow.qam16),
+    .first_sym    (shadow.first_sym),
+    .nsym         (shadow.nsym),
+    .dmrs_mask    (shadow.dmrs_mask),
+    .zc           (shadow.zc),
+    .filler_count (shadow.filler_count),
+    .done         (check_done),
+    .ok           (check_ok)
+  );
+
+  assign shadow_ok = check_done && check_ok;
+
+  // --------------------------------------------------------------------------
   // Active sets
   // --------------------------------------------------------------------------
   // The copy takes the shadow as it stands before this edge, so a register
@@ -204,33 +235,40 @@ module carrier_regs
   // --------------------------------------------------------------------------
   logic       swap_refused_flag;
   logic       bundle_dropped_flag;
+  logic       set_refused_flag;
+  logic [7:0] set_refused_count;
   logic [7:0] restart_count;
   logic [7:0] refused_count;
   logic [7:0] dropped_count;
   logic [7:0] finished_count;
   logic       clear_refused;
   logic       clear_dropped;
+  logic       clear_set_refused;
 
-  assign clear_refused = write_low && (request_index == REG_STATUS) && request_data[0];
-  assign clear_dropped = write_low && (request_index == REG_STATUS) && request_data[1];
+  assign clear_refused     = write_low && (request_index == REG_STATUS) && request_data[0];
+  assign clear_dropped     = write_low && (request_index == REG_STATUS) && request_data[1];
+  assign clear_set_refused = write_low && (request_index == REG_STATUS) && request_data[2];
 
   // A new event wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_refused_flag   <= 1'b0;
       bundle_dropped_flag <= 1'b0;
+      set_refused_flag    <= 1'b0;
     end else begin
       swap_refused_flag   <= swap_refused || (swap_refused_flag && !clear_refused);
       bundle_dropped_flag <= bundle_dropped || (bundle_dropped_flag && !clear_dropped);
+      set_refused_flag    <= set_refused || (set_refused_flag && !clear_set_refused);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      restart_count  <= '0;
-      refused_count  <= '0;
-      dropped_count  <= '0;
-      finished_count <= '0;
+      restart_count     <= '0;
+      refused_count     <= '0;
+      dropped_count     <= '0;
+      finished_count    <= '0;
+      set_refused_count <= '0;
     end else begin
       if (bundle_started) begin
         restart_count <= '0;
@@ -245,6 +283,9 @@ module carrier_regs
       end
       if (bundle_finished) begin
         finished_count <= finished_count + 8'd1;
+      end
+      if (set_refused) begin
+        set_refused_count <= set_refused_count + 8'd1;
       end
     end
   end
@@ -305,6 +346,7 @@ module carrier_regs
       REG_STATUS: begin
         read_word[0]  = swap_refused_flag;
         read_word[1]  = bundle_dropped_flag;
+        read_word[2]  = set_refused_flag;
         read_word[8]  = settled;
         read_word[9]  = set_busy[0];
         read_word[10] = set_busy[1];
@@ -322,6 +364,9 @@ module carrier_regs
         read_word[15:8]  = refused_count;
         read_word[23:16] = dropped_count;
         read_word[31:24] = finished_count;
+      end
+      REG_REFUSED_SETS: begin
+        read_word[7:0] = set_refused_count;
       end
       default: begin
       end

@@ -27,6 +27,7 @@ module carrier_sequencer
   input  logic [4:0]      shadow_reps,
   input  logic [6:0]      shadow_slot0,
   input  carrier_params_t active [2],
+  input  logic            shadow_ok,
   output logic            copy,
   output logic            copy_set,
   output logic [1:0]      set_busy,
@@ -86,6 +87,7 @@ module carrier_sequencer
 
   // Events
   output logic            swap_refused,
+  output logic            set_refused,
   output logic            bundle_dropped,
   output logic            bundle_finished,
   output logic            bundle_started
@@ -258,6 +260,7 @@ module carrier_sequencer
   logic       marker;
   logic       free_set;
   logic       any_free;
+  logic       swap_room;
   logic       swap_accept;
   logic       repeat_wanted;
   logic       repeat_accept;
@@ -274,7 +277,8 @@ module carrier_sequencer
   assign any_free = !(&busy);
   assign free_set = busy[0];
 
-  assign swap_accept   = marker && head_swap && any_free && !ring_full;
+  assign swap_room     = marker && head_swap && any_free && !ring_full;
+  assign swap_accept   = swap_room && shadow_ok;
   assign repeat_wanted = marker && !head_swap && bundle_active && !current_last;
   assign repeat_accept = repeat_wanted && !ring_full;
   assign repeat_full   = repeat_wanted && ring_full;
@@ -360,7 +364,8 @@ module carrier_sequencer
     end
   end
 
-  assign swap_refused    = marker && head_swap && !swap_accept;
+  assign swap_refused    = marker && head_swap && !swap_room;
+  assign set_refused     = swap_room && !shadow_ok;
   assign bundle_finished = set_release && !set_was_dropped[set_release_idx];
 
   // --------------------------------------------------------------------------

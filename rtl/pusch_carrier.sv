@@ -70,6 +70,7 @@ module pusch_carrier
   logic [4:0]      shadow_reps;
   logic [6:0]      shadow_slot0;
   carrier_params_t active [2];
+  logic            shadow_ok;
   logic            copy;
   logic            copy_set;
   logic [1:0]      set_busy;
@@ -81,6 +82,7 @@ module pusch_carrier
   logic            readout_active;
   logic [15:0]     llr_dropped;
   logic            swap_refused;
+  logic            set_refused;
   logic            bundle_dropped;
   logic            bundle_finished;
   logic            bundle_started;
@@ -102,6 +104,7 @@ module pusch_carrier
     .shadow_reps      (shadow_reps),
     .shadow_slot0     (shadow_slot0),
     .active           (active),
+    .shadow_ok        (shadow_ok),
     .copy             (copy),
     .copy_set         (copy_set),
     .settled          (est_settled),
@@ -111,6 +114,7 @@ module pusch_carrier
     .slope            (est_slope),
     .phase            (est_phase),
     .swap_refused     (swap_refused),
+    .set_refused      (set_refused),
     .bundle_dropped   (bundle_dropped),
     .bundle_finished  (bundle_finished),
     .bundle_started   (bundle_started),
@@ -237,6 +241,7 @@ module pusch_carrier
     .shadow_reps      (shadow_reps),
     .shadow_slot0     (shadow_slot0),
     .active           (active),
+    .shadow_ok        (shadow_ok),
     .copy             (copy),
     .copy_set         (copy_set),
     .set_busy         (set_busy),
@@ -284,6 +289,7 @@ module pusch_carrier
     .set_release      (set_release),
     .set_release_idx  (set_release_idx),
     .swap_refused     (swap_refused),
+    .set_refused      (set_refused),
     .bundle_dropped   (bundle_dropped),
     .bundle_finished  (bundle_finished),
     .bundle_started   (bundle_started)
