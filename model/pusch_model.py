@@ -21,6 +21,10 @@ MAX_REPETITIONS = 16
 FILLER_LLR = 127
 GOLD_NC = 1600
 
+# Two interleaver rows closer than this in the circular buffer share a word
+# for the whole repetition, so a parameter set with such rows is refused.
+ROW_GAP_MIN = 12
+
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
 CORDIC_START = 9949
 QUARTER_TURN = 16384
@@ -321,6 +325,29 @@ def cb_position(k, rep, zc, fs, f):
     return int(p) if p.ndim == 0 else p
 
 
+def row_spacing_ok(params):
+    """Row spacing check of a parameter set, as the partition runs it on the
+    register fields before a swap."""
+    fields = CarrierParams.from_registers(params.registers())
+    nprb = min(max(fields.nprb, 1), MAX_PRBS)
+    end = fields.first_sym + fields.nsym
+    data_symbols = sum(1 for l in range(SYMBOLS_PER_SLOT)
+                       if fields.first_sym <= l < end and not (fields.dmrs_mask >> l) & 1)
+    c = 12 * nprb * data_symbols
+    nv = 50 * fields.zc - fields.filler_count
+    if nv <= 0:
+        nv = 1
+    if c == 0:
+        return True
+    if nv < 2 * ROW_GAP_MIN:
+        return False
+    for k in range(1, fields.qm):
+        distance = (k * c) % nv
+        if distance < ROW_GAP_MIN or nv - distance < ROW_GAP_MIN:
+            return False
+    return True
+
+
 def rate_match_index(n, qm, c):
     """Rate-matching index k of transmitted bit n (TS 38.212, section 5.4.2.2)."""
     n = np.asarray(n, dtype=np.int64)
@@ -573,6 +600,8 @@ class Carrier:
         self.store = np.zeros(STORE_POSITIONS, dtype=np.int64)
         self.params = None
         self.finished = 0
+        self.sets_refused = 0
+        self.set_refused_flag = False
         self.trace = {}
         self._clear_bundle()
 
@@ -589,12 +618,21 @@ class Carrier:
         self.next_rep = 0
 
     def start_bundle(self, params):
+        # A set that fails the row spacing check never starts, and a bundle
+        # still open is dropped as at any swap
+        if not row_spacing_ok(params):
+            self.drop_bundle()
+            self.sets_refused += 1
+            self.set_refused_flag = True
+            return False
+
         # Fields are cut to their register widths, as the partition sees them,
         # and counts outside their ranges are taken as the nearest legal one
         fields = CarrierParams.from_registers(params.registers())
         self.params = replace(fields, nprb=min(max(fields.nprb, 1), MAX_PRBS),
                               reps=min(max(fields.reps, 1), MAX_REPETITIONS))
         self._clear_bundle()
+        return True
 
     def drop_bundle(self):
         self.store[:] = 0
@@ -719,12 +757,13 @@ class Carrier:
         return [int(v) for v in packet]
 
     def registers(self):
-        status = (int(self.settled) << 8)
+        status = (int(self.set_refused_flag) << 2) | (int(self.settled) << 8)
         return {
             16: status,
             17: self.llr_dropped & 0xFFFF,
             18: (self.slope & 0xFFFF) | ((self.phase & 0xFFFF) << 16),
             19: (self.restarts & 0xFF) | ((self.finished & 0xFF) << 24),
+            20: self.sets_refused & 0xFF,
         }
 
 

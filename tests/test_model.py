@@ -406,6 +406,62 @@ def test_slots_after_bundle_discarded():
 
 
 # ----------------------------------------------------------------------------
+# Row spacing check at the swap
+# ----------------------------------------------------------------------------
+
+def spaced(qam16, nprb, zc, filler_count):
+    mcs = 12 if qam16 else 4
+    p = pm.msg3_params(mcs, nprb, dmrs_mask=0x08C4)
+    return pm.replace(p, zc=zc, filler_count=filler_count, filler_start=8 * zc - zc // 2)
+
+
+def test_row_spacing_refuses_close_rows():
+    # 16QAM, five PRBs, 14 symbols: C = 600, Zc = 12 and F = 6 give Nv = 594
+    assert not pm.row_spacing_ok(spaced(True, 5, 12, 6))
+    # QPSK rows 0 and 1, ahead (Nv = 589, 588) and behind (Nv = 611, 612)
+    assert not pm.row_spacing_ok(spaced(False, 5, 12, 11))
+    assert pm.row_spacing_ok(spaced(False, 5, 12, 12))
+    assert not pm.row_spacing_ok(spaced(False, 5, 13, 39))
+    assert pm.row_spacing_ok(spaced(False, 5, 13, 38))
+    # 16QAM rows 0 and 2 (2C mod Nv = 4 with Nv = 1196)
+    assert not pm.row_spacing_ok(spaced(True, 5, 24, 4))
+    # Nv below 24 is always refused, a set without data never
+    assert not pm.row_spacing_ok(spaced(False, 1, 1, 30))
+    assert pm.row_spacing_ok(pm.replace(spaced(False, 1, 12, 6), dmrs_mask=0x3FFF))
+
+
+def test_row_spacing_accepts_every_supported_grant():
+    for mcs in range(16):
+        for nprb in range(1, 7):
+            for length in range(2, 15):
+                first_hop = length // 2
+                for dmrs_first in (1, 2):
+                    for dmrs_second in (1, 2):
+                        if dmrs_first > first_hop or dmrs_second > length - first_hop:
+                            continue
+                        if length == dmrs_first + dmrs_second:
+                            continue
+                        mask = ((1 << dmrs_first) - 1) | (((1 << dmrs_second) - 1) << first_hop)
+                        p = pm.msg3_params(mcs, nprb, nsym=length, dmrs_mask=mask)
+                        assert pm.row_spacing_ok(p), (mcs, nprb, length, dmrs_first, dmrs_second)
+
+
+def test_refused_set_gives_no_packet():
+    good = pm.msg3_params(12, 5, reps=1)
+    bad = spaced(True, 5, 12, 6)
+    rng = np.random.default_rng(3)
+    carrier = pm.Carrier()
+    assert not carrier.start_bundle(bad)
+    grid = ch.make_slot(good, 0, GRID_PRBS, rng)[0]
+    assert carrier.process_slot(grid, 0) is None
+    registers = carrier.registers()
+    assert registers[16] & 0x4 and registers[20] == 1 and registers[19] >> 24 == 0
+    assert carrier.start_bundle(good)
+    assert len(carrier.process_slot(grid, 0)) == good.packet_length
+    assert carrier.registers()[20] == 1
+
+
+# ----------------------------------------------------------------------------
 # Runner without pytest
 # ----------------------------------------------------------------------------
 
