@@ -141,7 +141,47 @@ run that covers it. Bench runs are named by their `+test` argument.
        that uses it; the minimum reset lengths include that delay.
      - Bench runs `resets` and `apb_reset`; the crossings check.
 
-2 Not taken up
+2 Findings after the RTL freeze
+===============================
+
+Two defects were found by bench cases after the RTL freeze, and the RTL was
+changed for them. Run record 9 gives the cases and the figures. The
+following table gives each finding in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - One PRB, S = 11, L = 3 with the first hop holding data but no DMRS
+       symbol: the combiner issues the first RE 7 cycles after the copy,
+       on the previous parameters' row start positions. The LLR unit's
+       settling assertion fires (found with the grant table's repetition
+       count below the partition's, but the counts play no part).
+     - high
+     - A copy into a set marks its start positions stale, so the first RE
+       waits until they are recomputed; the assertion now checks that the
+       positions postdate the last copy. The behaviour with disagreeing
+       repetition counts is specified (section 4.1 of the specification).
+     - Assertion a_positions_current in the LLR unit; the twelve bench
+       runs pass. A directed bench run is still to be written.
+   * - F2
+     - 16QAM, five PRBs, 14 symbols, Zc = 12, F = 6: two interleaver rows
+       run 6 positions apart and the partition stalls until a clk-domain
+       reset.
+     - high
+     - The shadow set's row spacing is checked before the swap, and a
+       failing set is refused with SET_REFUSED and the REFUSED_SETS count
+       (section 4.5 of the specification).
+     - Model self-tests test_row_spacing_*; the twelve bench runs pass. A
+       directed bench run is still to be written.
+
+3 Not taken up
 ==============
 
 LANES = 4 cannot meet the edge-channel budget (about 399 wires against 345

@@ -20,21 +20,20 @@ are given in the Sanukite-PUSCH ports and registers document.
 The design is built in ASAP7 and signed off at SS, 0.63 V, 100 C with 5% OCV,
 with hold also at FF. The clock `clk` runs at 1.125 GHz (889 ps).
 
-The RTL is frozen at commit f264c8d. The files under rtl/ have not changed
-since, and both levels were signed off on them. A later RTL change needs a
-reason from a sign-off or check report, a review finding or a failing test,
-and that reason is recorded with it in the design review.
+The RTL was frozen at commit f264c8d, and both levels were signed off on
+it. A later RTL change needs a reason from a sign-off or check report, a
+review finding or a failing test, and that reason is recorded with it in the
+design review. Two such changes have been made since, for findings F1 and F2
+of the design review (sections 4.1, 4.3 and 4.5).
 
 2 Supported grants
 ==================
 
 Every msg3 grant in the following table is supported. Values outside it give
-undefined LLRs, with one exception that is still open: a parameter set whose
-LDPC values do not follow from the grant, so that two interleaver rows start
-fewer than 16 circular-buffer positions apart (k C mod Nv below 16 for some
-row offset k), makes a row wait for ever on a word that its neighbour holds,
-and the partition stalls until a clk-domain reset. A 16QAM grant of five
-PRBs and 14 symbols with Zc = 12 shows it.
+undefined LLRs but never stall the partition. A parameter set whose
+interleaver rows would run too close together in the circular buffer is
+refused at the swap instead (section 4.5), because such rows would wait on
+each other's words for ever.
 
 =======================  ===============================================
 Parameter                Range
@@ -247,6 +246,26 @@ the current bundle still expects repetitions drops that bundle
 16 as 16. RESTARTS clears when a new bundle starts, and the finished count
 counts readouts with output only.
 
+The partition counts repetitions by its own GRANT register, and the top
+forwards slots by its grant table, so the two counts can disagree. The
+partition never delivers a packet that combines a number of repetitions
+other than its own count, and it never stalls on such a mismatch:
+
+- With the grant table's count below the partition's, the bundle waits for
+  slots that are not forwarded. Its set stays busy (STATUS bit 9 or 10) and
+  no packet appears. The next accepted swap drops the bundle: BUNDLE_DROPPED
+  is set, the dropped count in COUNTS rises by one, and the bundle's LLRs are
+  cleared by a readout without output. Its set is free again within
+  min(Ncb, 4096) / 8 + 100 cycles of the swap RE when no other readout is
+  queued. The new bundle runs on the other set and is not affected.
+- With the grant table's count above the partition's, the packet follows
+  the partition's last repetition, and the later slots are discarded
+  without a flag or a count. The top holds the next commit until its own
+  count is used up.
+
+A bundle left waiting in the first case holds its set until the next swap,
+so a carrier that receives no further grant keeps one set busy.
+
 4.2 Hop schedule
 ----------------
 
@@ -295,6 +314,16 @@ clear pass) has passed it, so a readout that meets the next bundle holds the
 combiner back word by word. If that wait outlasts the RE buffer, the new
 bundle is dropped as in section 4.2.
 
+The LLR unit computes the row start positions of each set's next repetition
+in the background, seven cycles a set, with the two sets taking turns. A copy
+into a set, the last RE of a repetition and a drop mark the set's positions
+stale, and the first RE of a repetition is not issued before the positions of
+both sets are current (or the set is queued for a readout). The estimate of a hop normally hides this wait. It
+shows only where the first hop of a bundle holds data but no DMRS symbol, so
+that the combiner could start a few cycles after the copy. Such a grant is
+outside section 2 and gives undefined LLRs, but it no longer starts on stale
+positions or stalls the rows.
+
 4.4 Latency bounds
 ------------------
 
@@ -332,6 +361,57 @@ word (neighbouring rows share the word at their boundary when C is small),
 and the next RE read is also held until every row that enters a new word
 with that RE has its prefetch. The model sweep of every msg3 grant up to six
 PRBs (`make sweep`) holds the schedule to these rules.
+
+4.5 Parameter check at the swap
+-------------------------------
+
+Interleaver row r of a repetition starts at v = v0 + r C (mod Nv) and all
+rows advance one position an RE, so rows r and r + k stay d_k = k C mod Nv
+positions apart for the whole repetition. Rows closer than a word share the
+word that the row behind needs next, and each waits on the other. In the
+partition's own simulation of QPSK and 16QAM sets of five PRBs (C = 600),
+rows 8 positions apart or less in either direction stalled or lost a
+prefetched word, and rows 9 or more apart gave the model's packet. The
+refusal limit is set at 12, which every grant of section 2 clears (the
+closest are one-PRB grants with one data symbol, C = 12).
+
+The partition checks the shadow set before every swap. With the fields as
+the registers hold them:
+
+- nprb is taken as 1 for 0 and as 6 for 7, and the data symbols are the
+  symbols l with S <= l < S + L (l from 0 to 13) that are not in the DMRS
+  mask
+- C = 12 nprb times the number of data symbols
+- Nv = 50 Zc - F, taken as 1 where it is 0 or less
+- the set fails if C > 0 and either Nv < 24 or, for some k from 1 to Qm - 1,
+  d_k < 12 or Nv - d_k < 12
+
+A set with C = 0 passes. A write to GRANT, DMRS, LDPC or FILLER restarts the
+check, which ends at most 21 cycles after the write for any set with Nv of
+320 or more (every grant of section 2) and at most 140 cycles in general.
+A swap that arrives before the check has ended is treated as a failed set.
+
+A swap whose set fails is refused in the way of a swap that finds no free
+set. A swap that finds no free set counts as a refused swap only, whatever
+its set. The following table gives the outcome of a refused set.
+
+==========================  ====================================================
+Item                        Outcome
+==========================  ====================================================
+Active sets                 not copied, no set becomes busy
+STATUS bit 2, SET_REFUSED   set, sticky, cleared by writing 1 to bit 2
+REFUSED_SETS (register 20)  bits 7 to 0 count refused sets, wrapping from 255 to 0,
+                            cleared only by a clk-domain reset
+SWAP_REFUSED, COUNTS        unchanged by the refusal itself
+Open bundle                 dropped as at any swap (section 4.1)
+REs of the slot and later   discarded until a later swap is accepted
+LLR output                  no packet for the refused set
+==========================  ====================================================
+
+The top does not see the refusal. Its grant table takes the grant as usual,
+so ACTIVE and ACTIVE_ALC count the refused grant's slots down, and the
+partition discards them. The next commit after the grant's last slot is
+accepted as usual when its set passes.
 
 5 Resets
 ========

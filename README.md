@@ -19,13 +19,15 @@ doc/integration.rst.
 
 ## Status
 
-Both levels are signed off. One call of `make signoff` on commit 58c81a5
-rebuilt both from the committed files, and the sign-off command gave
-SIGNOFF PASS on `pusch_carrier` (run 10) and on `pusch_top` (run 11); the
-project's own checks passed in the same call, and runs/signoff.csv holds
-both runs' figures. The RTL is frozen at commit f264c8d (unchanged since).
-The following table gives the targets against the measured results of runs
-10 and 11; runs/ has the records.
+Both levels were signed off on the frozen RTL. One call of `make signoff`
+on commit 58c81a5 rebuilt both from the committed files, and the sign-off
+command gave SIGNOFF PASS on `pusch_carrier` (run 10) and on `pusch_top`
+(run 11); the project's own checks passed in the same call, and
+runs/signoff.csv holds both runs' figures. The RTL was frozen at commit
+f264c8d, and has changed since only for findings F1 and F2 of the design
+review (run 13). The layouts and the figures below predate that change. The
+following table gives the targets against the measured results of runs 10
+and 11; runs/ has the records.
 
 | Target                               | Limit              | pusch_carrier         | pusch_top             |
 |--------------------------------------|--------------------|-----------------------|-----------------------|
@@ -51,8 +53,10 @@ bench gained a sweep for a surviving mutant.
 
 Open:
 
-- Section 2 of the specification lists a stall with inconsistent LDPC
-  parameters (two interleaver rows closer than 16 positions).
+- Findings F1 and F2 (a first hop without DMRS, and interleaver rows too
+  close together) are fixed in the RTL, but the directed bench runs for
+  them are not written yet, and neither level has been laid out or signed
+  off again since.
 - Nine mutants survive at the two levels, within the bars. Run record 008
   gives each one's analysis. Eight show no output difference in any bench
   run: seven are taken as equivalent by reading the RTL, not by proof, and
@@ -60,10 +64,6 @@ Open:
   read data only while PSEL is low, where APB defines no value. Partition
   mutant 110 is caught since commit 2437a0b, with a thin timing margin that
   the record describes.
-- An exploratory case with the grant table's repetition count below the
-  partition's (one PRB, S = 11, L = 3) fired an RTL assertion of the LLR
-  unit. The store_limit run uses the same mismatch to force a drop and
-  passes; the exploratory case was not analysed further.
 - The project writes no clock-pin slew check, because the constraints set
   no slew limit; the sign-off command's electrical check holds every pin to
   0.32 ns.
