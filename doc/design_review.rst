@@ -165,15 +165,15 @@ following table gives each finding in the form of section 1.
        count below the partition's, but the counts play no part).
      - high
      - A copy into a set marks its start positions stale, so the first RE
-       waits until they are recomputed; the assertion now checks that the
+       waits until they are recomputed. The assertion now checks that the
        positions postdate the last copy. The behaviour with disagreeing
        repetition counts is specified (section 4.1 of the specification).
      - Assertion a_positions_current in the LLR unit; the twelve bench
        runs pass. A directed bench run is still to be written.
    * - F2
      - 16QAM, five PRBs, 14 symbols, Zc = 12, F = 6: two interleaver rows
-       run 6 positions apart and the partition stalls until a clk-domain
-       reset.
+       run 6 positions apart and a row changes words without its prefetch.
+       At 8 positions apart the partition stalls until a clk-domain reset.
      - high
      - The shadow set's row spacing is checked before the swap, and a
        failing set is refused with SET_REFUSED and the REFUSED_SETS count

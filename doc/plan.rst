@@ -30,10 +30,9 @@ of the design review (sections 4.1, 4.3 and 4.5).
 ==================
 
 Every msg3 grant in the following table is supported. Values outside it give
-undefined LLRs but never stall the partition. A parameter set whose
-interleaver rows would run too close together in the circular buffer is
-refused at the swap instead (section 4.5), because such rows would wait on
-each other's words for ever.
+undefined LLRs. A parameter set whose interleaver rows would run too close
+together in the circular buffer is refused at the swap (section 4.5),
+because such rows would wait on each other's words for ever.
 
 =======================  ===============================================
 Parameter                Range
@@ -367,7 +366,7 @@ PRBs (`make sweep`) holds the schedule to these rules.
 
 Interleaver row r of a repetition starts at v = v0 + r C (mod Nv) and all
 rows advance one position an RE, so rows r and r + k stay d_k = k C mod Nv
-positions apart for the whole repetition. Rows closer than a word share the
+positions apart for the whole repetition. Rows a word or less apart share the
 word that the row behind needs next, and each waits on the other. In the
 partition's own simulation of QPSK and 16QAM sets of five PRBs (C = 600),
 rows 8 positions apart or less in either direction stalled or lost a

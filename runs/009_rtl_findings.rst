@@ -75,7 +75,11 @@ The swap now checks the shadow set and refuses a set with rows closer than
 one data symbol). The check runs over several cycles on the shadow
 registers and adds one term to the swap's accept condition. Refused sets
 of 11 positions and accepted sets of 12, in both directions, and the 16QAM
-case above gave the outcome that the model predicts.
+case above gave the outcome that the model predicts. In a stand-alone
+simulation of the check, the RTL and the model's row_spacing_ok() agreed
+on 5,407 parameter sets (random register fields, and five-PRB sets swept
+over Zc 10 to 29 and F 0 to 59). The check took at most 18 cycles for an Nv
+of 320 or more and 74 cycles in the worst set drawn.
 
 3 Results
 =========
@@ -102,7 +106,29 @@ utilization check allows. Nothing after the floorplan was run. The worst slack e
 repair) is now the re_valid input with its fan-out of 66 (-198.2 ps),
 whose logic did not change; the layout's repair buffers that net.
 
-Not run for this change: layout and the rest of the sign-off at either
-level, the coverage and mutant checks, gate simulation and the equivalence
-proof. The flop count of section 9 of the specification (7,088) and the
+The coverage check of the partition passed with lines at 98.5% and
+branches at 97.9% (98.7% and 98.0% in run 12). The bench never refuses a
+set, so the refusal branch of the check and the read of register 20 are
+among the points not reached, until the directed runs exist.
+
+The partition's mutant check fails on this RTL with the present bench,
+with 25 of 30 caught in the draw over all modules (26 needed) and the
+control draw passing. Three of the eight survivors are in the new logic,
+because no bench run refuses a set:
+
+::
+
+    survivor 5 (all): rtl/carrier_regs.sv:261: '!clear_set_refused' stuck at 0
+    survivor 6 (all): rtl/row_spacing_check.sv:44: 'nprb == 3'd0' inverted
+    survivor 98 (control): rtl/carrier_regs.sv:265: u_regs.set_refused_count[4] stuck at 0
+
+The scratch case of section 2 (a refused 16QAM set, then STATUS and
+REFUSED_SETS read before and after a W1C clear) fails with mutants 5 and 6
+applied by hand. Mutant 98 needs 16 refusals to show. The check will pass
+again only once the directed runs are in the bench, so CI fails on this
+commit until then.
+
+Not run for this change: layout after the floorplan and the rest of the
+sign-off at either level, the top's coverage, gate simulation and the
+equivalence proof. The flop count of section 9 of the specification (7,088) and the
 scan chain lengths will change with the next layout.

@@ -55,8 +55,9 @@ Open:
 
 - Findings F1 and F2 (a first hop without DMRS, and interleaver rows too
   close together) are fixed in the RTL, but the directed bench runs for
-  them are not written yet, and neither level has been laid out or signed
-  off again since.
+  them are not written yet. Until they are, the partition's mutant check
+  fails (25 of 30 caught, 26 needed), and neither level has been laid out
+  or signed off again since.
 - Nine mutants survive at the two levels, within the bars. Run record 008
   gives each one's analysis. Eight show no output difference in any bench
   run: seven are taken as equivalent by reading the RTL, not by proof, and
