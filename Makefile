@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/mutants.mk
 include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk

@@ -90,6 +90,11 @@ are listed in tools/README.rst; everything that names them is in tools/.
 `make signoff` rebuilds both levels from a clean checkout and runs the
 sign-off command and the project's own check scripts. It runs outside CI.
 
+`make mutant-proofs` proves surviving mutants of the partition equivalent
+to the RTL on the unit that holds them, and checks that a mutant the
+testbench catches fails the same proof. It takes about two minutes and
+runs outside CI.
+
 ## Layout
 
 | Folder       | Contents                                                  |
