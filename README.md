@@ -108,6 +108,11 @@ revision alone. `make integration-tables-base` (or `-narrow`) writes the
 outline, pin, supply and clock tables of the integration notes from the
 same files.
 
+`make mutant-proofs` proves surviving mutants of the partition equivalent
+to the RTL on the unit that holds them, and checks that a mutant the
+testbench catches fails the same proof. It takes about two minutes and
+runs outside CI.
+
 ## Layout
 
 | Folder       | Contents                                                  |
