@@ -11,6 +11,7 @@ include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/power_feed.mk
 include flow/signoff.mk
 
 SIGNOFF := signoff run

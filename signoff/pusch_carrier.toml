@@ -2,7 +2,7 @@
 # pusch_carrier.toml : sign-off configuration of the carrier partition
 # ============================================================================
 
-include = "signoff/pusch_carrier.limits.toml"
+include = ["signoff/pusch_carrier.limits.toml", "signoff/pusch_carrier.feed.toml"]
 design  = "designs/pusch_carrier.json"
 
 [files]

@@ -2,7 +2,7 @@
 # pusch_top.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/pusch_top.limits.toml"
+include = ["signoff/pusch_top.limits.toml", "signoff/pusch_top.feed.toml"]
 design  = "designs/pusch_top.json"
 patience = 3
 
