@@ -53,10 +53,68 @@ scan and test        4.5 ns       South edge, west half
 4 Power
 =======
 
-The block's supply pins are the M7 straps over the whole die, which the
-parent grid joins from above. The block uses no metal above M7. The static
-IR-drop budget inside the block is 1.5% a rail, so the parent must keep its
-own share of the 3% limit below 1.5%.
+4.1 Supply pins and drop budget
+-------------------------------
+
+The block's supply pins are its M7 straps, VDD and VSS pairs at a 5.4 um
+pitch over the whole die, 0.544 um wide. The block uses no metal above M7.
+The static IR-drop limit of 3% a rail is split between the two levels of
+the block. The top's share of 1.5% counts from the SoC's M8 straps to the
+partitions' M6 supply pins, and a partition's share of 1.5% counts from the
+points where the top's M7 straps cross those pins. The drop in the SoC's
+own grid down to its M8 straps is not part of this budget.
+
+4.2 Assumed SoC grid
+--------------------
+
+The block is analysed as fed only where the SoC's M8 straps cross its M7
+straps of the same net. The following table gives the M8 straps assumed
+for that analysis.
+
+==================  ====================================================
+Parameter           Assumed value
+==================  ====================================================
+Direction           horizontal, across the whole block
+Width               1.6 um
+Pitch of one net    21.6 um
+Net order           VDD and VSS alternating, 10.8 um apart
+First VDD strap     5.4 um above the block's south edge
+Joint to M7         a via array at every crossing of the same net
+==================  ====================================================
+
+In the workload of run 11 the block draws 467.2 mW, which is 667 mA a rail
+at 0.7 V over 0.214 mm2. Each of the 148 M7 straps of a net then carries
+about 4.5 mA along its 265 um, or 17 uA/um. At 0.40 ohm a square a strap
+of 0.544 um has 0.74 ohm/um, and fed at points P apart it drops
+j r P^2 / 8 midway between them. The following table gives that added drop
+for three pitches.
+
+=====================  ==============================
+M8 pitch of one net    Added drop along an M7 strap
+=====================  ==============================
+10.8 um                0.18 mV (0.03%)
+21.6 um                0.73 mV (0.10%)
+43.2 um                2.9 mV (0.42%)
+=====================  ==============================
+
+Fed along the whole length of every M7 strap, the top read 1.00% (7.0 mV)
+in run 11, which leaves 3.5 mV of its 10.5 mV. A pitch of 43.2 um would
+use most of that, so 21.6 um is assumed. Straps of 1.6 um at that pitch
+cover 15% of M8, close to the 20% of M7 that the block's own straps cover.
+The analysis leaves out the vias at the crossings and the drop along the
+M8 straps, which belong to the SoC.
+
+This estimate spreads the current evenly over the straps. The sign-off
+analysis draws each partition's current at the middle of its supply pins
+instead, so the straps near that point carry far more, and the top is over
+its share with this feed (run 14 in the runs table). Until that is closed,
+the SoC grid above is an open integration item.
+
+The feed points of both levels are generated from the built layout by
+`make feed-points`. If the SoC's straps have another pitch or fall at
+another offset on the block, the top's analysis must be repeated with
+their real positions (SOC_STRAP_PITCH and SOC_STRAP_OFFSET in
+scripts/power_feed.mk).
 
 5 Software
 ==========

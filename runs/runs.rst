@@ -27,6 +27,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 10    pusch_carrier  sign-off PASS     58c81a5    +18.3    0          +13.2   0         0      22,498 die    008_both_levels_pass.rst
 11    pusch_top      sign-off PASS     58c81a5    +44.2    0          +14.1   0.2%      0      214,405 die   008_both_levels_pass.rst
 12    both           function checks   2437a0b    --       --         --      --        --     --            008_both_levels_pass.rst
+13    pusch_carrier  IR, chip feed     87bc82d    --       --         --      --        --     22,498 die    010_chip_feed.rst
+14    pusch_top      IR, chip feed     87bc82d    --       --         --      --        --     214,405 die   010_chip_feed.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -41,3 +43,7 @@ both levels from the committed files before the sign-off runs.
 Note 4: run 12 repeats only the design, bench, coverage, mutant and gate
 simulation checks, after a bench change; the layouts are those of runs 10
 and 11.
+
+Note 5: runs 13 and 14 repeat only the power and IR-drop checks on the
+layouts of runs 10 and 11, fed at the crossings with the level above.
+The top reads 1.89% there, over its 1.5%.

@@ -32,7 +32,7 @@ The following table gives the targets against the measured results of runs
 | clk at SS with 5% OCV, setup (1)     | 889 ps             | +18.3 ps              | +44.2 ps              |
 | Hold at FF (1)                       | 0                  | +13.2 ps              | +14.1 ps              |
 | Flat timing, setup SS and hold FF    | 0                  |                       | +8.8 ps, +13.8 ps     |
-| Static IR drop                       | at most 1.5% each  | 0.63%                 | 1.00%                 |
+| Static IR drop (3)                   | at most 1.5% each  | 0.64%                 | 1.89%, over           |
 | Routing, DRC, LVS                    | clean              | clean                 | clean                 |
 | Sustained rate, bench_cycles_per_re  | at most 2.0        | 2.0                   | 2.0                   |
 | West pin to RE-buffer write          | at most 6 cycles   | 4 on the netlists     |                       |
@@ -48,9 +48,15 @@ The following table gives the targets against the measured results of runs
 are estimates.
 (2) From run 12, the function checks repeated on commit 2437a0b after the
 bench gained a sweep for a surviving mutant.
+(3) From runs 13 and 14, with each level fed only where the level above
+crosses its supply pins. Runs 10 and 11 fed every supply pin whole and read
+0.63% and 1.00%.
 
 Open:
 
+- Fed only where the assumed SoC M8 straps cross its M7 straps, the top
+  reads 1.89% of IR drop against its 1.5% (runs 13 and 14, record 010).
+  Wider M7 straps did not lower it, and the cause is not yet found.
 - Section 2 of the specification lists a stall with inconsistent LDPC
   parameters (two interleaver rows closer than 16 positions).
 - Nine mutants survive at the two levels, within the bars. Run record 008
