@@ -14,6 +14,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/narrow_checks.mk
+include scripts/power_feed.mk
 include flow/signoff.mk
 
 SIGNOFF := signoff run

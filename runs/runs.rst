@@ -28,6 +28,9 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 11    pusch_top      sign-off PASS     58c81a5    +44.2    0          +14.1   0.2%      0      214,405 die   008_both_levels_pass.rst
 12    both           function checks   2437a0b    --       --         --      --        --     --            008_both_levels_pass.rst
 13    pusch_carrier  floorplan         (note 5)   --       --         --      --        --     22,588 die    009_rtl_findings.rst
+14    both           mutant checks     e9d5552    --       --         --      --        --     --            010_mutants.rst
+15    pusch_carrier  IR, chip feed     87bc82d    --       --         --      --        --     22,498 die    011_chip_feed.rst
+16    pusch_top      IR, chip feed     87bc82d    --       --         --      --        --     214,405 die   011_chip_feed.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -46,3 +49,7 @@ and 11.
 Note 5: run 13 synthesizes and floorplans the partition after the RTL
 changes for findings F1 and F2, on the commit that records it; the design
 and bench checks ran at both levels, and nothing was laid out further.
+
+Note 6: runs 15 and 16 repeat only the power and IR-drop checks on the
+layouts of runs 10 and 11, fed at the crossings with the level above.
+The top reads 1.89% there, over its 1.5%.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. 009_mutants.rst : surviving mutants of both levels, proofs and analysis
+.. 010_mutants.rst : surviving mutants of both levels, proofs and analysis
 .. ============================================================================
 
 =====================================
-Run 13: Surviving Mutants, One Proved
+Run 14: Surviving Mutants, One Proved
 =====================================
 
 The mutant checks of both levels were run on commit e9d5552 with

@@ -34,7 +34,7 @@ and 11; runs/ has the records.
 | clk at SS with 5% OCV, setup (1)     | 889 ps             | +18.3 ps              | +44.2 ps              |
 | Hold at FF (1)                       | 0                  | +13.2 ps              | +14.1 ps              |
 | Flat timing, setup SS and hold FF    | 0                  |                       | +8.8 ps, +13.8 ps     |
-| Static IR drop                       | at most 1.5% each  | 0.63%                 | 1.00%                 |
+| Static IR drop (3)                   | at most 1.5% each  | 0.64%                 | 1.89%, over           |
 | Routing, DRC, LVS                    | clean              | clean                 | clean                 |
 | Sustained rate, bench_cycles_per_re  | at most 2.0        | 2.0                   | 2.0                   |
 | West pin to RE-buffer write          | at most 6 cycles   | 4 on the netlists     |                       |
@@ -50,6 +50,9 @@ and 11; runs/ has the records.
 are estimates.
 (2) From run 12, the function checks repeated on commit 2437a0b after the
 bench gained a sweep for a surviving mutant.
+(3) From runs 15 and 16, with each level fed only where the level above
+crosses its supply pins. Runs 10 and 11 fed every supply pin whole and read
+0.63% and 1.00%.
 
 Open:
 
@@ -58,6 +61,9 @@ Open:
   them are not written yet. Until they are, the partition's mutant check
   fails (25 of 30 caught, 26 needed), and neither level has been laid out
   or signed off again since.
+- Fed only where the assumed SoC M8 straps cross its M7 straps, the top
+  reads 1.89% of IR drop against its 1.5% (runs 15 and 16, record 011).
+  Wider M7 straps did not lower it, and the cause is not yet found.
 - Nine mutants survive at the two levels, within the bars. Run record 008
   gives each one's analysis. Eight show no output difference in any bench
   run: seven are taken as equivalent by reading the RTL, not by proof, and
