@@ -62,6 +62,14 @@ check-unit-cells:
 	$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) --netlist build/pusch_top/synth/synth.v \
 	    --block pusch_carrier
 
+# Drop at the top's own cells, in place of the drop check's partition nodes
+IR_MAX_PCT := 1.5
+# $(call ir_own_cells,SIGNOFF_RUN_FOLDER)
+ir_own_cells = $(PYTHON) scripts/ir_own_cells.py --ir $(1)/ir --max $(IR_MAX_PCT) --exclude 'g_carrier*u_carrier'
+
+check-ir-own:
+	$(call ir_own_cells,build/signoff/pusch_top)
+
 check-channels:
 	$(PYTHON) scripts/channel_widths.py --platform $(PLATFORM_DIR) --def build/pusch_top/$(CHECK_STAGE).def \
 	    --partition pusch_carrier --lef $(CARRIER_LEF) --max $(CHANNEL_MAX_UM) --count $(PARTITIONS)
@@ -221,17 +229,18 @@ check-cases: $(CELL_MODELS)
 	$(call expect_failure,flat_timing,$(call flat_timing,$(FLAT_BAD),FF,func,$(CHECKS)/cases/flat_hold.rpt))
 	$(call expect_failure,unit_cells,$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) \
 	    --netlist tests/cases/unread_register/synth.v)
+	$(call expect_failure,ir_own_cells,$(PYTHON) scripts/ir_own_cells.py --ir tests/cases/ir_hot_cell --max $(IR_MAX_PCT))
 	$(call expect_failure,latency_bounds,$(PYTHON) scripts/latency_bounds.py \
 	    --log tests/cases/late_llr/latency.log --west-max $(WEST_TO_BUFFER_MAX) --llr-max $(READ_TO_LLR_MAX))
 
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-checks: check-slvt check-utilization check-unit-cells check-channels check-scan check-xcheck check-latency check-flat-timing \
+checks: check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-xcheck check-latency check-flat-timing \
     check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
-.PHONY: checks check-slvt check-utilization check-unit-cells check-channels check-scan check-scan-pusch_carrier \
+.PHONY: checks check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
     check-latency-rtl check-flat-timing check-cases

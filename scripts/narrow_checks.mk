@@ -153,11 +153,14 @@ check-pin-cases:
 # ----------------------------------------------------------------------------
 # All
 # ----------------------------------------------------------------------------
-checks-narrow: check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
+check-narrow-ir-own:
+	$(call ir_own_cells,build/signoff/pusch_top-narrow)
+
+checks-narrow: check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
     check-narrow-xcheck check-narrow-latency check-narrow-flat-timing check-pin-cases
 
 .PRECIOUS: $(NARROW_NETLISTS)/%.v
 
-.PHONY: checks-narrow check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
+.PHONY: checks-narrow check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
     $(NARROW_LEVELS:%=check-narrow-scan-%) check-narrow-xcheck $(NARROW_LEVELS:%=check-narrow-xcheck-%) \
     check-narrow-latency check-narrow-flat-timing check-pin-cases
