@@ -952,6 +952,43 @@ module pusch_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Timed release of a set
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] OP_MARK_BEAT = 8'h20;
+  localparam logic [7:0] OP_CLEAR_BY  = 8'h21;
+
+  longint mark_cycle = 0;
+
+  task automatic mark_beat(input int stream, input int unsigned record);
+    while (issued[stream] <= record)
+      @(posedge clk);
+    mark_cycle = cycle;
+  endtask
+
+  // A read samples the register after it starts, so a read that starts
+  // beyond the bound and still sees the bits set fails.
+  task automatic clear_by(input logic [15:0] addr, input logic [31:0] mask, input longint bound);
+    logic [31:0] data;
+    bit          error;
+    longint      start;
+
+    forever begin
+      start = cycle;
+      apb_read(addr, RESP_OKAY, data, error);
+      if ((data & mask) == 0) begin
+        $display("note at %s: %04h clear under %08h, read from cycle %0d to %0d after the mark", now_ns(),
+                 addr, mask, start - mark_cycle, cycle - mark_cycle);
+        break;
+      end
+      if (start - mark_cycle > bound) begin
+        fail($sformatf("%04h still %08h under mask %08h, read %0d cycles after the mark (bound %0d)", addr,
+                       data, mask, start - mark_cycle, bound));
+        break;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Command interpreter
   // --------------------------------------------------------------------------
   task automatic wait_cycles(input longint count);
@@ -1009,6 +1046,12 @@ module pusch_tb;
           finish_run();
           break;
         end
+
+        OP_MARK_BEAT:
+          mark_beat(int'(a[2:0]), int'(b));
+
+        OP_CLEAR_BY:
+          clear_by(a[15:0], b, longint'(c));
 
         OP_RESET: begin
           pulse_reset(a[0], a[1], int'(b));

@@ -814,8 +814,9 @@ def case_grants(seed):
         run.read(reg(k, REG_LLR_DROPPED), bundles[k].carrier.llr_dropped & 0xFFFF, 0xFFFF)
         run.read(reg(k, REG_TRACKER), bundles[k].tracker_word())
     check_idle_flags(run, range(CARRIERS), [1] * CARRIERS)
+    repetition_mismatch(run, 0)
     run.end()
-    run.watchdog = 36_000
+    run.watchdog = 120_000
     return run
 
 
@@ -1186,8 +1187,9 @@ def case_refuse(seed):
     run.read(COMMIT, 0)
     run.read(ACTIVE, 0)
     run.read(reg(6, REG_COUNTS), counts_word(0, 0, 0, 2), 0xFFFF_FF00)
+    refused_sets(run, 0)
     run.end()
-    run.watchdog = 30_000
+    run.watchdog = 150_000
     return run
 
 
@@ -1281,6 +1283,154 @@ def case_store_limit(seed):
     run.end()
     run.watchdog = 80_000
     return run
+
+
+# ----------------------------------------------------------------------------
+# Repetition counts that disagree, and refused parameter sets
+# ----------------------------------------------------------------------------
+OP_MARK_BEAT = 0x20
+OP_CLEAR_BY = 0x21
+
+REG_REFUSED_SETS = 20
+STATUS_SET_REFUSED = 1 << 2
+STATUS_SET0_BUSY = 1 << 9
+STATUS_FLAGS = STATUS_REFUSED | STATUS_DROPPED | STATUS_SET_REFUSED
+
+
+def mark_beat(run, k, record):
+    run.command(OP_MARK_BEAT, k, record)
+
+
+def clear_by(run, addr, mask, bound):
+    run.command(OP_CLEAR_BY, addr, mask, bound)
+
+
+def with_table_count(run, k, params, reps):
+    program(run, k, params, commit=False)
+    _, alc_word = params.grant_entry()
+    run.write(grant_alc(k), (alc_word & ~0x001F_0000) | (reps << 16))
+    run.write(COMMIT, 1 << k)
+
+
+def repetition_mismatch(run, k):
+    # The first hop holds data and no DMRS, so the first RE follows the copy
+    # closely. Its LLRs are undefined, and the bundle is dropped unread.
+    short = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(13,), hop=0, reps=2,
+                  zc=96, rnti=0x3F00)
+    supported = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
+    after = grant(mcs=3, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, rnti=0x3F11)
+    bound = min(short.ncb, 4096) // 8 + 100
+
+    run.note("table short")
+    with_table_count(run, k, short, 1)
+    short_marker = run.slot(k, make_grid(run, supported, 0, 1), hold=True)
+    _, after_markers = run_bundle(run, k, after, 1)
+    run.go([k])
+    run.wait_beat(k, short_marker + slot_records(1))
+    run.wait_clk(1_500)
+    run.read(reg(k, REG_STATUS), STATUS_SET0_BUSY, STATUS_FLAGS | STATUS_BUSY)
+    run.read(ACTIVE, 0, 1 << k)
+
+    program(run, k, after)
+    run.go([k])
+    mark_beat(run, k, after_markers[0])
+    clear_by(run, reg(k, REG_STATUS), STATUS_SET0_BUSY, bound)
+    run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED | STATUS_REFUSED | STATUS_SET_REFUSED)
+    run.wait_packets(k)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 2), 0xFFFF_FF00)
+    run.write(reg(k, REG_STATUS), STATUS_DROPPED)
+    run.read(reg(k, REG_STATUS), 0, STATUS_FLAGS)
+
+    # The packet follows the partition's single repetition before the
+    # table's two extra slots arrive, which are then discarded.
+    run.note("table long")
+    longer = grant(mcs=2, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0, zc=12,
+                   rnti=0x3F22)
+    following = grant(mcs=4, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, rnti=0x3F33)
+    with_table_count(run, k, longer, 3)
+    run_bundle(run, k, longer, 1)
+    extra = [run.slot(k, make_grid(run, longer, rep, 1), hold=(rep == 1)) for rep in (1, 2)]
+    run_bundle(run, k, following, 1)
+    run.go([k])
+    run.wait_packets(k, run.expected[k] - 1)
+    run.read(ACTIVE, 1 << k, 1 << k)
+    run.go([k])
+    run.wait_beat(k, extra[1] + slot_records(1))
+    run.wait_clk(400)
+    run.read(reg(k, REG_STATUS), 0, STATUS_FLAGS | STATUS_BUSY)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 3), 0xFFFF_FF00)
+    program(run, k, following)
+    run.go([k])
+    run.wait_packets(k)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 4), 0xFFFF_FF00)
+    run.read(COMMIT, 0, 1 << k)
+
+
+def refused_sets(run, k, burst=15):
+    # rows of the 16QAM set run 6 positions apart (C = 600, Nv = 594)
+    close = grant(mcs=12, nprb=5, carrier=k, dmrs=(2, 6, 7, 11), zc=12, qam16=1)
+    # nprb 0 is taken as 1, and Zc 0 leaves Nv at 1
+    empty = dataclasses.replace(close, nprb=0, zc=0, filler_count=0, filler_start=0, qam16=0)
+    good = grant(mcs=3, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, rnti=0x2E2E)
+    if model.row_spacing_ok(close) or model.row_spacing_ok(empty) or not model.row_spacing_ok(good):
+        raise RuntimeError("refused case: the sets do not give the intended check results")
+    good_prb, good_alc = good.grant_entry()
+
+    run.note("set refused")
+    program(run, k, close)
+    marker = run.slot(k, make_grid(run, close, 0, 5), hold=True)
+    run.go([k])
+    run.wait_beat(k, marker + 40)
+    run.read(reg(k, REG_STATUS), STATUS_SET_REFUSED, STATUS_FLAGS | STATUS_BUSY)
+    run.read(reg(k, REG_REFUSED_SETS), 1)
+    run.read(reg(k, REG_COUNTS), 0, 0x00FF_FF00)
+
+    # the flag holds through writes that leave bit 2 at 0
+    run.wait_beat(k, marker + slot_records(5))
+    run.write(reg(k, REG_STATUS), 0)
+    run.read(reg(k, REG_STATUS), STATUS_SET_REFUSED, STATUS_SET_REFUSED)
+    run.write(reg(k, REG_STATUS), STATUS_REFUSED | STATUS_DROPPED)
+    run.read(reg(k, REG_STATUS), STATUS_SET_REFUSED, STATUS_SET_REFUSED)
+    run.write(reg(k, REG_STATUS), STATUS_SET_REFUSED)
+    run.read(reg(k, REG_STATUS), 0, STATUS_FLAGS | STATUS_BUSY)
+
+    # nprb 0 with no circular buffer
+    for index, value in sorted(empty.registers().items()):
+        run.write(reg(k, index), value)
+    run.write(grant_prb(k), good_prb)
+    run.write(grant_alc(k), good_alc)
+    run.write(COMMIT, 1 << k)
+    marker = run.slot(k, make_grid(run, good, 0, 1), hold=True)
+    run.go([k])
+    run.wait_beat(k, marker + 40)
+    run.read(reg(k, REG_STATUS), STATUS_SET_REFUSED, STATUS_FLAGS | STATUS_BUSY)
+    run.read(reg(k, REG_REFUSED_SETS), 2)
+    run.write(reg(k, REG_STATUS), STATUS_SET_REFUSED)
+
+    # a burst of refusals takes the count past 16
+    run.note("refused burst")
+    for index, value in sorted(close.registers().items()):
+        run.write(reg(k, index), value)
+    for _ in range(burst):
+        run.wait_beat(k, marker + slot_records(1))
+        run.write(COMMIT, 1 << k)
+        marker = run.slot(k, make_grid(run, good, 0, 1), hold=True)
+        run.go([k])
+        run.wait_beat(k, marker + 40)
+    run.read(reg(k, REG_REFUSED_SETS), 2 + burst)
+    run.read(reg(k, REG_STATUS), STATUS_SET_REFUSED, STATUS_FLAGS | STATUS_BUSY)
+    run.read(reg(k, REG_COUNTS), 0)
+    run.write(reg(k, REG_STATUS), STATUS_SET_REFUSED)
+
+    # a good set after the refusals gives its packet
+    run.wait_beat(k, marker + slot_records(1))
+    program(run, k, good)
+    run_bundle(run, k, good, 1)
+    run.go([k])
+    run.wait_packets(k)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 0, 1))
+    run.read(reg(k, REG_REFUSED_SETS), 2 + burst)
+    run.read(reg(k, REG_STATUS), 0, STATUS_FLAGS | STATUS_BUSY)
 
 
 CASES = {
