@@ -1,28 +1,51 @@
 # ============================================================================
-# signoff.mk : clean rebuild of both levels and their sign-off
+# signoff.mk : clean rebuild of both revisions and their sign-off
 # ============================================================================
-# Included by the Makefile after flow/backend.mk and scripts/checks.mk.
+# Included by the Makefile after flow/backend.mk, eco/narrow.mk and
+# scripts/checks.mk.
 
 SIGNOFF        ?= signoff run
 SIGNOFF_JOBS   ?= 8
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
-SIGNOFF_RECORD ?=
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs, and
+# SIGNOFF_RELEASE=--release holds every configuration to the release bars.
+SIGNOFF_RECORD  ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_FLAGS   = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+
+# Configurations of the narrowed revision, partition first; with none, the
+# call builds and signs off the base revision alone.
+NARROW_CONFIGS ?=
 
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
 # ----------------------------------------------------------------------------
-# The partition is built and signed off first, because the top's level check
-# reads its run. A failing step does not stop the later ones, so that one
-# run shows every miss, and the target fails at the end.
+# Each partition is built and signed off before its top, because the top's
+# level check reads the partition's run. A failing step does not stop the
+# later ones, so that one run shows every miss, and the target fails at the
+# end. A failed build stops the revision that needs it.
 signoff:
-	rm -rf build/pusch_carrier build/pusch_top $(CHECKS)
-	@status=0; \
-	$(MAKE) finish-pusch_carrier || exit 1; \
-	$(SIGNOFF) signoff/pusch_carrier.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) abstract-pusch_carrier finish-pusch_top || exit 1; \
-	$(SIGNOFF) signoff/pusch_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) checks CHECK_STAGE=final/final || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off run or a check failed"; fi; \
+	rm -rf build/pusch_carrier build/pusch_top build/narrow build/handoff $(CHECKS)
+	@status=0; started=$$(date +%s); \
+	if $(MAKE) finish-pusch_carrier; then \
+	    $(SIGNOFF) signoff/pusch_carrier.toml $(SIGNOFF_FLAGS) || status=1; \
+	    if $(MAKE) abstract-pusch_carrier finish-pusch_top; then \
+	        $(SIGNOFF) signoff/pusch_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	        $(MAKE) checks check-feed-points CHECK_STAGE=final/final || status=1; \
+	        if [ -n "$(NARROW_CONFIGS)" ]; then \
+	            if $(MAKE) narrow; then \
+	                for config in $(NARROW_CONFIGS); do \
+	                    $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	                done; \
+	                $(MAKE) checks-narrow || status=1; \
+	                $(MAKE) handoff || status=1; \
+	            else status=1; fi; \
+	        else \
+	            $(MAKE) handoff-base || status=1; \
+	        fi; \
+	    else status=1; fi; \
+	else status=1; fi; \
+	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
+	if [ $$status -ne 0 ]; then echo "signoff: a build, a sign-off run or a check failed"; fi; \
 	exit $$status
 
 .PHONY: signoff
