@@ -31,6 +31,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 14    both           mutant checks     e9d5552    --       --         --      --        --     --            010_mutants.rst
 15    pusch_carrier  IR, chip feed     87bc82d    --       --         --      --        --     22,498 die    011_chip_feed.rst
 16    pusch_top      IR, chip feed     87bc82d    --       --         --      --        --     214,405 die   011_chip_feed.rst
+17    pusch_carrier  sign-off PASS     b120455    +8.2     0          +14.0   --        0      22,498 die    012_closure_signoff.rst
+18    pusch_top      sign-off OPEN     b120455    +43.3    0          +14.2   --        0      214,405 die   012_closure_signoff.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -53,3 +55,6 @@ and bench checks ran at both levels, and nothing was laid out further.
 Note 6: runs 15 and 16 repeat only the power and IR-drop checks on the
 layouts of runs 10 and 11, fed at the crossings with the level above.
 The top reads 1.89% there, over its 1.5%.
+
+Note 7: runs 17 and 18 come from one call of `make signoff` on commit
+b120455. The top is open only on its ir check, which stands as a tool item.

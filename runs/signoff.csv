@@ -2,32 +2,32 @@ name,figure,value
 pusch_carrier,bench_cycles_per_re,2
 pusch_carrier,bench_traffic_end_ns,15280.6
 pusch_carrier,bench_traffic_start_ns,8113.5
-pusch_carrier,cell_area_um2,7068.65
+pusch_carrier,cell_area_um2,7153.56
 pusch_carrier,core_area_um2,21185.4
 pusch_carrier,die_area_um2,22498.1
 pusch_carrier,excepted_endpoints,0
 pusch_carrier,exceptions,2
-pusch_carrier,hold_slack_ns,0.013152
+pusch_carrier,hold_slack_ns,0.013985
 pusch_carrier,period_ns,0.889
-pusch_carrier,power_mw,56.3298
-pusch_carrier,setup_slack_ns,0.018256
-pusch_carrier,synth_cells,44226
-pusch_carrier,timed_endpoints,30114
-pusch_carrier,wire_length_um,292412
+pusch_carrier,power_mw,56.4594
+pusch_carrier,setup_slack_ns,0.008177
+pusch_carrier,synth_cells,44205
+pusch_carrier,timed_endpoints,30422
+pusch_carrier,wire_length_um,286492
 pusch_top,bench_cycles_per_re,2
 pusch_top,bench_traffic_end_ns,15280.6
 pusch_top,bench_traffic_start_ns,8113.5
-pusch_top,cell_area_um2,3994.53
+pusch_top,cell_area_um2,4014.63
 pusch_top,core_area_um2,211900
 pusch_top,die_area_um2,214405
 pusch_top,excepted_endpoints,448
 pusch_top,exceptions,14
-pusch_top,hold_slack_ns,0.014126
+pusch_top,hold_slack_ns,0.014174
 pusch_top,max_delays_ns,6.278
 pusch_top,multicycles,11
 pusch_top,period_ns,0.889
-pusch_top,power_mw,467.202
-pusch_top,setup_slack_ns,0.044197
+pusch_top,power_mw,468.212
+pusch_top,setup_slack_ns,0.043307
 pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
-pusch_top,wire_length_um,491371
+pusch_top,wire_length_um,493672

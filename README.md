@@ -19,62 +19,55 @@ doc/integration.rst.
 
 ## Status
 
-Both levels were signed off on the frozen RTL. One call of `make signoff`
-on commit 58c81a5 rebuilt both from the committed files, and the sign-off
-command gave SIGNOFF PASS on `pusch_carrier` (run 10) and on `pusch_top`
-(run 11); the project's own checks passed in the same call, and
-runs/signoff.csv holds both runs' figures. The RTL was frozen at commit
-f264c8d, and has changed since only for findings F1 and F2 of the design
-review (run 13). The layouts and the figures below predate that change. The
-following table gives the targets against the measured results of runs 10
-and 11; runs/ has the records.
+One call of `make signoff` on commit b120455 rebuilt both levels from the
+committed files, after the RTL fixes of findings F1 and F2 (doc/design_review.rst)
+and with each level fed only where the level above crosses its supply pins.
+The sign-off command gave SIGNOFF PASS on `pusch_carrier` (run 17) and
+SIGNOFF OPEN on `pusch_top` (run 18): the top passed 28 checks and is open
+only on ir, which stands as a 'tool:' item in signoff/pending. The project's
+own checks all passed in the same call, and runs/signoff.csv holds both
+runs. The top is therefore not signed off. The following table gives the
+targets against runs 17 and 18; runs/ has the records (012 for this run).
 
 | Target                               | Limit              | pusch_carrier         | pusch_top             |
 |--------------------------------------|--------------------|-----------------------|-----------------------|
-| clk at SS with 5% OCV, setup (1)     | 889 ps             | +18.3 ps              | +44.2 ps              |
-| Hold at FF (1)                       | 0                  | +13.2 ps              | +14.1 ps              |
-| Flat timing, setup SS and hold FF    | 0                  |                       | +8.8 ps, +13.8 ps     |
-| Static IR drop (3)                   | at most 1.5% each  | 0.64%                 | 1.89%, over           |
+| clk at SS with 5% OCV, setup (1)     | 889 ps             | +8.2 ps               | +43.3 ps              |
+| Hold at FF (1)                       | 0                  | +14.0 ps              | +14.2 ps              |
+| Flat timing, setup SS and hold FF    | 0                  |                       | +6.7 ps, +13.2 ps     |
+| Static IR drop, chip feed            | at most 1.5% each  | 0.64%                 | 1.90% (2), own cells 0.62% |
 | Routing, DRC, LVS                    | clean              | clean                 | clean                 |
+| Die area                             | 22,500 / 214,500 um2 | 22,498 um2          | 214,405 um2           |
 | Sustained rate, bench_cycles_per_re  | at most 2.0        | 2.0                   | 2.0                   |
-| West pin to RE-buffer write          | at most 6 cycles   | 4 on the netlists     |                       |
-| RE-buffer read to LLR written back   | at most 12 cycles  | 12 on the netlists    |                       |
-| Utilization at floorplan             | 53%                | 52.99%                |                       |
-| Outline, channels                    | 3:1, at most 10 um |                       | 2.995:1, 8.48 to 9.98 um |
-| SLVT share of cells                  | at most 32%        | 17.4%                 | 24.9%, 17.9% in all   |
-| Scan shift, every chain              | no wrong bit       | 4 chains of 1,772     | 8 of 7,659 or 7,660   |
-| Mutants, all and control (2)         | 85% and 70%        | 27/30, 18/20          | 29/30, 17/20          |
-| Coverage, lines and branches (2)     | 90%                | 98.7%, 98.0%          | 98.9%, 98.1%          |
+| West pin to RE-buffer write          | at most 6 cycles   | on the netlists, pass |                       |
+| RE-buffer read to LLR written back   | at most 12 cycles  | on the netlists, pass |                       |
+| Utilization at floorplan             | 53%                | 53.36%                |                       |
+| Outline, channels                    | 3:1, at most 10 um |                       | 2.995:1, pass         |
+| Scan shift, every chain              | no wrong bit       | 4 chains, 7,165 flops | 8 chains, 61,889 flops |
+| Mutants, all and control             | 85% and 70%        | 27/30, 18/20          | 29/30, 16/20          |
+| Coverage, lines and branches         | 90%                | 98.8%, 98.1%          | 99.0%, 98.2%          |
 
 (1) Paths through the fakeram macros rest on their typical-only views and
 are estimates.
-(2) From run 12, the function checks repeated on commit 2437a0b after the
-bench gained a sweep for a surviving mutant.
-(3) From runs 15 and 16, with each level fed only where the level above
-crosses its supply pins. Runs 10 and 11 fed every supply pin whole and read
-0.63% and 1.00%.
+(2) The worst node is a partition's centre, where the drop analysis draws
+the partition's whole current; see signoff/pending and run record 011.
+
+![pusch_top, west channel and spine junction](runs/pusch_top_west.png)
 
 Open:
 
-- Findings F1 and F2 (a first hop without DMRS, and interleaver rows too
-  close together) are fixed in the RTL, but the directed bench runs for
-  them are not written yet. Until they are, the partition's mutant check
-  fails (25 of 30 caught, 26 needed), and neither level has been laid out
-  or signed off again since.
-- Fed only where the assumed SoC M8 straps cross its M7 straps, the top
-  reads 1.89% of IR drop against its 1.5% (runs 15 and 16, record 011).
-  Wider M7 straps did not lower it, and the cause is not yet found.
-- Nine mutants survive at the two levels, within the bars. Run record 008
-  gives each one's analysis. Eight show no output difference in any bench
-  run: seven are taken as equivalent by reading the RTL, not by proof, and
-  partition 96 only delays an internal step by a cycle. Top 98 changes APB
-  read data only while PSEL is low, where APB defines no value. Partition
-  mutant 110 is caught since commit 2437a0b, with a thin timing margin that
-  the record describes.
-- The project writes no clock-pin slew check, because the constraints set
-  no slew limit; the sign-off command's electrical check holds every pin to
-  0.32 ns.
-- The narrowed revision has not been started.
+- The top's IR drop with the chip feed (1.90% against 1.5%) stands as a
+  'tool:' item, with the top's own cells checked by `make check-ir-own`.
+  The cause was read from the analysis' current file, not proved by an
+  independent analysis.
+- Eight mutants survive within the bars (run record 010); partition mutant 2
+  is proved equivalent by `make mutant-proofs`. Each survivor's analysis is
+  in that record.
+- The specification's set-release bound after a repetition mismatch is met
+  with a thin margin in the bench, which resolves it only to one APB read.
+- The narrowed revision (eco/ scripts, its sign-off configurations and its
+  runs) is in progress and not in this commit; `make checks-narrow` and the
+  hand-off rules for it exist, and the narrowed revision is not signed off.
+- No release has been made.
 
 ## Building and testing
 
