@@ -62,8 +62,8 @@ check-unit-cells:
 	$(PYTHON) scripts/unit_cells.py --platform $(PLATFORM_DIR) --netlist build/pusch_top/synth/synth.v \
 	    --block pusch_carrier
 
-# Drop at the top's own cells, in place of the drop check's partition nodes
-IR_MAX_PCT := 1.5
+# Drop at the top's own cells, against the top's share
+IR_MAX_PCT := 2.0
 # $(call ir_own_cells,SIGNOFF_RUN_FOLDER)
 ir_own_cells = $(PYTHON) scripts/ir_own_cells.py --ir $(1)/ir --max $(IR_MAX_PCT) --exclude 'g_carrier*u_carrier'
 

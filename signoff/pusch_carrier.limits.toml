@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 52000                  # twice the planned 26,000 of one partition
 
 [limits]
-ir_drop_pct = 1.5              # half of the 3% per rail, shared with the top
+ir_drop_pct = 1.0              # a partition's share of the 3% per rail; the top has 2.0
 
 [routing]
 top_layer = "M6"               # partitions route M1 to M6

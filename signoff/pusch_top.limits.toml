@@ -4,7 +4,10 @@ kit = "asap7"
 cells = 26000                  # twice the planned 13,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 1.5              # half of the 3% per rail, shared with the partitions
+ir_drop_pct = 2.0              # the top's share of the 3% per rail; a partition has 1.0.
+                               # The top's analysis draws each partition's current on the
+                               # partition's own supply pins, so the top's figure also holds
+                               # a stretch of those pins that the partition's analysis counts.
 
 [routing]
 top_layer = "M7"               # the top routes M1 to M7
