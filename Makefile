@@ -11,6 +11,7 @@ include tools/mutants.mk
 include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
+include eco/narrow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/narrow_checks.mk

@@ -43,3 +43,27 @@ check-feed-points-fails:
 	@grep -q "lies on no slot of the settings" $(FEED_OUT)/wrong_pitch.log && echo "the generator caught a wrong strap pitch"
 
 .PHONY: feed-points check-feed-points check-feed-points-fails
+
+# ----------------------------------------------------------------------------
+# Narrowed top
+# ----------------------------------------------------------------------------
+# The narrowed top keeps the base partition, whose own sign-off takes the
+# feed of the base copy with the longest unfed stretch of pin.
+NARROW_FEED_DEF      ?= build/narrow/pusch_top/final/final.def
+NARROW_FEED_SETTINGS ?= build/narrow/source/flow/pusch_top.tcl
+
+feed-points-narrow:
+	$(PYTHON) scripts/feed_points.py top --top-def $(NARROW_FEED_DEF) --top-settings $(NARROW_FEED_SETTINGS) \
+	    --pitch $(SOC_STRAP_PITCH) --offset $(SOC_STRAP_OFFSET) --nets $(SOC_STRAP_NETS) \
+	    --out signoff/pusch_top-narrow.feed.toml
+
+check-feed-points-narrow:
+	@mkdir -p $(FEED_OUT)
+	$(PYTHON) scripts/feed_points.py top --top-def $(NARROW_FEED_DEF) --top-settings $(NARROW_FEED_SETTINGS) \
+	    --pitch $(SOC_STRAP_PITCH) --offset $(SOC_STRAP_OFFSET) --nets $(SOC_STRAP_NETS) \
+	    --out $(FEED_OUT)/pusch_top-narrow.feed.toml
+	@diff -q signoff/pusch_top-narrow.feed.toml $(FEED_OUT)/pusch_top-narrow.feed.toml \
+	    || { echo "signoff/pusch_top-narrow.feed.toml differs from the built layout's feed"; exit 1; }
+	@echo "feed points match the built narrowed layout"
+
+.PHONY: feed-points-narrow check-feed-points-narrow
