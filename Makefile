@@ -22,7 +22,8 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-cases check-pin-cases
+ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
+    check-set-release-netlist check-cases check-pin-cases
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels

@@ -156,6 +156,64 @@ check-latency-rtl: $(CHECKS)/latency/rtl.f
 	$(call latency,$<,$(CHECKS)/latency/rtl.log)
 
 # ----------------------------------------------------------------------------
+# Set release after a repetition mismatch
+# ----------------------------------------------------------------------------
+# The grants run of the bench with its set probe, which counts clk cycles
+# from the swap RE to the fall of the dropped bundle's busy flag inside the
+# partition. The sign-off bench is built without the probe, because it may
+# not reach inside the design. The netlist run takes every partition from
+# the synthesized netlist.
+SET_RELEASE         := $(CHECKS)/set_release
+SET_RELEASE_NETLIST ?= build/pusch_carrier/synth/synth.v
+SET_RELEASE_FLAGS   := +incdir+tb +incdir+scripts/set_release +define+SET_RELEASE_PROBE
+
+# The clear pass alone takes 512 cycles for 4096 LLRs, so a bound of 512
+# must fail.
+SET_RELEASE_TIGHT   := 512
+
+$(SET_RELEASE)/rtl.f: designs/pusch_top.json scripts/set_release/set_release_probe.svh $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SET_RELEASE_FLAGS) $(call design_files,pusch_top) tb/pusch_tb.sv $(SIM_MODELS) \
+	    $(CELL_MODELS) > $@
+
+$(SET_RELEASE)/netlist.f: designs/pusch_top.json scripts/set_release/set_release_probe.svh $(SET_RELEASE_NETLIST) \
+    $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(SET_RELEASE_FLAGS) +define+SET_RELEASE_NETLIST rtl/pusch_pkg.sv \
+	    $(filter-out $(call design_files,pusch_carrier),$(call design_files,pusch_top)) tb/pusch_tb.sv \
+	    $(SET_RELEASE_NETLIST) $(SIM_MODELS) $(CHECKS)/cells/*.v > $@
+
+# $(call set_release,FILE_LIST,LOG,PLUSARGS) keeps the exit in LOG.exit
+define set_release
+	@test -n '$(value BENCH_SIM)' || { echo "no simulator command: include tools/tools_checks.mk"; exit 1; }
+	$(call BENCH_SIM,$(1),pusch_tb,+test=grants $(3)) > $(2) 2>&1; echo $$? > $(2).exit
+	@grep -E '^(SET RELEASE|BENCH)' $(2) || true
+endef
+
+# $(call set_release_pass,LOG)
+define set_release_pass
+	@if [ "$$(cat $(1).exit)" != 0 ] || ! grep -q '^SET RELEASE' $(1) || grep -q '^BENCH FAIL' $(1) \
+	    || ! grep -q '^BENCH PASS' $(1); then echo "set_release: FAIL, $(1)"; exit 1; fi
+	@echo "set_release: pass, $(1)"
+endef
+
+check-set-release: $(SET_RELEASE)/rtl.f
+	$(call set_release,$<,$(SET_RELEASE)/rtl.log)
+	$(call set_release_pass,$(SET_RELEASE)/rtl.log)
+
+check-set-release-netlist: $(SET_RELEASE)/netlist.f
+	$(call set_release,$<,$(SET_RELEASE)/netlist.log)
+	$(call set_release_pass,$(SET_RELEASE)/netlist.log)
+
+# The STATUS reads keep the real bound, so only the probe can fail this run.
+check-set-release-tight: $(SET_RELEASE)/rtl.f
+	$(call set_release,$<,$(SET_RELEASE)/tight.log,+set_release_bound=$(SET_RELEASE_TIGHT))
+	@if ! grep -q 'over the bound of $(SET_RELEASE_TIGHT)$$' $(SET_RELEASE)/tight.log \
+	    || grep -q '^BENCH PASS' $(SET_RELEASE)/tight.log; then \
+	    echo "set_release: a bound of $(SET_RELEASE_TIGHT) was not caught"; exit 1; fi
+	@echo "set_release: the tightened bound was caught"
+
+# ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------------
 # Each corner and mode in a session of its own: both levels' final netlists,
@@ -206,7 +264,7 @@ define expect_failure
 	@echo "$(1): the bad input was caught"
 endef
 
-check-cases: $(CELL_MODELS)
+check-cases: $(CELL_MODELS) check-set-release-tight
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR) \
 	    --level pusch_carrier=tests/cases/slvt_heavy/pusch_carrier.v --max $(SLVT_MAX_PCT))
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py --platform $(PLATFORM_DIR) \
@@ -237,10 +295,10 @@ check-cases: $(CELL_MODELS)
 # All
 # ----------------------------------------------------------------------------
 checks: check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-xcheck check-latency check-flat-timing \
-    check-cases
+    check-set-release check-set-release-netlist check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
 .PHONY: checks check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
-    check-latency-rtl check-flat-timing check-cases
+    check-latency-rtl check-flat-timing check-set-release check-set-release-netlist check-set-release-tight check-cases

@@ -957,13 +957,28 @@ module pusch_tb;
   localparam logic [7:0] OP_MARK_BEAT = 8'h20;
   localparam logic [7:0] OP_CLEAR_BY  = 8'h21;
 
-  longint mark_cycle = 0;
+  longint      mark_cycle  = 0;
+  int          mark_stream = 0;
+  int unsigned mark_record = 0;
 
   task automatic mark_beat(input int stream, input int unsigned record);
+    mark_stream = stream;
+    mark_record = record;
     while (issued[stream] <= record)
       @(posedge clk);
     mark_cycle = cycle;
   endtask
+
+  // The cycle count needs the partition's busy flags, so the probe is built
+  // only by the project's own check and not into the sign-off bench.
+`ifdef SET_RELEASE_PROBE
+  `include "set_release_probe.svh"
+`else
+  task automatic time_release(input logic [31:0] mask, input longint bound);
+    $display("note at %s: set release not timed in clk cycles, the set probe is not built into this bench",
+             now_ns());
+  endtask
+`endif
 
   // A read samples the register after it starts, so a read that starts
   // beyond the bound and still sees the bits set fails.
@@ -986,6 +1001,7 @@ module pusch_tb;
         break;
       end
     end
+    time_release(mask, bound);
   endtask
 
   // --------------------------------------------------------------------------
