@@ -239,11 +239,20 @@ Level              Clock  Corner  Min (ps)  Max (ps)
 5 Narrowed revision
 ===================
 
-The narrowed revision is built from the same netlists as the base. Where
-its build holds no partition of its own, the base partition and its views
-serve it, and the partition tables of this section then repeat those of
-section 4. The tables are filled by ``make integration-tables-narrow`` once
-the narrowed layouts exist.
+The narrowed revision is the base top's netlist placed again in an outline
+16.416 um narrower, with the east pins moved 16.416 um west in the same
+order and at the same heights. The strip comes from the column channels
+alone (Sanukite-PUSCH Specification, section 7.5), so the narrowed top holds
+the base partition, and the partition's layout and views serve both
+revisions. The partition tables of this section therefore repeat those of
+section 4. The tables are written by ``make integration-tables-narrow``
+from the narrowed layout and its views.
+
+The partitions stand at 8.208, 206.064, 397.872 and 589.680 um from the
+west edge, and the column channels are 8.208, 8.478, 2.430, 2.430 and
+5.886 um wide from west to east. The two 2.430 um channels hold no rows
+and no cells. The SoC feed assumed in section 6.2 is unchanged, and the
+narrowed top's feed points are generated from its own layout.
 
 5.1 Outline
 -----------
@@ -299,10 +308,15 @@ The narrowed layouts have not been built, so this table is not filled yet.
 The block's supply pins are its M7 straps, VDD and VSS pairs at a 5.4 um
 pitch over the whole die, 0.544 um wide. The block uses no metal above M7.
 The static IR-drop limit of 3% a rail is split between the two levels of
-the block. The top's share of 1.5% counts from the SoC's M8 straps to the
-partitions' M6 supply pins, and a partition's share of 1.5% counts from the
-points where the top's M7 straps cross those pins. The drop in the SoC's
-own grid down to its M8 straps is not part of this budget.
+the block. The top's share of 2.0% counts from the SoC's M8 straps to the
+partitions' M6 supply pins, and a partition's share of 1.0% counts from the
+points where the top's M7 straps cross those pins. The top's analysis draws
+each partition's current on the partition's M6 pins, so its figure also
+holds a stretch of those pins, which the partition's analysis counts again.
+That stretch read 1.00% with every M7 strap fed ideally (run 16). The sum
+of the two shares bounds the drop from the SoC's M8 straps to any cell. The
+drop in the SoC's own grid down to its M8 straps is not part of this
+budget.
 
 6.2 Assumed SoC grid
 --------------------

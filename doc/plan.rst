@@ -626,6 +626,53 @@ grow with the number of carriers. No register of either level is without a
 load or has a constant data input (scripts/unit_cells.py on the synthesized
 netlists of run 10), so every cell serves the function.
 
+7.5 Narrowed revision
+---------------------
+
+The narrowed revision gives up a strip of at least 2% of the top's width
+along its east edge, with the netlist frozen. Two percent of 801.360 um is
+16.027 um, and the strip is rounded up to the 0.432 um grid of sites and
+M5 tracks, 38 steps or 16.416 um (37 steps fall short). The narrowed top is
+784.944 x 267.552 um, 210,013 um2.
+
+The strip could come from the partitions, from the column channels, or
+from both. A narrowed partition would be a new hard block with its own
+sign-off, views and IR analysis, placed eight times, so the channels give
+the strip where their route use allows. The following table gives the
+upright track use beside the partitions and the cells placed there, in the
+base top's routed layout (run 18) and in the narrowed one (run 24), as
+scripts/channel_use.py reads them.
+
+=================  ========  =========  =====  ========  =========  =====
+Column channel     Base um   Track use  Cells  Narrowed  Track use  Cells
+=================  ========  =========  =====  ========  =========  =====
+West               8.640     31.8%      8,324  8.208     36.1%      8,329
+Between 0 and 1    8.910     31.0%      4,527  8.478     32.7%      4,520
+Between 1 and 2    8.478     1.6%       41     2.430     0.0%       0
+Between 2 and 3    8.910     0.5%       14     2.430     0.0%       0
+East               8.910     2.6%       1,364  5.886     3.3%       816
+=================  ========  =========  =====  ========  =========  =====
+
+The two middle channels east of column 1 carry almost nothing, because the
+RE links run in the row channels and cross them. They go to the least
+width on the grid that keeps a partition's halo on both sides (2.430 um),
+with no rows, which gives 12.528 um. The east channel, at 2.6% of its
+tracks, gives most of the rest, and its cells move into the spine's part
+of the merge region. The west channel and the first middle channel give
+0.432 um each, so that the east channel keeps one VDD and one VSS strap of
+the M7 pattern clear of column 3's halo. With the east channel at
+5.022 um, the grid generator added an M7 strap off the pattern over the
+channel's rows, which the feed-point generator rejects. The two busy
+channels' use rises by less than a sixth of itself.
+
+The partitions are therefore unchanged. The narrowed top places the
+signed-off pusch_carrier, its views and its GDS, and partition utilization
+stays that of the base (53.36%, below the 56% that the narrowed revision
+allows). Every channel stays under 10 um. The narrowed flow (eco/) places
+the base top's final netlist again, with its buffers, tree, taps and fill
+removed and its scan order kept. West, north and south pins keep their
+shapes, and east pins move 16.416 um with the edge.
+
 8 Clocking and power
 ====================
 
@@ -640,9 +687,16 @@ test enable from `scan_en`.
 The partition grid uses M1 and M2 followpins and M5 and M6 straps, with
 supply pins on M6. The top adds M7 straps over the whole die, joined to the
 partitions' M6, and these are the block's supply pins. The static IR-drop
-limit of 3% a rail is split into 1.5% inside a partition and 1.5% in the
-top. For analysis each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each
-256x32 1.2 mW.
+limit of 3% a rail is split into 1.0% inside a partition and 2.0% in the
+top. The top carries all eight partitions' current from the SoC's sparse
+feed over its long straps, and its analysis draws each partition's current
+on the partition's own M6 supply pins. The top's figure therefore also
+holds a stretch of those pins that the partition's own analysis counts
+again. With every M7 strap fed ideally the top read 1.00% (run 16), which
+is that stretch alone, and with the SoC feed 1.89%. The partition read
+0.64% fed where the top's straps cross its pins (run 15). The sum of the
+two shares bounds the drop from the SoC's straps to any cell. For analysis
+each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each 256x32 1.2 mW.
 
 9 Scan
 ======

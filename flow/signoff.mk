@@ -13,8 +13,9 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_FLAGS   = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Configurations of the narrowed revision, partition first; with none, the
-# call builds and signs off the base revision alone.
-NARROW_CONFIGS ?=
+# call builds and signs off the base revision alone. The narrowed revision
+# keeps the base partition, so only its top has a configuration.
+NARROW_CONFIGS ?= pusch_top-narrow
 
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
@@ -36,7 +37,7 @@ signoff:
 	                for config in $(NARROW_CONFIGS); do \
 	                    $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	                done; \
-	                $(MAKE) checks-narrow || status=1; \
+	                $(MAKE) checks-narrow check-feed-points-narrow || status=1; \
 	                $(MAKE) handoff || status=1; \
 	            else status=1; fi; \
 	        else \

@@ -67,6 +67,13 @@ check-narrow-channels:
 	    --partition pusch_carrier --lef $(NARROW_CARRIER)/views/pusch_carrier.lef \
 	    --max $(CHANNEL_MAX_UM) --count $(PARTITIONS)
 
+# Track use and cells of the column channels, base and narrowed, from the
+# routed layouts that the strip split was read from
+report-channel-use:
+	$(call need,build/pusch_top/routed.def $(NARROW_TOP)/routed.def $(NARROW_CARRIER)/views/pusch_carrier.lef)
+	$(PYTHON) scripts/channel_use.py --def build/pusch_top/routed.def --lef $(NARROW_CARRIER)/views/pusch_carrier.lef
+	$(PYTHON) scripts/channel_use.py --def $(NARROW_TOP)/routed.def --lef $(NARROW_CARRIER)/views/pusch_carrier.lef
+
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
@@ -161,6 +168,6 @@ checks-narrow: check-narrow-ir-own check-narrow-pins check-narrow-utilization ch
 
 .PRECIOUS: $(NARROW_NETLISTS)/%.v
 
-.PHONY: checks-narrow check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
+.PHONY: report-channel-use checks-narrow check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
     $(NARROW_LEVELS:%=check-narrow-scan-%) check-narrow-xcheck $(NARROW_LEVELS:%=check-narrow-xcheck-%) \
     check-narrow-latency check-narrow-flat-timing check-pin-cases

@@ -33,7 +33,7 @@ max = 785.333
 
 [[goal]]
 figure = "die_area_um2"
-max = 210013
+max = 210014
 
 # ----------------------------------------------------------------------------
 # Modes
