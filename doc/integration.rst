@@ -259,7 +259,15 @@ narrowed top's feed points are generated from its own layout.
 
 .. generated narrow outline
 
-The narrowed layouts have not been built, so this table is not filled yet.
+The following table gives the die of each level in the narrowed revision, from
+the final DEF.
+
+=================  ==========  ===========  ==========  =======
+Level              Width (um)  Height (um)  Area (um2)  Aspect
+=================  ==========  ===========  ==========  =======
+``pusch_carrier``  189.378     118.800      22,498      1.594:1
+``pusch_top``      784.944     267.552      210,013     2.934:1
+=================  ==========  ===========  ==========  =======
 
 .. end generated
 
@@ -268,7 +276,67 @@ The narrowed layouts have not been built, so this table is not filled yet.
 
 .. generated narrow pins pusch_top
 
-The narrowed layouts have not been built, so this table is not filled yet.
+The following table gives the 1,225 signal pins of ``pusch_top`` in the
+narrowed revision by edge, from the final DEF. Positions are pin centres along
+the edge, measured from the south-west corner of the die.
+
+=====  ====================  =========  =====  =====  =========  =======
+Edge   Pins                  Direction  Count  Layer  From (um)  To (um)
+=====  ====================  =========  =====  =====  =========  =======
+east   ``llr_tdata[63:0]``   output     64     M4 M6  118.380    156.588
+east   ``llr_tid[2:0]``      output     3      M4 M6  135.056    136.620
+east   ``llr_tlast``         output     1      M4     135.948    135.948
+east   ``llr_tready``        input      1      M4     136.044    136.044
+east   ``llr_tvalid``        output     1      M6     136.336    136.336
+south  ``apb_paddr[15:0]``   input      16     M5 M7  9.996      208.144
+south  ``scan_in[7:0]``      input      8      M5 M7  55.692     390.544
+south  ``scan_out[7:0]``     output     8      M5 M7  56.592     390.672
+south  ``pclk``              input      1      M5     197.772    197.772
+south  ``apb_pwdata[31:0]``  input      32     M5 M7  197.868    200.940
+south  ``presetn``           input      1      M5     200.652    200.652
+south  ``apb_pwrite``        input      1      M7     202.000    202.000
+south  ``apb_psel``          input      1      M7     202.640    202.640
+south  ``apb_pready``        output     1      M5     202.764    202.764
+south  ``apb_penable``       input      1      M7     202.768    202.768
+south  ``apb_pslverr``       output     1      M5     203.340    203.340
+south  ``apb_prdata[31:0]``  output     32     M5 M7  203.436    208.140
+south  ``test_mode``         input      1      M5     308.076    308.076
+south  ``scan_en``           input      1      M5     368.940    368.940
+west   ``re7_valid``         input      1      M4     10.476     10.476
+west   ``re7_sym``           input      1      M4     10.572     10.572
+west   ``re7_slot``          input      1      M4     10.668     10.668
+west   ``re7_data[127:0]``   input      128    M4     10.764     22.956
+west   ``re6_valid``         input      1      M4     35.628     35.628
+west   ``re6_sym``           input      1      M4     35.724     35.724
+west   ``re6_slot``          input      1      M4     35.820     35.820
+west   ``re6_data[127:0]``   input      128    M4     35.916     48.108
+west   ``re5_valid``         input      1      M4     65.484     65.484
+west   ``re5_sym``           input      1      M4     65.580     65.580
+west   ``re5_slot``          input      1      M4     65.676     65.676
+west   ``re5_data[127:0]``   input      128    M4     65.772     77.964
+west   ``re4_valid``         input      1      M4     97.644     97.644
+west   ``re4_sym``           input      1      M4     97.740     97.740
+west   ``re4_slot``          input      1      M4     97.836     97.836
+west   ``re4_data[127:0]``   input      128    M4     97.932     110.124
+west   ``clk``               input      1      M4     128.844    128.844
+west   ``rst_n``             input      1      M4     130.092    130.092
+west   ``re3_valid``         input      1      M4     157.452    157.452
+west   ``re3_sym``           input      1      M4     157.548    157.548
+west   ``re3_slot``          input      1      M4     157.644    157.644
+west   ``re3_data[127:0]``   input      128    M4     157.740    169.932
+west   ``re2_valid``         input      1      M4     186.924    186.924
+west   ``re2_sym``           input      1      M4     187.020    187.020
+west   ``re2_slot``          input      1      M4     187.116    187.116
+west   ``re2_data[127:0]``   input      128    M4     187.212    199.404
+west   ``re1_valid``         input      1      M4     216.108    216.108
+west   ``re1_sym``           input      1      M4     216.204    216.204
+west   ``re1_slot``          input      1      M4     216.300    216.300
+west   ``re1_data[127:0]``   input      128    M4     216.396    228.588
+west   ``re0_valid``         input      1      M4     243.276    243.276
+west   ``re0_sym``           input      1      M4     243.372    243.372
+west   ``re0_slot``          input      1      M4     243.468    243.468
+west   ``re0_data[127:0]``   input      128    M4     243.564    255.756
+=====  ====================  =========  =====  =====  =========  =======
 
 .. end generated
 
@@ -277,7 +345,37 @@ The narrowed layouts have not been built, so this table is not filled yet.
 
 .. generated narrow pins pusch_carrier
 
-The narrowed layouts have not been built, so this table is not filled yet.
+The following table gives the 145 signal pins of ``pusch_carrier`` in the
+narrowed revision by edge, from the final DEF. Positions are pin centres along
+the edge, measured from the south-west corner of the die.
+
+=====  ===================  =========  =====  =====  =========  =======
+Edge   Pins                 Direction  Count  Layer  From (um)  To (um)
+=====  ===================  =========  =====  =====  =========  =======
+north  ``test_mode``        input      1      M5     2.220      2.220
+north  ``scan_in[3:0]``     input      4      M5     47.052     47.820
+north  ``scan_out[3:0]``    output     4      M5     47.244     48.012
+north  ``rst_n``            input      1      M5     55.980     55.980
+north  ``scan_en``          input      1      M5     63.084     63.084
+north  ``cfg_addr[8:0]``    input      9      M5     63.180     63.948
+north  ``cfg_rdata[15:0]``  output     16     M5     64.044     66.924
+north  ``cfg_rvalid``       output     1      M5     64.620     64.620
+north  ``cfg_wdata[15:0]``  input      16     M5     65.100     67.884
+north  ``cfg_write``        input      1      M5     66.252     66.252
+north  ``cfg_sel``          input      1      M5     67.116     67.116
+north  ``cfg_valid``        input      1      M5     67.212     67.212
+north  ``clk``              input      1      M5     95.628     95.628
+north  ``llr_data[15:0]``   output     16     M5     150.156    151.596
+north  ``llr_last``         output     1      M5     151.692    151.692
+north  ``llr_ready``        input      1      M5     151.788    151.788
+north  ``llr_valid``        output     1      M5     151.884    151.884
+south  ``re_data[63:0]``    input      64     M5     19.212     25.356
+south  ``re_valid``         input      1      M5     25.452     25.452
+south  ``re_slot``          input      1      M5     41.580     41.580
+south  ``re_sym``           input      1      M5     41.868     41.868
+south  ``re_first``         input      1      M5     41.964     41.964
+south  ``re_swap``          input      1      M5     42.252     42.252
+=====  ===================  =========  =====  =====  =========  =======
 
 .. end generated
 
@@ -286,7 +384,18 @@ The narrowed layouts have not been built, so this table is not filled yet.
 
 .. generated narrow supplies
 
-The narrowed layouts have not been built, so this table is not filled yet.
+The following table gives the supply pins of both levels in the narrowed
+revision, from the final DEF. Pitch is the distance between neighbouring straps
+of one net.
+
+=================  ===  =====  ==========  ======  ==========  ==========
+Level              Net  Layer  Direction   Straps  Width (um)  Pitch (um)
+=================  ===  =====  ==========  ======  ==========  ==========
+``pusch_carrier``  VDD  M6     horizontal  22      0.288       5.4
+``pusch_carrier``  VSS  M6     horizontal  22      0.288       5.4
+``pusch_top``      VDD  M7     vertical    145     0.544       5.4
+``pusch_top``      VSS  M7     vertical    145     0.544       5.4
+=================  ===  =====  ==========  ======  ==========  ==========
 
 .. end generated
 
@@ -295,7 +404,25 @@ The narrowed layouts have not been built, so this table is not filled yet.
 
 .. generated narrow insertion
 
-The narrowed layouts have not been built, so this table is not filled yet.
+The following table gives the clock insertion delay that each Liberty view of
+the narrowed revision carries, for a rising edge at an input transition of 20
+ps. Every figure is an estimate, because the SRAM clock pins load the tree with
+their typical view at every corner, and the figures of ``pusch_top`` also rest
+on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      217.0     248.6
+``pusch_carrier``  clk    TT      162.1     188.7
+``pusch_carrier``  clk    FF      130.6     154.2
+``pusch_top``      clk    SS      487.3     548.4
+``pusch_top``      pclk   SS      158.7     167.4
+``pusch_top``      clk    TT      375.2     422.8
+``pusch_top``      pclk   TT      122.0     132.9
+``pusch_top``      clk    FF      311.4     350.9
+``pusch_top``      pclk   FF      101.0     112.8
+=================  =====  ======  ========  ========
 
 .. end generated
 
