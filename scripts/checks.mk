@@ -183,10 +183,10 @@ $(SET_RELEASE)/netlist.f: designs/pusch_top.json scripts/set_release/set_release
 	    $(filter-out $(call design_files,pusch_carrier),$(call design_files,pusch_top)) tb/pusch_tb.sv \
 	    $(SET_RELEASE_NETLIST) $(SIM_MODELS) $(CHECKS)/cells/*.v > $@
 
-# $(call set_release,FILE_LIST,LOG,PLUSARGS) keeps the exit in LOG.exit
+# $(call set_release,FILE_LIST,LOG,PLUSARGS,TEST) keeps the exit in LOG.exit
 define set_release
 	@test -n '$(value BENCH_SIM)' || { echo "no simulator command: include tools/tools_checks.mk"; exit 1; }
-	$(call BENCH_SIM,$(1),pusch_tb,+test=grants $(3)) > $(2) 2>&1; echo $$? > $(2).exit
+	$(call BENCH_SIM,$(1),pusch_tb,+test=$(or $(4),grants) $(3)) > $(2) 2>&1; echo $$? > $(2).exit
 	@grep -E '^(SET RELEASE|BENCH)' $(2) || true
 endef
 
@@ -212,6 +212,13 @@ check-set-release-tight: $(SET_RELEASE)/rtl.f
 	    || grep -q '^BENCH PASS' $(SET_RELEASE)/tight.log; then \
 	    echo "set_release: a bound of $(SET_RELEASE_TIGHT) was not caught"; exit 1; fi
 	@echo "set_release: the tightened bound was caught"
+
+# The other set combines a 16QAM bundle through most of the clear, with all
+# four rows writing the bank that the clear waits for. The case keeps the
+# bound of the specification, which it exceeds, so this target fails.
+check-set-release-load: $(SET_RELEASE)/rtl.f
+	$(call set_release,$<,$(SET_RELEASE)/load.log,,release_load)
+	$(call set_release_pass,$(SET_RELEASE)/load.log)
 
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
@@ -295,10 +302,11 @@ check-cases: $(CELL_MODELS) check-set-release-tight
 # All
 # ----------------------------------------------------------------------------
 checks: check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-xcheck check-latency check-flat-timing \
-    check-set-release check-set-release-netlist check-cases
+    check-set-release check-set-release-netlist check-set-release-load check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
 .PHONY: checks check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
-    check-latency-rtl check-flat-timing check-set-release check-set-release-netlist check-set-release-tight check-cases
+    check-latency-rtl check-flat-timing check-set-release check-set-release-netlist check-set-release-tight \
+    check-set-release-load check-cases

@@ -95,8 +95,10 @@
       return;
     end
 
-    // the STATUS reads may give up before the flag falls
-    while (first_after(busy_falls[mark_stream][set], swap_edge) < 0 && cycle <= swap_edge + bound + 4)
+    // The STATUS reads may give up before the flag falls. The wait runs on to
+    // 32 times the bound, past the worst case of the clear under load, so a
+    // late release is still counted.
+    while (first_after(busy_falls[mark_stream][set], swap_edge) < 0 && cycle <= swap_edge + 32 * bound + 4)
       @(posedge clk);
     free_edge = first_after(busy_falls[mark_stream][set], swap_edge);
     if (free_edge < 0) begin

@@ -1366,6 +1366,45 @@ def repetition_mismatch(run, k):
     run.read(COMMIT, 0, 1 << k)
 
 
+def case_release_load(seed):
+    run = Run("release_load", seed)
+    run.note("release load")
+    standard_reset(run)
+    k = 0
+
+    # The dropped bundle is the one of the grants run (Ncb 4800, 512 words to
+    # clear). The new bundle starts combining while the clear is near word 390
+    # and keeps at it for the rest of the clear. Its four 16QAM rows lie
+    # C = 432 positions apart, a multiple of 16, so all four write one bank
+    # in every cycle, and a DMRS symbol at the start of each hop on a grid as
+    # wide as the grant gives one RE every two cycles.
+    short = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(13,), hop=0, reps=2,
+                  zc=96, rnti=0x3F00)
+    supported = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
+    load = grant(mcs=12, nprb=3, carrier=k, dmrs=(0, 7), hop=1, zc=96, rnti=0x3F44)
+    bound = min(short.ncb, 4096) // 8 + 100
+
+    with_table_count(run, k, short, 1)
+    short_marker = run.slot(k, make_grid(run, supported, 0, 1), hold=True)
+    _, load_markers = run_bundle(run, k, load, load.nprb)
+    run.go([k])
+    run.wait_beat(k, short_marker + slot_records(1))
+    run.wait_clk(1_500)
+    run.read(reg(k, REG_STATUS), STATUS_SET0_BUSY, STATUS_FLAGS | STATUS_BUSY)
+
+    program(run, k, load)
+    run.go([k])
+    mark_beat(run, k, load_markers[0])
+    clear_by(run, reg(k, REG_STATUS), STATUS_SET0_BUSY, bound)
+    run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_DROPPED | STATUS_REFUSED | STATUS_SET_REFUSED)
+    run.wait_packets(k)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 1), 0xFFFF_FF00)
+    run.wait_done()
+    run.end()
+    run.watchdog = 60_000
+    return run
+
+
 def refused_sets(run, k, burst=15):
     # rows of the 16QAM set run 6 positions apart (C = 600, Nv = 594)
     close = grant(mcs=12, nprb=5, carrier=k, dmrs=(2, 6, 7, 11), zc=12, qam16=1)
@@ -1445,6 +1484,7 @@ CASES = {
     "apb_reset": case_apb_reset,
     "refused": case_refuse,
     "store_limit": case_store_limit,
+    "release_load": case_release_load,
 }
 
 
