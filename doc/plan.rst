@@ -254,9 +254,11 @@ other than its own count, and it never stalls on such a mismatch:
   slots that are not forwarded. Its set stays busy (STATUS bit 9 or 10) and
   no packet appears. The next accepted swap drops the bundle: BUNDLE_DROPPED
   is set, the dropped count in COUNTS rises by one, and the bundle's LLRs are
-  cleared by a readout without output. Its set is free again within
-  min(Ncb, 4096) / 8 + 100 cycles of the swap RE when no other readout is
-  queued. The new bundle runs on the other set and is not affected.
+  cleared by a readout without output. When no other readout is queued,
+  its set is free again within min(Ncb, 4096) / 8 + 5 cycles of the swap RE
+  if the other set combines no RE meanwhile, and within
+  4 min(Ncb, 4096) + 13 cycles whatever the other set combines. The new
+  bundle runs on the other set and is not affected.
 - With the grant table's count above the partition's, the packet follows
   the partition's last repetition, and the later slots are discarded
   without a flag or a count. The top holds the next commit until its own
@@ -264,6 +266,41 @@ other than its own count, and it never stalls on such a mismatch:
 
 A bundle left waiting in the first case holds its set until the next swap,
 so a carrier that receives no further grant keeps one set busy.
+
+The release time follows from the bank access of the LLR store (section
+4.3). The clear starts 4 cycles after the swap RE and asks for one word a
+cycle, and the busy bit falls one cycle after the last word. A bank serves
+the rows' write-backs and prefetch reads before the clear, so the clear
+loses every cycle in which the bank of its next word is taken. A row writes
+its current word in every slot of the frame in which it has taken an LLR.
+With the four rows of a 16QAM set and an RE at least every 4 cycles, a
+current word is then written in every cycle. Where C is a multiple of 16
+(every grant of section 2 with 12 data symbols, for one), all four rows
+hold words of the same bank for the 8 REs that a word lasts. The clear
+gets the other bank only after the rows change word and their finished
+writes and prefetch reads there are done, and its next word is again in
+the rows' bank. It therefore clears one word for each word change of the
+rows, which is one word in 16 cycles at one RE every two cycles and one in
+32 cycles at one RE every four cycles. The first row start check keeps the
+rows behind the clear, and both advance one word for every 8 REs, so the
+check never slows the rows.
+
+The following table gives the release time from the swap RE with
+W = min(Ncb, 4096) / 8 words to clear.
+
+==============================================  ======================  ============
+Other set during the clear                      Release within          Ncb >= 4096
+==============================================  ======================  ============
+No RE combined                                  W + 5                   517
+N REs in one burst, one RE every 2 cycles       W + 21 + 15 ceil(N/8)   --
+Combining throughout, one RE every 2 cycles     16 W + 13               8,205
+Combining throughout, one RE every 4 cycles     32 W + 13               16,397
+==============================================  ======================  ============
+
+The burst term counts 15 lost cycles for each word change of the rows and
+16 for the prefetch reads before the first RE and the write-backs after
+the last. A QPSK set, or one whose rows lie in both banks, leaves the clear
+free cycles within every frame and stays well below these figures.
 
 4.2 Hop schedule
 ----------------

@@ -137,12 +137,83 @@ build/so_top_bench`` and the same for ``signoff/pusch_carrier.toml`` into
 with 12 runs and no place where the bench reaches inside the design. The
 grants run took about 1 s at each level.
 
-6 Open Items
+6 Release Under Load
+====================
+
+The clear of the dropped bundle is refused its bank whenever a row of the
+new bundle writes or prefetches in the same bank (``llr_unit.sv``, bank
+access, lines 663 to 677). Each row writes its current word in every
+frame slot after it has taken an LLR (``llr_row.sv`` lines 164 to 184),
+and a 16QAM set turns on all four rows (``llr_unit.sv`` line 245), so at
+one RE every two cycles a current word is written in every cycle. Row r
+starts r C positions after row 0 and all rows step one position an RE, so
+with C a multiple of 16 all four current words are in one bank. The clear
+(``llr_readout.sv`` lines 192 to 194) then gets the other bank a few cycles
+after each word change of the rows, once the finished writes and the four
+prefetch reads are done, and waits out the next 16 cycles on its following
+word. It clears one word for every 8 REs that the rows combine. The prefetch
+check (``llr_unit.sv`` line 659) and the start check (lines 383 to 398) keep
+the rows behind the clear and never bind here, because both move one word
+for every 8 REs. The bound that follows is in the specification (section
+4.1), replacing the figure of 100 cycles over the clear.
+
+The new case ``release_load`` (target ``check-set-release-load``) takes the
+same dropped bundle as the grants run and follows the swap with a 16QAM
+bundle of MCS 12, 3 PRBs, 14 symbols, DMRS in symbols 0 and 7 and Zc 96
+(C = 432) on a three-PRB grid at one RE every two cycles. The DMRS at the
+start of each hop lets the combiner start 389 cycles after the clear, and
+the rows then write one bank in 15 of every 16 cycles. The case is not in
+the sign-off bench's run list, which keeps its 12 runs. A trace of the
+readout in a scratch build counted 392 REs of the new bundle and 733 refused
+cycles during the clear (4 + 512 + 733 + 1 = 1250), 440 for current writes,
+94 for finished writes and 199 for prefetch reads.
+
+::
+
+    make check-set-release-load
+    SET RELEASE carrier 0 set 0: free 1250 cycles after the swap RE, bound 612, margin -638 (1252 after the top's RE port)
+    BENCH FAIL at 5049.076 ns: set release: set 0 of carrier 0 free 1250 cycles after the swap RE, over the bound of 612
+    set_release: FAIL, build/checks/set_release/load.log
+
+The target keeps the specification's bound of 612 and fails. It stays in
+``make checks`` as a listed miss until the corrected bound is accepted, with
+which the case would pass (512 + 21 + 15 x 49 = 1268, margin 18). The probe
+now waits up to 32 times the bound for the flag to fall, so a late release
+is counted and not only reported as still busy.
+
+Shapes tried in a scratch build before the case was fixed gave the
+following figures, all with the dropped bundle of Ncb 4800 and DMRS in
+symbols 0 and 7.
+
+==========================  =====  =============  ============  ===========
+New bundle                  C      REs in clear   Refused       Release
+==========================  =====  =============  ============  ===========
+QPSK, 2 PRBs                288    167            180           697
+16QAM, 1 PRB                144    144            279           796
+16QAM, 2 PRBs               288    288            549           1,066
+16QAM, 3 PRBs               432    408            763           1,280
+16QAM, 4 PRBs               576    288            547           1,064
+16QAM, 5 or 6 PRBs          --     0              0             517
+16QAM, 3 PRBs, RE every 4   432    216            620           1,137
+==========================  =====  =============  ============  ===========
+
+From 5 PRBs on the estimate of the first hop ends after the clear. The 3
+PRB figure of 1,280 came from another seed of the same shape, and the
+case's own seed gives 1,250.
+
+7 Open Items
 ============
 
-- The bound is met with no margin on the sign-off's trajectory. A new
-  bundle with more combining traffic during the clear would take the
-  release past it, and no run tries that.
+- The corrected bound is a proposal in the specification and is not yet
+  the signed-off figure, so ``check-set-release-load`` fails against 612.
+- The bound for combining throughout the clear (16 W + 13 at one RE every
+  two cycles, 32 W + 13 at one RE every four) is derived and not measured.
+  No run keeps the other set combining for the whole clear, which needs
+  several repetitions on a grid as wide as the grant, and the worst figure
+  measured is 1,280 cycles.
+- The new case's target runs the RTL only. A direct run of the same case
+  with the synthesized partition (the netlist file list) also gave 1,250
+  cycles. It was not run under Verilator.
 - Counted from the top's RE port, the same release takes 614 cycles, 2
   over. The check counts from the swap RE at the partition's input, where
   the specification's swap RE exists.
