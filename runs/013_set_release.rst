@@ -181,6 +181,13 @@ which the case would pass (512 + 21 + 15 x 49 = 1268, margin 18). The probe
 now waits up to 32 times the bound for the flag to fall, so a late release
 is counted and not only reported as still busy.
 
+Lock, design and bench of the sign-off command passed again at both
+levels on commit ee68c05 (``build/so_top_bench2`` and
+``build/so_carrier_bench2``), with the run list unchanged at 12 runs and
+the longest level's bench at 37 s. ``check-set-release``,
+``check-set-release-netlist`` and ``check-set-release-tight`` gave the
+figures of section 2 and section 4 again (576 and the caught bound of 512).
+
 Shapes tried in a scratch build before the case was fixed gave the
 following figures, all with the dropped bundle of Ncb 4800 and DMRS in
 symbols 0 and 7.
