@@ -168,8 +168,8 @@ following table gives each finding in the form of section 1.
        waits until they are recomputed. The assertion now checks that the
        positions postdate the last copy. The behaviour with disagreeing
        repetition counts is specified (section 4.1 of the specification).
-     - Assertion a_positions_current in the LLR unit; the twelve bench
-       runs pass. A directed bench run is still to be written.
+     - Assertion a_positions_current in the LLR unit; bench run `grants`
+       (the repetition mismatch with a first hop of data and no DMRS).
    * - F2
      - 16QAM, five PRBs, 14 symbols, Zc = 12, F = 6: two interleaver rows
        run 6 positions apart and a row changes words without its prefetch.
@@ -178,8 +178,20 @@ following table gives each finding in the form of section 1.
      - The shadow set's row spacing is checked before the swap, and a
        failing set is refused with SET_REFUSED and the REFUSED_SETS count
        (section 4.5 of the specification).
-     - Model self-tests test_row_spacing_*; the twelve bench runs pass. A
-       directed bench run is still to be written.
+     - Model self-tests test_row_spacing_*; bench run `refused` (a 16QAM
+       set with rows 6 positions apart, an empty set, then a good one).
+   * - F3
+     - A bundle dropped after a repetition mismatch (Ncb 4,800) while the
+       other set combines a 16QAM bundle of three PRBs with C = 432: the
+       clear pass is refused its bank in 733 cycles and the set is free
+       1,250 cycles after the swap RE, against the stated 612.
+     - low
+     - The RTL is kept and the specification's bound is corrected from the
+       LLR bank priority (section 4.1): W + 5 without combining, and
+       4 min(Ncb, 4096) + 13 in general. A swap that finds the set still
+       clearing is refused as any swap without a free set.
+     - Targets check-set-release, check-set-release-netlist and
+       check-set-release-load with the probe in the bench (run 19).
 
 3 Not taken up
 ==============

@@ -302,6 +302,10 @@ The burst term counts 15 lost cycles for each word change of the rows and
 the last. A QPSK set, or one whose rows lie in both banks, leaves the clear
 free cycles within every frame and stays well below these figures.
 
+The general bound is longer than the shortest slot (3,696 cycles, section
+6). A swap that comes while the dropped set is still being cleared, and
+the other set is still busy, finds no free set and is refused as above.
+
 4.2 Hop schedule
 ----------------
 

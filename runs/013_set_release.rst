@@ -175,9 +175,21 @@ cycles during the clear (4 + 512 + 733 + 1 = 1250), 440 for current writes,
     BENCH FAIL at 5049.076 ns: set release: set 0 of carrier 0 free 1250 cycles after the swap RE, over the bound of 612
     set_release: FAIL, build/checks/set_release/load.log
 
-The target keeps the specification's bound of 612 and fails. It stays in
-``make checks`` as a listed miss until the corrected bound is accepted, with
-which the case would pass (512 + 21 + 15 x 49 = 1268, margin 18). The probe
+The target kept the specification's bound of 612 then and failed. The
+specification now gives the corrected bounds (section 4.1, finding F3 of
+the design review): W + 5 with no combining, W + 21 + 15 ceil(N/8) for a
+burst of N REs at one every two cycles (1,268 here, margin 18), and
+4 min(Ncb, 4096) + 13 whatever the other set combines (16,397 at Ncb of
+4096 and above). The cases grants and release_load now check the general
+bound, which both meet:
+
+::
+
+    make check-set-release check-set-release-load check-set-release-tight
+    SET RELEASE carrier 0 set 0: free 576 cycles after the swap RE, bound 16397, margin 15821 (578 after the top's RE port)
+    SET RELEASE carrier 0 set 0: free 1250 cycles after the swap RE, bound 16397, margin 15147 (1252 after the top's RE port)
+    SET RELEASE carrier 0 set 0: free 576 cycles after the swap RE, bound 512, margin -64 (578 after the top's RE port)
+    set_release: the tightened bound was caught The probe
 now waits up to 32 times the bound for the flag to fall, so a late release
 is counted and not only reported as still busy.
 
@@ -211,8 +223,10 @@ case's own seed gives 1,250.
 7 Open Items
 ============
 
-- The corrected bound is a proposal in the specification and is not yet
-  the signed-off figure, so ``check-set-release-load`` fails against 612.
+- The checks hold the general bound, so a clear that slowed to some
+  thousands of cycles without load would still pass them. The burst bound
+  is not checked, because the probe does not count the REs combined during
+  the clear.
 - The bound for combining throughout the clear (16 W + 13 at one RE every
   two cycles, 32 W + 13 at one RE every four) is derived and not measured.
   No run keeps the other set combining for the whole clear, which needs

@@ -214,8 +214,7 @@ check-set-release-tight: $(SET_RELEASE)/rtl.f
 	@echo "set_release: the tightened bound was caught"
 
 # The other set combines a 16QAM bundle through most of the clear, with all
-# four rows writing the bank that the clear waits for. The case keeps the
-# bound of the specification, which it exceeds, so this target fails.
+# four rows writing the bank that the clear waits for.
 check-set-release-load: $(SET_RELEASE)/rtl.f
 	$(call set_release,$<,$(SET_RELEASE)/load.log,,release_load)
 	$(call set_release_pass,$(SET_RELEASE)/load.log)

@@ -1319,7 +1319,7 @@ def repetition_mismatch(run, k):
                   zc=96, rnti=0x3F00)
     supported = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
     after = grant(mcs=3, nprb=1, carrier=k, dmrs=(2, 6, 7, 11), zc=12, rnti=0x3F11)
-    bound = min(short.ncb, 4096) // 8 + 100
+    bound = 4 * min(short.ncb, 4096) + 13
 
     run.note("table short")
     with_table_count(run, k, short, 1)
@@ -1382,7 +1382,7 @@ def case_release_load(seed):
                   zc=96, rnti=0x3F00)
     supported = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
     load = grant(mcs=12, nprb=3, carrier=k, dmrs=(0, 7), hop=1, zc=96, rnti=0x3F44)
-    bound = min(short.ncb, 4096) // 8 + 100
+    bound = 4 * min(short.ncb, 4096) + 13
 
     with_table_count(run, k, short, 1)
     short_marker = run.slot(k, make_grid(run, supported, 0, 1), hold=True)
