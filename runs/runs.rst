@@ -33,6 +33,12 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 16    pusch_top      IR, chip feed     87bc82d    --       --         --      --        --     214,405 die   011_chip_feed.rst
 17    pusch_carrier  sign-off PASS     b120455    +8.2     0          +14.0   --        0      22,498 die    012_closure_signoff.rst
 18    pusch_top      sign-off OPEN     b120455    +43.3    0          +14.2   --        0      214,405 die   012_closure_signoff.rst
+19    both           set release       35c04b8    --       --         --      --        --     --            013_set_release.rst
+20    narrowed top   global route      (note 8)   -37.0    --         +10.4   --        --     210,013 die   014_narrow_top.rst
+21    narrowed top   routing           (note 8)   +55.1    0          +14.5   0         --     210,013 die   014_narrow_top.rst
+22    narrowed top   global route      (note 8)   -31.8    --         +7.9    --        --     210,013 die   014_narrow_top.rst
+23    narrowed top   global route      (note 8)   -76.2    --         +5.1    --        --     210,013 die   014_narrow_top.rst
+24    narrowed top   routing, ECO      c72ac61    +49.2    0          +12.1   0         --     210,013 die   014_narrow_top.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -58,3 +64,7 @@ The top reads 1.89% there, over its 1.5%.
 
 Note 7: runs 17 and 18 come from one call of `make signoff` on commit
 b120455. The top is open only on its ir check, which stands as a tool item.
+
+Note 8: runs 20 to 23 were made on the working tree before commit c72ac61,
+each from the base top's final netlist of run 18. Their changes are in
+record 014. Slack at global route is after its repair, hold at FF.

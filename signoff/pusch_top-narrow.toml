@@ -19,7 +19,7 @@ gds   = "build/narrow/pusch_top/final/final.gds"
 # keep their shapes, which make checks-narrow compares; east pins move with
 # the edge, so only their edge and order are held here.
 [frozen]
-start  = "build/pusch_top/final/final.odb"
+start  = "build/pusch_top/final/final.def"
 keep   = ["logic", "ports", "pin_order"]
 reason = "late change: the netlist is frozen and the east edge moves 16.416 um west"
 
