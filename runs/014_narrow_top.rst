@@ -115,5 +115,15 @@ recorded. Hold at FF after routing was +12.1 ps in run 24.
   each column, because the columns moved against the M7 strap pattern.
   The feed generator gives a longest unfed stretch of pin of 4.408 um in
   the narrowed top (g_carrier[0] and [4]), against 4.826 um in the base
-  copy whose feed the partition's own sign-off uses. The partition's IR
-  drop was not analysed again with the narrowed feed.
+  copy whose feed the partition's own sign-off uses. A copy of the
+  partition's configuration with that feed, run for power and ir alone on
+  the partition's layout of run 17 (commit 4c662ad), read 0.626% on VDD
+  and 0.644% on VSS, against the partition's share of 1.0%:
+
+  ::
+
+      drop/VDD 0.62557 % (at most 1), 4.38 mV at sram_clock_buffer_37389 (19.98, 86.13)
+      drop/VSS 0.64386 % (at most 1), 4.51 mV at sram_clock_buffer_57391 (67.932, 85.86)
+
+  That copy is not committed, and the partition's own sign-off keeps the
+  base feed.
