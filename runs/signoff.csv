@@ -31,3 +31,20 @@ pusch_top,setup_slack_ns,0.043307
 pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
 pusch_top,wire_length_um,493672
+pusch_top-narrow,bench_cycles_per_re,2
+pusch_top-narrow,bench_traffic_end_ns,15280.6
+pusch_top-narrow,bench_traffic_start_ns,8113.5
+pusch_top-narrow,cell_area_um2,4030.89
+pusch_top-narrow,core_area_um2,207547
+pusch_top-narrow,die_area_um2,210013
+pusch_top-narrow,excepted_endpoints,448
+pusch_top-narrow,exceptions,14
+pusch_top-narrow,hold_slack_ns,0.003819
+pusch_top-narrow,max_delays_ns,6.278
+pusch_top-narrow,multicycles,11
+pusch_top-narrow,period_ns,0.889
+pusch_top-narrow,power_mw,468.333
+pusch_top-narrow,setup_slack_ns,0.027388
+pusch_top-narrow,synth_cells,14906
+pusch_top-narrow,timed_endpoints,20146
+pusch_top-narrow,wire_length_um,494170
