@@ -106,7 +106,45 @@ Run    Change                    Placement   Tree       Global   Routed
 Slacks are setup WNS at SS in ps, with ideal clocks at placement. n/r: not
 recorded. Hold at FF after routing was +12.1 ps in run 24.
 
-3 Not checked
+3 Sign-off (run 25)
+==================
+
+``signoff run signoff/pusch_top-narrow.toml --record`` on the layout of
+run 24 gave SIGNOFF PASS with 30 checks (commit 631e7ac for the
+configuration, recorded in fb8f741). The frozen table found no change of
+logic, ports or pin order against the base top's final DEF, and every goal
+of the narrowed revision held. The main lines follow.
+
+::
+
+    setup/func/SS 0.027388 ns (at least 0), g_carrier[2].u_extractor.link_word[35]$_DFFE_PP_/QN to g_carrier[2].u_carrier/re_data[35]
+    hold/func/FF 0.003819 ns (at least 0), llr_tready to u_llr_merge.after_last[3]$_SDFFE_PP0P_/D
+    drop/VDD 1.8977 % (at most 2), 13.3 mV at g_carrier[6].u_carrier (492.561, 69.741)
+    drop/VSS 1.8181 % (at most 2), 12.7 mV at g_carrier[4].u_carrier (102.897, 69.357)
+    pass logic: 0 changes
+    pass ports: 0 changes
+    pass pin_order: 0 changes
+
+The following table compares the trial of the earlier work branch with
+this revision.
+
+==========================  ========================  ========================
+Figure                      Trial, narrowed           Run 25, base partition
+                            partitions
+==========================  ========================  ========================
+Setup at SS                 +1.4 ps                   +27.4 ps
+Hold at FF                  +12.6 ps (partition)      +3.8 ps
+Top IR drop, VDD            not run with chip feed    1.90% (share 2.0%)
+Partition                   new block, 1.09% IR       base, signed off
+Die                         784.944 x 267.552 um      784.944 x 267.552 um
+==========================  ========================  ========================
+
+The worst hold is the input ``llr_tready`` into the merge, whose cells
+moved from the east channel into the spine. The flow's own report after
+the ECO read +12.1 ps at FF. The 8 ps between the two on this input path
+were not traced.
+
+4 Not checked
 =============
 
 - Runs 20 to 23 were stopped at global route or not kept, so no sign-off

@@ -39,6 +39,7 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 22    narrowed top   global route      (note 8)   -31.8    --         +7.9    --        --     210,013 die   014_narrow_top.rst
 23    narrowed top   global route      (note 8)   -76.2    --         +5.1    --        --     210,013 die   014_narrow_top.rst
 24    narrowed top   routing, ECO      c72ac61    +49.2    0          +12.1   0         --     210,013 die   014_narrow_top.rst
+25    narrowed top   sign-off PASS     631e7ac    +27.4    0          +3.8    --        0      210,013 die   014_narrow_top.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
