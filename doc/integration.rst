@@ -487,12 +487,26 @@ M8 straps, which belong to the SoC.
 
 This estimate spreads the current evenly over the straps. The sign-off
 analysis draws each partition's current at the middle of its supply pins
-instead, so the straps near that point carry far more, and the top is over
-its share with this feed (run 16 in the runs table). Until that is closed,
-the SoC grid above is an open integration item.
+instead, so the straps near that point carry far more. The following table
+gives the drop of each level with this feed, against its share.
+
+=======================  ===========  ===========  ======  ===============
+Layout                   VDD          VSS          Share   Run
+=======================  ===========  ===========  ======  ===============
+pusch_carrier            0.594%       0.635%       1.0%    15
+pusch_top, base          1.894%       1.805%       2.0%    16
+pusch_top, narrowed      1.898%       1.818%       2.0%    25
+=======================  ===========  ===========  ======  ===============
+
+In the narrowed top the partitions stand at other phases of the M7 strap
+pattern. The feed of its worst copy leaves a shorter unfed stretch of pin
+(4.408 um) than the base copy that the partition's sign-off uses
+(4.826 um), and read 0.626% and 0.644% in a run for power and IR alone
+(run record 014).
 
 The feed points of both levels are generated from the built layout by
-`make feed-points`. If the SoC's straps have another pitch or fall at
+`make feed-points`, and those of the narrowed top by
+`make feed-points-narrow`. If the SoC's straps have another pitch or fall at
 another offset on the block, the top's analysis must be repeated with
 their real positions (SOC_STRAP_PITCH and SOC_STRAP_OFFSET in
 scripts/power_feed.mk).
