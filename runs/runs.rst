@@ -40,6 +40,9 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 23    narrowed top   global route      (note 8)   -76.2    --         +5.1    --        --     210,013 die   014_narrow_top.rst
 24    narrowed top   routing, ECO      c72ac61    +49.2    0          +12.1   0         --     210,013 die   014_narrow_top.rst
 25    narrowed top   sign-off PASS     631e7ac    +27.4    0          +3.8    --        0      210,013 die   014_narrow_top.rst
+26    pusch_carrier  release PASS      5028af0    +8.2     0          +14.0   --        0      22,498 die    015_release.rst
+27    pusch_top      release PASS      5028af0    +43.3    0          +14.2   --        0      214,405 die   015_release.rst
+28    narrowed top   release PASS      5028af0    +27.4    0          +3.8    --        0      210,013 die   015_release.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -69,3 +72,8 @@ b120455. The top is open only on its ir check, which stands as a tool item.
 Note 8: runs 20 to 23 were made on the working tree before commit c72ac61,
 each from the base top's final netlist of run 18. Their changes are in
 record 014. Slack at global route is after its repair, hold at FF.
+
+Note 9: runs 26 to 28 come from one call of `make signoff
+SIGNOFF_RELEASE=--release` on commit 5028af0, from a fresh clone and an
+empty build folder, which made release 1.0. The narrowed revision holds
+the base partition, whose run 26 serves both revisions.

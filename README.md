@@ -21,28 +21,39 @@ in doc/integration.rst.
 
 ## Status
 
-RELEASE_STATUS
+Release 1.0 is signed off. One call of `make signoff
+SIGNOFF_RELEASE=--release` on commit 5028af0, from a fresh clone and an
+empty build folder, rebuilt every level of both revisions to GDS (the
+narrowed top's ECO flow included), and the sign-off command gave SIGNOFF
+PASS with `--release` on `pusch_carrier`, `pusch_top` and
+`pusch_top-narrow` (runs 26 to 28, run record 015). Every project check of
+both revisions passed in the same call, `make handoff` wrote the views of
+both, and signoff/pending is empty. The narrowed revision gives up
+16.416 um (2.05%) from the column channels alone and places the signed-off
+partition unchanged, so `pusch_carrier` serves both revisions. The
+following table gives the targets against those runs; runs/ has the
+records.
 
 | Target                               | Limit                | pusch_carrier        | pusch_top (base)        | pusch_top (narrowed)     |
 |--------------------------------------|----------------------|----------------------|-------------------------|--------------------------|
-| Sign-off verdict                     | SIGNOFF PASS         | VERDICT_C            | VERDICT_T               | VERDICT_N                |
-| clk at SS with 5% OCV, setup (1)     | 889 ps               | SETUP_C              | SETUP_T                 | SETUP_N                  |
-| Hold at FF (1)                       | 0                    | HOLD_C               | HOLD_T                  | HOLD_N                   |
-| Flat timing, setup SS and hold FF    | 0                    |                      | FLAT_T                  | FLAT_N                   |
-| Static IR drop, chip feed            | 1.0% / 2.0% (2)      | IR_C                 | IR_T                    | IR_N                     |
+| Sign-off verdict                     | SIGNOFF PASS         | SIGNOFF PASS            | SIGNOFF PASS               | SIGNOFF PASS                |
+| clk at SS with 5% OCV, setup (1)     | 889 ps               | +8.2 ps              | +43.3 ps                 | +27.4 ps                  |
+| Hold at FF (1)                       | 0                    | +14.0 ps               | +14.2 ps                  | +3.8 ps                   |
+| Flat timing, setup SS and hold FF    | 0                    |                      | +6.7 ps, +13.2 ps                  | +6.7 ps, +14.1 ps                   |
+| Static IR drop, chip feed            | 1.0% / 2.0% (2)      | 0.63%, 0.64%                 | 1.90%, 1.81%                    | 1.90%, 1.82%                     |
 | Routing, DRC, LVS                    | clean                | clean                | clean                   | clean                    |
 | Die                                  | 22,500 / 214,500 um2 | 189.378 x 118.800 um | 801.360 x 267.552 um    | 784.944 x 267.552 um     |
 | Die area                             |                      | 22,498 um2           | 214,405 um2             | 210,013 um2              |
 | Partition utilization at floorplan   | 53%, narrowed 56%    | 53.36%               |                         | 53.36% (base partition)  |
 | Column channels, west to east        | at most 10 um        |                      | 8.640, 8.910, 8.478, 8.910, 8.910 um | 8.208, 8.478, 2.430, 2.430, 5.886 um |
-| Kept pins (west, north, south)       | unmoved              |                      |                         | PINS_N                   |
-| Frozen logic and ports               | no change            |                      |                         | FROZEN_N                 |
+| Kept pins (west, north, south)       | unmoved              |                      |                         | pass (make checks-narrow)                   |
+| Frozen logic and ports               | no change            |                      |                         | 0 changes                 |
 | Sustained rate, bench_cycles_per_re  | at most 2.0          | 2.0                  | 2.0                     | 2.0                      |
 | West pin to RE-buffer write          | at most 6 cycles     | on the netlists, pass |                        | on the netlists, pass    |
 | RE-buffer read to LLR written back   | at most 12 cycles    | on the netlists, pass |                        | on the netlists, pass    |
 | Scan shift, every chain              | no wrong bit         | 4 chains, 7,165 flops | 8 chains, 61,889 flops | 8 chains, 61,889 flops   |
-| Mutants, all and control             | 85% and 70%          | MUT_C                | MUT_T                   | MUT_N                    |
-| Coverage, lines and branches         | 90%                  | COV_C                | COV_T                   | COV_N                    |
+| Mutants, all and control             | 85% and 70%          | 27/30, 18/20                | 29/30, 16/20                   | 29/30, 16/20                    |
+| Coverage, lines and branches         | 90%                  | 98.8%, 98.1%                | 99.0%, 98.2%                   | 99.0%, 98.2%                    |
 
 (1) Paths through the fakeram macros rest on their typical-only views and
 are estimates.
@@ -55,7 +66,25 @@ partition's own supply pins and so also holds a stretch of those pins
 
 Open:
 
-OPEN_ITEMS
+- The narrowed top's hold at FF is +3.8 ps, on the input `llr_tready`
+  into the merge, against +12.1 ps in the flow's own report; the
+  difference on that input was not traced (run record 014).
+- The set-release bound after a repetition mismatch was corrected in the
+  specification from the LLR bank priority (finding F3): up to
+  4 min(Ncb, 4096) + 13 cycles when the other set combines. The bench
+  checks that general bound; the burst bound is derived and not checked
+  (run record 013).
+- Mutants surviving within the bars: 3 of 30 and 2 of 20 control mutants
+  in the partition, 1 of 30 and 2 of 20 control mutants at each top, with
+  others proved equivalent or set aside by the sign-off command (run
+  record 010); partition mutant 2 is proved equivalent by
+  `make mutant-proofs`.
+- The top's IR figure includes a stretch of the partitions' supply pins
+  that the partition's analysis counts again, which the 1.0% and 2.0%
+  split allows for; the added drop with the SoC feed was not located
+  further than run record 011 says.
+- Figures through the SRAM macros rest on their typical-only views and are
+  estimates (Integration Notes, section 7).
 
 ## Building and testing
 
