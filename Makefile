@@ -12,6 +12,7 @@ include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/narrow.mk
+include eco/eco1.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/narrow_checks.mk
