@@ -27,3 +27,61 @@ $(ECO1_SOURCE)/ready: $(ECO1_SOURCE)/inputs.sha256
 eco1-source: $(ECO1_SOURCE)/ready
 
 .PHONY: eco1-source
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched partition
+# ----------------------------------------------------------------------------
+# The whole partition is synthesised again with the 1.0 script. Its netlist
+# is what the equivalence check compares the ECO layout with, and it gives
+# the fan-in cones that the ECO copies into the 1.0 database.
+ECO1_CARRIER     := $(ECO1_BUILD)/pusch_carrier
+ECO1_CARRIER_RTL := $(addprefix $(ECO1_SOURCE)/,$(call rtl_files,pusch_carrier))
+ECO1_CARRIER_SDC := $(ECO1_SOURCE)/constraints/pusch_carrier.sdc $(ECO1_SOURCE)/constraints/pusch_carrier_scan.sdc
+
+$(ECO1_CARRIER)/synth/inputs.sha256: $(ECO1_SOURCE)/ready FORCE
+	$(call content_hash,$(ECO1_CARRIER_RTL) $(ECO1_CARRIER_SDC) tools/synth.tcl flow/platform.tcl)
+
+$(ECO1_CARRIER)/synth/synth.v: $(ECO1_CARRIER)/synth/inputs.sha256
+	@mkdir -p $(@D)
+	DESIGN=pusch_carrier SDC_FILES="$(ECO1_CARRIER_SDC)" SYNTH_DIR=$(@D) RTL_FILES="$(ECO1_CARRIER_RTL)" \
+	    $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/vt_share.rpt
+
+eco1-synth: $(ECO1_CARRIER)/synth/synth.v
+
+.PHONY: eco1-synth
+
+# ----------------------------------------------------------------------------
+# Partition ECO on the 1.0 final layout
+# ----------------------------------------------------------------------------
+# splice.tcl copies the changed cones into the 1.0 database, adds the spare
+# cells and routes the changed nets (routed.odb); the timing ECO and the
+# finish of the 1.0 flow then run on it, and the views are written one
+# corner a session as in 1.0.
+ECO1_CARRIER_ENV := DESIGN=pusch_carrier BUILD_DIR=$(ECO1_CARRIER) SDC_FILES="$(ECO1_CARRIER_SDC)" \
+    LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+ECO1_SPLICE := eco/eco1/splice.tcl eco/eco1/spares.tcl eco/eco1/netlist.py eco/eco1/splice.py eco/eco1/ends.txt
+
+$(ECO1_CARRIER)/patch.tcl: $(ECO1_CARRIER)/synth/synth.v eco/eco1/splice.py eco/eco1/netlist.py eco/eco1/ends.txt \
+    build/pusch_carrier/synth/synth.v
+	$(PYTHON) eco/eco1/splice.py $< eco/eco1/ends.txt $@ build/pusch_carrier/synth/synth.v
+
+$(ECO1_CARRIER)/start.odb: build/pusch_carrier/final/final.gds
+	@mkdir -p $(@D)/logs
+	cp build/pusch_carrier/final/final.odb $@
+
+$(ECO1_CARRIER)/routed.sha256: $(ECO1_CARRIER)/start.odb $(ECO1_CARRIER)/patch.tcl FORCE
+	$(call content_hash,build/pusch_carrier/final/final.odb $(ECO1_CARRIER)/patch.tcl $(ECO1_SPLICE) \
+	    $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl)
+
+$(ECO1_CARRIER)/routed.odb: $(ECO1_CARRIER)/routed.sha256
+	@mkdir -p $(ECO1_CARRIER)/logs
+	$(ECO1_CARRIER_ENV) ECO_PATCH=$(ECO1_CARRIER)/patch.tcl ECO_SPARES=eco/eco1/spares.tcl \
+	    $(LAYOUT) eco/eco1/splice.tcl > $(ECO1_CARRIER)/logs/splice.log 2>&1 \
+	    || { tail -20 $(ECO1_CARRIER)/logs/splice.log; exit 1; }
+	@cat $(ECO1_CARRIER)/reports/splice_figures.rpt $(ECO1_CARRIER)/reports/splice_drc_summary.rpt
+
+eco1-splice: $(ECO1_CARRIER)/routed.odb
+
+.PHONY: eco1-splice
