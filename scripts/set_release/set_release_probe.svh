@@ -59,10 +59,11 @@
   endfunction
 
   // Times the release of the set under mask (STATUS bit 9 or 10) from the
-  // swap RE that the marked beat becomes at the partition's input, where the
-  // RE carries re_swap. The count from the top's RE port is printed beside
-  // it. +set_release_bound=N replaces the bound of this check alone and
-  // leaves the STATUS reads as they are.
+  // marked slot marker at the top's RE port, where the next slot's swap RE
+  // can follow one slot later. The count from the swap RE that the marker
+  // becomes at the partition's input is printed beside it, because the
+  // clear starts from there. +set_release_bound=N replaces the bound of this
+  // check alone and leaves the STATUS reads as they are.
   task automatic time_release(input logic [31:0] mask, input longint bound);
     longint port_edge;
     longint swap_edge;
@@ -107,10 +108,10 @@
       return;
     end
 
-    cycles = free_edge - swap_edge;
-    $display("SET RELEASE carrier %0d set %0d: free %0d cycles after the swap RE, bound %0d, margin %0d (%0d after the top's RE port)",
-             mark_stream, set, cycles, bound, bound - cycles, free_edge - port_edge);
+    cycles = free_edge - port_edge;
+    $display("SET RELEASE carrier %0d set %0d: free %0d cycles after the slot marker, bound %0d, margin %0d (%0d after the swap RE)",
+             mark_stream, set, cycles, bound, bound - cycles, free_edge - swap_edge);
     if (cycles > bound)
-      fail($sformatf("set release: set %0d of carrier %0d free %0d cycles after the swap RE, over the bound of %0d",
+      fail($sformatf("set release: set %0d of carrier %0d free %0d cycles after the slot marker, over the bound of %0d",
                      set, mark_stream, cycles, bound));
   endtask
