@@ -1405,6 +1405,105 @@ def case_release_load(seed):
     return run
 
 
+# ----------------------------------------------------------------------------
+# Set release on the shortest slot of the sustained rate
+# ----------------------------------------------------------------------------
+# 11 PRBs at one beat every two cycles give the shortest slot, 3,696 cycles.
+SHORT_GRID_PRBS = 11
+
+# Release of a dropped set, counted from the dropping slot's marker at the
+# top's RE port (specification section 4.1). A load bundle that starts with
+# the slot gets the clear's own 517 cycles, 12 bursts of 151 and the 122
+# cycles to its swap RE at P1 = 5. The next swap RE can reach the RE port
+# one shortest slot after the marker, and the 6 cycles of ingest come off.
+RELEASE_BOUND = 122 + 517 + 12 * 151
+RELEASE_WINDOW = 3696 - 6
+
+
+def spacing(params, grid_prbs, granted_gap, other_gap=2):
+    width = 12 * grid_prbs
+
+    def gap(count):
+        return granted_gap if is_granted(params, count // width, count % width) else other_gap
+    return gap
+
+
+def release_next_swap(name, seed, load, granted_gap=2, other_gap=2, bound=RELEASE_BOUND):
+    """Drop a bundle at the swap of load, then swap again in the next slot."""
+    run = Run(name, seed)
+    run.note(name.replace("_", " "))
+    standard_reset(run)
+    k = 0
+
+    # The dropped bundle is the one of the grants run (Ncb 4800, 512 words to
+    # clear). The load bundle takes its single slot on the shortest grid, and
+    # the next bundle's swap RE opens the following slot at P1 = 0, S = 0,
+    # where it needs the dropped set.
+    short = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(13,), hop=0, reps=2,
+                  zc=96, rnti=0x3F00)
+    supported = grant(mcs=1, nprb=1, carrier=k, first_sym=11, nsym=3, dmrs=(11, 13), hop=0)
+    following = dataclasses.replace(load, prb1=0, prb2=0)
+
+    with_table_count(run, k, short, 1)
+    short_marker = run.slot(k, make_grid(run, supported, 0, SHORT_GRID_PRBS), hold=True)
+    gap = spacing(load, SHORT_GRID_PRBS, granted_gap, other_gap)
+    _, load_markers = run_bundle(run, k, load, SHORT_GRID_PRBS, gap=gap)
+    run_bundle(run, k, following, SHORT_GRID_PRBS, hold_first=False)
+    run.go([k])
+    run.wait_beat(k, short_marker + slot_records(SHORT_GRID_PRBS))
+    run.wait_clk(1_500)
+    run.read(reg(k, REG_STATUS), STATUS_SET0_BUSY, STATUS_FLAGS | STATUS_BUSY)
+
+    # The next set differs from the load set in its PRBs alone, so four APB
+    # writes after the copy of the load set are enough, even where the load
+    # slot's swap RE comes late in the slot.
+    program(run, k, load)
+    run.go([k])
+    mark_beat(run, k, load_markers[0])
+    swap_record = 12 * SHORT_GRID_PRBS * load.first_sym + 12 * load.prb1
+    run.wait_beat(k, load_markers[0] + swap_record + 1)
+    run.wait_clk(8)
+    prb_word, alc_word = following.grant_entry()
+    run.write(reg(k, REG_PRB), following.registers()[REG_PRB])
+    run.write(grant_prb(k), prb_word)
+    run.write(grant_alc(k), alc_word)
+    run.write(COMMIT, 1 << k)
+    clear_by(run, reg(k, REG_STATUS), STATUS_SET0_BUSY, bound)
+    run.wait_packets(k)
+    run.read(reg(k, REG_STATUS), STATUS_DROPPED, STATUS_FLAGS)
+    run.read(reg(k, REG_COUNTS), counts_word(0, 0, 1, 2), 0xFFFF_FF00)
+    run.wait_done()
+    run.end()
+    run.watchdog = 60_000
+    return run
+
+
+def release_load_set(nprb, prb1, first_sym=0, nsym=14, dmrs=(0, 7)):
+    return grant(mcs=12, nprb=nprb, carrier=0, first_sym=first_sym, nsym=nsym, dmrs=dmrs, hop=1,
+                 prb1=prb1, prb2=0, zc=96, rnti=0x3F44)
+
+
+# 16QAM with C = 576, a multiple of 16, at one RE every two cycles
+def case_release_qam2(seed):
+    return release_next_swap("release_qam2", seed, release_load_set(4, 5))
+
+
+# The same set at one beat every four cycles
+def case_release_qam4(seed):
+    return release_next_swap("release_qam4", seed, release_load_set(4, 5), granted_gap=4, other_gap=4)
+
+
+# Six PRBs, so each data symbol is a burst of 72 REs (C = 864)
+def case_release_bursts(seed):
+    return release_next_swap("release_bursts", seed, release_load_set(6, 5))
+
+
+# The latest swap RE of a grant with data: S = 11 at the grid's top PRB
+def case_release_late(seed):
+    load = release_load_set(1, SHORT_GRID_PRBS - 1, first_sym=11, nsym=3, dmrs=(11, 13))
+    return release_next_swap("release_late", seed, load, bound=RELEASE_WINDOW)
+
+
 def refused_sets(run, k, burst=15):
     # rows of the 16QAM set run 6 positions apart (C = 600, Nv = 594)
     close = grant(mcs=12, nprb=5, carrier=k, dmrs=(2, 6, 7, 11), zc=12, qam16=1)
@@ -1485,6 +1584,10 @@ CASES = {
     "refused": case_refuse,
     "store_limit": case_store_limit,
     "release_load": case_release_load,
+    "release_qam2": case_release_qam2,
+    "release_qam4": case_release_qam4,
+    "release_bursts": case_release_bursts,
+    "release_late": case_release_late,
 }
 
 
