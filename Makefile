@@ -25,6 +25,7 @@ SIGNOFF := signoff run
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
+    check-set-release-shapes check-set-release-shapes-netlist \
     check-set-release-netlist check-cases check-pin-cases
 	@echo "ci: every check passed"
 

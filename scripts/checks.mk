@@ -219,6 +219,39 @@ check-set-release-load: $(SET_RELEASE)/rtl.f
 	$(call set_release,$<,$(SET_RELEASE)/load.log,,release_load)
 	$(call set_release_pass,$(SET_RELEASE)/load.log)
 
+# Shapes of the sustained rate on the shortest slot, each followed by a swap
+# at the start of the next slot, on the RTL and with synthesized partitions.
+# The count runs from the dropping slot's marker at the top's RE port.
+SET_RELEASE_SHAPES := release_qam2 release_qam4 release_bursts release_late
+
+# The loaded clear of release_qam2 must fail the unloaded figure from the
+# marker, 122 cycles to the swap RE at P1 = 5, 2 to the partition and 517.
+SET_RELEASE_UNLOADED := 641
+
+# $(call set_release_shapes,FILE_LIST,LOG_PREFIX)
+define set_release_shapes
+	@for shape in $(SET_RELEASE_SHAPES); do \
+	    $(call BENCH_SIM,$(1),pusch_tb,+test=$$shape) > $(2)_$$shape.log 2>&1; \
+	    status=$$?; grep -E '^(SET RELEASE|BENCH)' $(2)_$$shape.log; \
+	    if [ $$status != 0 ] || ! grep -q '^SET RELEASE' $(2)_$$shape.log \
+	        || ! grep -q '^BENCH PASS' $(2)_$$shape.log; then echo "set_release: FAIL, $(2)_$$shape.log"; exit 1; fi; \
+	    echo "set_release: pass, $$shape"; \
+	done
+endef
+
+check-set-release-shapes: $(SET_RELEASE)/rtl.f
+	$(call set_release_shapes,$<,$(SET_RELEASE)/rtl)
+
+check-set-release-shapes-netlist: $(SET_RELEASE)/netlist.f
+	$(call set_release_shapes,$<,$(SET_RELEASE)/netlist)
+
+check-set-release-shapes-tight: $(SET_RELEASE)/rtl.f
+	$(call set_release,$<,$(SET_RELEASE)/shapes_tight.log,+set_release_bound=$(SET_RELEASE_UNLOADED),release_qam2)
+	@if ! grep -q 'over the bound of $(SET_RELEASE_UNLOADED)$$' $(SET_RELEASE)/shapes_tight.log \
+	    || grep -q '^BENCH PASS' $(SET_RELEASE)/shapes_tight.log; then \
+	    echo "set_release: the unloaded bound of $(SET_RELEASE_UNLOADED) was not caught"; exit 1; fi
+	@echo "set_release: the unloaded bound was caught under load"
+
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------------
@@ -270,7 +303,7 @@ define expect_failure
 	@echo "$(1): the bad input was caught"
 endef
 
-check-cases: $(CELL_MODELS) check-set-release-tight
+check-cases: $(CELL_MODELS) check-set-release-tight check-set-release-shapes-tight
 	$(call expect_failure,slvt_share,$(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR) \
 	    --level pusch_carrier=tests/cases/slvt_heavy/pusch_carrier.v --max $(SLVT_MAX_PCT))
 	$(call expect_failure,utilization,$(PYTHON) scripts/utilization.py --platform $(PLATFORM_DIR) \
@@ -301,11 +334,13 @@ check-cases: $(CELL_MODELS) check-set-release-tight
 # All
 # ----------------------------------------------------------------------------
 checks: check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-xcheck check-latency check-flat-timing \
-    check-set-release check-set-release-netlist check-set-release-load check-cases
+    check-set-release check-set-release-netlist check-set-release-load check-set-release-shapes \
+    check-set-release-shapes-netlist check-cases
 
 .PRECIOUS: $(NETLISTS)/%.v
 
 .PHONY: checks check-slvt check-utilization check-unit-cells check-ir-own check-channels check-scan check-scan-pusch_carrier \
     check-scan-pusch_top check-xcheck check-xcheck-pusch_carrier check-xcheck-pusch_top check-latency \
     check-latency-rtl check-flat-timing check-set-release check-set-release-netlist check-set-release-tight \
-    check-set-release-load check-cases
+    check-set-release-load check-set-release-shapes check-set-release-shapes-netlist check-set-release-shapes-tight \
+    check-cases
