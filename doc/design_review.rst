@@ -192,6 +192,24 @@ following table gives each finding in the form of section 1.
        clearing is refused as any swap without a free set.
      - Targets check-set-release, check-set-release-netlist and
        check-set-release-load with the probe in the bench (run 19).
+   * - F4
+     - The general set-release bound (16,397 cycles at Ncb of 4,096 and
+       above) is longer than the shortest slot (3,696 cycles), so a swap in
+       the slot after a drop could find no free set. On the 11-PRB grid a
+       load bundle that starts with the slot frees the set 874 cycles after
+       the dropping slot's marker at most, but a late allocation (S = 11,
+       one PRB at P1 = 10) puts the swap RE 3,144 cycles into the slot and
+       frees the set after 3,683, 7 cycles inside the 3,690 left before the
+       next swap RE.
+     - low
+     - The RTL is kept. The release is counted from the dropping slot's
+       marker at the top's RE port, against 2,451 cycles for a load bundle
+       that starts with the slot and 3,690 for the late allocation. The
+       specification's bound is not yet changed.
+     - Targets check-set-release-shapes and
+       check-set-release-shapes-netlist (cases release_qam2, release_qam4,
+       release_bursts and release_late, each with a swap in the next slot)
+       and check-set-release-shapes-tight (run 29).
 
 3 Not taken up
 ==============
