@@ -256,9 +256,9 @@ other than its own count, and it never stalls on such a mismatch:
   is set, the dropped count in COUNTS rises by one, and the bundle's LLRs are
   cleared by a readout without output. When no other readout is queued,
   its set is free again within min(Ncb, 4096) / 8 + 5 cycles of the swap RE
-  if the other set combines no RE meanwhile, and within
-  4 min(Ncb, 4096) + 13 cycles whatever the other set combines. The new
-  bundle runs on the other set and is not affected.
+  if the other set combines no RE meanwhile, and within the bounds given
+  below otherwise. The new bundle runs on the other set and is not
+  affected.
 - With the grant table's count above the partition's, the packet follows
   the partition's last repetition, and the later slots are discarded
   without a flag or a count. The top holds the next commit until its own
@@ -288,23 +288,84 @@ check never slows the rows.
 The following table gives the release time from the swap RE with
 W = min(Ncb, 4096) / 8 words to clear.
 
-==============================================  ======================  ============
-Other set during the clear                      Release within          Ncb >= 4096
-==============================================  ======================  ============
-No RE combined                                  W + 5                   517
-N REs in one burst, one RE every 2 cycles       W + 21 + 15 ceil(N/8)   --
-Combining throughout, one RE every 2 cycles     16 W + 13               8,205
-Combining throughout, one RE every 4 cycles     32 W + 13               16,397
-==============================================  ======================  ============
+==============================================  ======================  ============  ===============
+Other set during the clear                      Release within          Ncb >= 4096   Under section 6
+==============================================  ======================  ============  ===============
+No RE combined                                  W + 5                   517           reachable
+N REs in one burst, one RE every 2 cycles       W + 21 + 15 ceil(N/8)   --            reachable
+Combining throughout, one RE every 2 cycles     16 W + 13               8,205         unreachable
+Combining throughout, one RE every 4 cycles     32 W + 13               16,397        unreachable
+==============================================  ======================  ============  ===============
 
 The burst term counts 15 lost cycles for each word change of the rows and
 16 for the prefetch reads before the first RE and the write-backs after
 the last. A QPSK set, or one whose rows lie in both banks, leaves the clear
-free cycles within every frame and stays well below these figures.
+free cycles within every frame and stays well below these figures. The
+combining-throughout rows hold for any traffic and remain the bound outside
+section 6. Traffic within section 6 cannot reach them, because it gives the
+other set at most 864 REs to combine in a slot of at least 3,696 cycles,
+never a stream of REs through the whole clear.
 
-The general bound is longer than the shortest slot (3,696 cycles, section
-6). A swap that comes while the dropped set is still being cleared, and
-the other set is still busy, finds no free set and is refused as above.
+The dropped set is needed again by the next swap on the carrier. Its release
+is therefore measured from the dropping slot's marker, the cycle in which
+the marker's beat is at the top's west pins, to the cycle in which the busy
+bit falls. The shortest time from that marker to the next swap RE that
+section 6 allows is one 11-PRB slot at one RE every two cycles, 3,696
+cycles, whatever S and P1 the dropping slot has. Less the 6-cycle ingest
+bound of section 4.4, the set must be free within a window of 3,690 cycles
+of the marker. The swap RE of the dropping slot comes 2 (132 S + 12 P1)
+cycles after the marker on that grid and reaches the partition 2 cycles
+later.
+
+The load on the clear is the new bundle on the other set. Before the next
+swap it gets at most one repetition, because each further repetition puts
+the next swap one slot later and adds 3,696 cycles to the window against at
+most 12 x 151 = 1,812 to the bound. One repetition holds at most 864 data
+REs, because a grant has at most six PRBs and the DMRS takes at least one
+symbol in each hop, which leaves at most 12 of the 14 symbols for data. The
+grid is wider than the grant, so the data REs of a symbol arrive in one
+burst of at most 72 REs at one RE every two cycles, which costs
+16 + 15 x 9 = 151 cycles. The first RE is combined only after a DMRS symbol
+and its estimate (section 4.2). Data that wait for the estimate are combined
+in one longer burst, which costs no more than a burst for each of its
+symbols. For a load bundle that starts with the slot (S = 0) this gives
+517 + 12 x 151 = 2,329 cycles from the swap RE. At P1 = 5, the last start of
+six PRBs on the 11-PRB grid, that is 120 + 2 + 2,329 = 2,451 cycles from the
+marker. A later start moves the swap RE by 264 cycles a symbol and removes a
+burst of at most 151 cycles, so the bound rises by 113 cycles a symbol to
+3,581 at S = 10.
+
+A late allocation is not covered by the derivation. The latest swap RE comes
+with S = 11, L = 3 and one PRB at P1 = 10, 3,144 cycles after the marker,
+because a later start leaves two symbols, both DMRS, and no data RE. The
+clear alone then ends 3,144 + 2 + 517 = 3,663 cycles after the marker, and
+the one burst of 12 data REs adds 16 + 15 x 2 for 3,709 cycles, 19 over the
+window. At S = 11 the derivation is over the window for every PRB count at
+its last P1 (3,694 to 3,709 cycles).
+
+The following table gives the swap RE and the bound in cycles from the
+marker, and the margin to the window of 3,690 cycles.
+
+===================================  =======  =======  ======
+Load bundle                          Swap RE  Bound    Margin
+===================================  =======  =======  ======
+S = 0, six PRBs at P1 = 5            120      2,451    1,239
+S = 10, six PRBs at P1 = 5           2,760    3,581    109
+S = 11, L = 3, one PRB at P1 = 10    3,144    3,709    -19
+===================================  =======  =======  ======
+
+In run 29 a load bundle that starts with the slot freed the set at most 874
+cycles after the marker in the checked cases and 999 in a sweep of one to
+six PRBs. The late allocation freed it after 3,683 cycles on the 1.0 RTL and
+on its synthesized partition, 7 inside the window, and a sweep of late
+starts from S = 8 to 11 on the RTL gave at most 3,684. The margin of the
+late allocation rests on this measurement alone and is an open weakness of
+the specification. The project's checks (`make check-set-release-shapes` and
+`check-set-release-shapes-netlist`) hold the late allocation at 3,690 cycles
+from the marker and the other shapes at 2,451.
+
+A swap that comes while the dropped set is still being cleared, and the
+other set is still busy, finds no free set and is refused as above.
 
 4.2 Hop schedule
 ----------------
