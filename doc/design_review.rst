@@ -145,8 +145,10 @@ run that covers it. Bench runs are named by their `+test` argument.
 ===============================
 
 Two defects were found by bench cases after the RTL freeze, and the RTL was
-changed for them. Run record 9 gives the cases and the figures. The
-following table gives each finding in the form of section 1.
+changed for them (F1 and F2). Run record 9 gives the cases and the figures.
+Findings F3 and F4 corrected the specification's set-release bound and left
+the RTL unchanged. The following table gives each finding in the form of
+section 1.
 
 .. list-table::
    :header-rows: 1
@@ -194,22 +196,23 @@ following table gives each finding in the form of section 1.
        check-set-release-load with the probe in the bench (run 19).
    * - F4
      - The general set-release bound (16,397 cycles at Ncb of 4,096 and
-       above) is longer than the shortest slot (3,696 cycles), so a swap in
-       the slot after a drop could find no free set. On the 11-PRB grid a
-       load bundle that starts with the slot frees the set 874 cycles after
-       the dropping slot's marker at most, but a late allocation (S = 11,
-       one PRB at P1 = 10) puts the swap RE 3,144 cycles into the slot and
-       frees the set after 3,683, 7 cycles inside the 3,690 left before the
-       next swap RE.
+       above) is longer than the shortest slot (3,696 cycles), so by the
+       specification a swap in the slot after a drop could find no free
+       set.
      - low
-     - The RTL is kept. The release is counted from the dropping slot's
-       marker at the top's RE port, against 2,451 cycles for a load bundle
-       that starts with the slot and 3,690 for the late allocation. The
-       specification's bound is not yet changed.
-     - Targets check-set-release-shapes and
-       check-set-release-shapes-netlist (cases release_qam2, release_qam4,
-       release_bursts and release_late, each with a swap in the next slot)
-       and check-set-release-shapes-tight (run 29).
+     - The specification is corrected (section 4.1) and the RTL is not
+       changed. The release counts from the dropping slot's marker at the
+       top's west pins against a window of 3,690 cycles to the next swap
+       RE. A load bundle that starts with the slot is bounded at 2,451
+       cycles and measured 874 (999 in a sweep). For the latest swap RE
+       (S = 11, one PRB at P1 = 10) the derivation gives 3,709 and the
+       release measured 3,683, so that margin of 7 cycles rests on the
+       measurement. The combining-throughout bound is kept for traffic
+       outside section 6 of the specification.
+     - ``make check-set-release-shapes check-set-release-shapes-netlist``
+       (cases release_qam2, release_qam4, release_bursts and release_late,
+       each with a swap in the next slot), with
+       check-set-release-shapes-tight as the bad case (run 29).
 
 3 Not taken up
 ==============
