@@ -59,8 +59,7 @@ eco1-synth: $(ECO1_CARRIER)/synth/synth.v
 # cells and routes the changed nets (routed.odb); the timing ECO and the
 # finish of the 1.0 flow then run on it, and the views are written one
 # corner a session as in 1.0.
-ECO1_CARRIER_ENV := DESIGN=pusch_carrier BUILD_DIR=$(ECO1_CARRIER) SDC_FILES="$(ECO1_CARRIER_SDC)" \
-    LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+ECO1_CARRIER_ENV := DESIGN=pusch_carrier BUILD_DIR=$(ECO1_CARRIER) SDC_FILES="$(ECO1_CARRIER_SDC)"
 ECO1_SPLICE := eco/eco1/splice.tcl eco/eco1/spares.tcl eco/eco1/netlist.py eco/eco1/splice.py eco/eco1/ends.txt
 
 $(ECO1_CARRIER)/patch.tcl: $(ECO1_CARRIER)/synth/synth.v eco/eco1/splice.py eco/eco1/netlist.py eco/eco1/ends.txt \
@@ -85,3 +84,67 @@ $(ECO1_CARRIER)/routed.odb: $(ECO1_CARRIER)/routed.sha256
 eco1-splice: $(ECO1_CARRIER)/routed.odb
 
 .PHONY: eco1-splice
+
+# Timing ECO and finish of the 1.0 flow, on the spliced layout
+$(ECO1_CARRIER)/eco.sha256: $(ECO1_CARRIER)/routed.odb FORCE
+	$(call content_hash,$< $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl flow/eco.tcl)
+
+$(ECO1_CARRIER)/eco.odb: $(ECO1_CARRIER)/eco.sha256
+	$(ECO1_CARRIER_ENV) $(LAYOUT) flow/eco.tcl > $(ECO1_CARRIER)/logs/eco.log 2>&1 \
+	    || { tail -20 $(ECO1_CARRIER)/logs/eco.log; exit 1; }
+	@cat $(ECO1_CARRIER)/reports/eco_summary.rpt
+
+$(ECO1_CARRIER)/final.sha256: $(ECO1_CARRIER)/eco.odb FORCE
+	$(call content_hash,$< $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl flow/finish.tcl \
+	    flow/stream_gds.py flow/picture.tcl)
+
+$(ECO1_CARRIER)/final/final.gds: $(ECO1_CARRIER)/final.sha256
+	$(ECO1_CARRIER_ENV) $(LAYOUT) flow/finish.tcl > $(ECO1_CARRIER)/logs/finish.log 2>&1 \
+	    || { tail -20 $(ECO1_CARRIER)/logs/finish.log; exit 1; }
+	@cat $(ECO1_CARRIER)/reports/final_summary.rpt
+
+$(ECO1_CARRIER)/final/final.def $(ECO1_CARRIER)/final/final.odb: $(ECO1_CARRIER)/final/final.gds
+
+# Views, one corner a session
+ECO1_VIEWS      := $(ECO1_CARRIER)/views
+ECO1_VIEW_FILES := $(ECO1_VIEWS)/pusch_carrier.lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/pusch_carrier_%.lib)
+
+$(ECO1_VIEWS)/final.sha256: $(ECO1_CARRIER)/final/final.gds FORCE
+	$(call content_hash,$(ECO1_CARRIER)/final/final.odb $(ECO1_CARRIER)/final/final.spef \
+	    $(ECO1_CARRIER_SDC) $(FLOW_SCRIPTS) flow/pusch_carrier.tcl flow/abstract.tcl)
+
+$(ECO1_VIEW_FILES) &: $(ECO1_VIEWS)/final.sha256
+	$(foreach corner,$(VIEW_CORNERS),$(ECO1_CARRIER_ENV) TIMING_VIEW=1 VIEW_CORNER=$(corner) \
+	    $(LAYOUT) flow/abstract.tcl > $(ECO1_CARRIER)/logs/abstract_$(corner).log 2>&1 \
+	    || { tail -20 $(ECO1_CARRIER)/logs/abstract_$(corner).log; exit 1; };)
+
+eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v
+
+.PHONY: eco1-carrier
+
+# ----------------------------------------------------------------------------
+# Tops of release 1.1: the 1.0 layouts with the ECO partition
+# ----------------------------------------------------------------------------
+# Each 1.0 top's final DEF is kept as it is and its GDS is merged again with
+# the ECO partition's layout.
+# $(call eco1_top,NAME,1.0 FINISH DIR)
+define eco1_top
+$(ECO1_BUILD)/$(1)/final/final.sha256: $(2)/final.def $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEW_FILES) FORCE
+	$$(call content_hash,$(2)/final.def $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEWS)/pusch_carrier.lef \
+	    eco/eco1/merge_gds.tcl flow/stream_gds.py flow/platform.tcl)
+
+$(ECO1_BUILD)/$(1)/final/final.gds: $(ECO1_BUILD)/$(1)/final/final.sha256
+	cp $(2)/final.def $(ECO1_BUILD)/$(1)/final/final.def
+	TOP_DEF=$(ECO1_BUILD)/$(1)/final/final.def OUT_GDS=$$@ BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef \
+	    BLOCK_GDS=$(ECO1_CARRIER)/final/final.gds tclsh eco/eco1/merge_gds.tcl > $(ECO1_BUILD)/$(1)/final/merge.log 2>&1 \
+	    || { tail -20 $(ECO1_BUILD)/$(1)/final/merge.log; exit 1; }
+
+$(ECO1_BUILD)/$(1)/final/final.def: $(ECO1_BUILD)/$(1)/final/final.gds
+endef
+
+$(eval $(call eco1_top,pusch_top,build/pusch_top/final))
+$(eval $(call eco1_top,narrow,$(ECO_TOP)/final))
+
+eco1-tops: $(ECO1_BUILD)/pusch_top/final/final.gds $(ECO1_BUILD)/narrow/final/final.gds
+
+.PHONY: eco1-tops

@@ -18,7 +18,27 @@ gds   = "build/eco1/pusch_carrier/final/final.gds"
 # ----------------------------------------------------------------------------
 [frozen]
 start  = "build/pusch_carrier/final/final.def"
-keep   = ["placement", "pins", "outline"]
+keep   = ["placement", "pins", "outline", "clock_tree"]
+except = [
+    # Read-data logic of the low half that the ECO's cones replace; the
+    # splice stage lists them in reports/splice_cells.txt
+    "_50769_", "_50778_", "_50785_", "_50793_", "_50800_", "_50806_", "_50808_", "_50809_",
+    "_50810_", "_50811_", "_50812_", "_50813_", "_50814_", "_50815_", "_50816_", "_50817_",
+    "_50818_", "_50819_", "_50820_", "_50822_", "_50823_", "_50824_", "_50825_", "_50826_",
+    "_50827_", "_50829_", "_50830_", "_50831_", "_50832_", "_50833_", "_50834_", "_50835_",
+    "_50836_", "_50837_", "_50838_", "_50839_", "_50840_", "_50841_", "_50842_", "_50843_",
+    "_50844_", "_50845_", "_50846_", "_50847_", "_50848_", "_50849_", "_50850_", "_50851_",
+    "_50852_", "_50853_", "_50854_", "_50855_", "_50856_", "_50857_", "_50858_", "_50859_",
+    "_50860_", "_50861_", "_50862_", "_50863_", "_50864_", "_50865_", "_50866_", "_50867_",
+    "_50868_", "_50869_", "_50870_", "_50871_", "_50872_", "_50873_", "_50874_", "_50875_",
+    "_50876_", "_50877_", "_50878_", "_50879_", "_50880_", "_50881_", "_50882_", "_50883_",
+    "_50884_", "_50885_", "_50886_", "_50887_", "_50888_", "_50889_", "_50890_", "_50891_",
+    "_50892_", "_50893_", "_51236_", "_51666_",
+    # New registers of STATUS[3] and register 21, on the nearest clock leaves
+    "u_regs.discarded_count*", "u_regs.slot_discarded_flag*",
+    # Spare cells and their tie cells; the spare flops hang on clock leaves
+    "spare_*",
+]
 reason = "functional ECO after release 1.0: new cells go into free sites and only the nets they touch are routed again"
 
 # ----------------------------------------------------------------------------

@@ -57,8 +57,14 @@ proc master {name} {
     return $found
 }
 
+# Registers of the layout are named as synthesis escaped them.
+proc db_name {name} {
+    return [string map {[ {\[} ] {\]}} $name]
+}
+
 proc inst {name} {
-    set found [[ord::get_db_block] findInst $name]
+    set found [[ord::get_db_block] findInst [db_name $name]]
+    if {$found eq "NULL"} { set found [[ord::get_db_block] findInst $name] }
     if {$found eq "NULL"} { error "eco: no instance $name in the 1.0 layout" }
     return $found
 }
@@ -117,7 +123,7 @@ set added {}
 set scan_en_net [[[inst {u_regs.cfg_rdata[0]$_SDFF_PP0_}] findITerm SE] getNet]
 foreach entry $eco_new_registers {
     lassign $entry name cell output
-    set new [odb::dbInst_create $block [master [scan_master $cell]] $name]
+    set new [odb::dbInst_create $block [master [scan_master $cell]] [db_name $name]]
     lappend added $new
     [$new findITerm SE] connect $scan_en_net
     set net [odb::dbNet_create $block "eco1_[string map {. _ [ _ ] _ $ _} $name]_$output"]
