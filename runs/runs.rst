@@ -43,6 +43,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 26    pusch_carrier  release PASS      5028af0    +8.2     0          +14.0   --        0      22,498 die    015_release.rst
 27    pusch_top      release PASS      5028af0    +43.3    0          +14.2   --        0      214,405 die   015_release.rst
 28    narrowed top   release PASS      5028af0    +27.4    0          +3.8    --        0      210,013 die   015_release.rst
+29    pusch_top      ECO timer, 1.0    0c92e84    +40.3    0          +14.2   --        --     214,405 die   017_hold_correlation.rst
+30    narrowed top   ECO timer, 1.0    0c92e84    +27.5    0          +4.6    --        --     210,013 die   017_hold_correlation.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
