@@ -44,6 +44,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 27    pusch_top      release PASS      5028af0    +43.3    0          +14.2   --        0      214,405 die   015_release.rst
 28    narrowed top   release PASS      5028af0    +27.4    0          +3.8    --        0      210,013 die   015_release.rst
 29    both           set release       ac7b311    --       --         --      --        --     --            016_set_release_load.rst
+30    pusch_top      ECO timer, 1.0    0c92e84    +40.3    0          +14.2   --        --     214,405 die   017_hold_correlation.rst
+31    narrowed top   ECO timer, 1.0    0c92e84    +27.5    0          +4.6    --        --     210,013 die   017_hold_correlation.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
