@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ============================================
-Runs 29 and 30: Hold Correlation of the Tops
+Runs 30 and 31: Hold Correlation of the Tops
 ============================================
 
 The LLR handshake input ``llr_tready`` reaches the merge's registers at the
@@ -12,7 +12,7 @@ the mean clock arrival, so its hold slack is the skew between that register
 and the merge's capture flop, less the path itself. On the 1.0 narrowed top
 the flow's final report read hold at FF +12.1 ps on ``llr_tready`` into
 ``u_llr_merge.after_last[3]``, and sign-off run 28 read +3.8 ps on the same
-path. Runs 29 and 30 trace the difference on both 1.0 tops and hold a
+path. Runs 30 and 31 trace the difference on both 1.0 tops and hold a
 corrected timer for the ECO of release 1.1 to sign-off. They were made on
 commit 0c92e84 from a copy of the 1.0 build folder, which holds the final
 databases of runs 27 and 28 and the sign-off runs themselves.
