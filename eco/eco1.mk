@@ -7,7 +7,7 @@
 ECO1_BUILD   := build/eco1
 ECO1_SOURCE  := $(ECO1_BUILD)/source
 ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
-ECO1_COPIED  := rtl tb model tests constraints designs
+ECO1_COPIED  := rtl tb model tests constraints designs flow
 
 # ----------------------------------------------------------------------------
 # Patched copy and its design descriptions
@@ -71,7 +71,7 @@ $(ECO1_CARRIER)/start.odb: build/pusch_carrier/final/final.gds
 	cp build/pusch_carrier/final/final.odb $@
 
 $(ECO1_CARRIER)/routed.sha256: $(ECO1_CARRIER)/start.odb $(ECO1_CARRIER)/patch.tcl FORCE
-	$(call content_hash,build/pusch_carrier/final/final.odb $(ECO1_CARRIER)/patch.tcl $(ECO1_SPLICE) \
+	$(call content_hash,build/pusch_carrier/final/final.odb $(ECO1_CARRIER)/patch.tcl $(ECO1_SPLICE) eco/eco1/signoff_timing.tcl eco/eco1/extract.tcl \
 	    $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl)
 
 $(ECO1_CARRIER)/routed.odb: $(ECO1_CARRIER)/routed.sha256
@@ -86,11 +86,14 @@ eco1-splice: $(ECO1_CARRIER)/routed.odb
 .PHONY: eco1-splice
 
 # Timing ECO and finish of the 1.0 flow, on the spliced layout
-$(ECO1_CARRIER)/eco.sha256: $(ECO1_CARRIER)/routed.odb FORCE
-	$(call content_hash,$< $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl flow/eco.tcl)
+# The timing ECO is the 1.0 script with the parasitics read as sign-off
+# extracts them (eco/eco1/eco_timer.patch).
+$(ECO1_CARRIER)/eco.sha256: $(ECO1_CARRIER)/routed.odb $(ECO1_SOURCE)/ready FORCE
+	$(call content_hash,$< $(ECO1_CARRIER_SDC) $(BACKEND_SCRIPTS) flow/pusch_carrier.tcl $(ECO1_SOURCE)/flow/eco.tcl \
+	    eco/eco1/signoff_timing.tcl eco/eco1/extract.tcl)
 
 $(ECO1_CARRIER)/eco.odb: $(ECO1_CARRIER)/eco.sha256
-	$(ECO1_CARRIER_ENV) $(LAYOUT) flow/eco.tcl > $(ECO1_CARRIER)/logs/eco.log 2>&1 \
+	$(ECO1_CARRIER_ENV) $(LAYOUT) $(ECO1_SOURCE)/flow/eco.tcl > $(ECO1_CARRIER)/logs/eco.log 2>&1 \
 	    || { tail -20 $(ECO1_CARRIER)/logs/eco.log; exit 1; }
 	@cat $(ECO1_CARRIER)/reports/eco_summary.rpt
 
@@ -105,6 +108,11 @@ $(ECO1_CARRIER)/final/final.gds: $(ECO1_CARRIER)/final.sha256
 
 $(ECO1_CARRIER)/final/final.def $(ECO1_CARRIER)/final/final.odb: $(ECO1_CARRIER)/final/final.gds
 
+# Picture with the ECO's cells marked
+$(ECO1_CARRIER)/final/pusch_carrier_eco1.png: $(ECO1_CARRIER)/final/final.gds eco/eco1/picture.py
+	$(PYTHON) eco/eco1/picture.py $(ECO1_CARRIER)/final/final.def $@ \
+	    $$(echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh)
+
 # Views, one corner a session
 ECO1_VIEWS      := $(ECO1_CARRIER)/views
 ECO1_VIEW_FILES := $(ECO1_VIEWS)/pusch_carrier.lef $(VIEW_CORNERS:%=$(ECO1_VIEWS)/pusch_carrier_%.lib)
@@ -118,33 +126,38 @@ $(ECO1_VIEW_FILES) &: $(ECO1_VIEWS)/final.sha256
 	    $(LAYOUT) flow/abstract.tcl > $(ECO1_CARRIER)/logs/abstract_$(corner).log 2>&1 \
 	    || { tail -20 $(ECO1_CARRIER)/logs/abstract_$(corner).log; exit 1; };)
 
-eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v
+eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v $(ECO1_CARRIER)/final/pusch_carrier_eco1.png
+
+include eco/eco1/timing.mk
 
 .PHONY: eco1-carrier
 
 # ----------------------------------------------------------------------------
 # Tops of release 1.1: the 1.0 layouts with the ECO partition
 # ----------------------------------------------------------------------------
-# Each 1.0 top's final DEF is kept as it is and its GDS is merged again with
-# the ECO partition's layout.
-# $(call eco1_top,NAME,1.0 FINISH DIR)
+# Each 1.0 top's final database, netlist, DEF and parasitics are kept as
+# they are, and its GDS is merged again with the ECO partition's layout.
+# Each revision's folder holds its top and a link to the ECO partition, as
+# the checks of the narrowed revision expect (scripts/narrow_checks.mk).
+# $(call eco1_top,REVISION,1.0 FINAL FOLDER)
 define eco1_top
-$(ECO1_BUILD)/$(1)/final/final.sha256: $(2)/final.def $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEW_FILES) FORCE
-	$$(call content_hash,$(2)/final.def $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEWS)/pusch_carrier.lef \
+$(ECO1_BUILD)/$(1)/pusch_top/final/final.sha256: $(2)/final.gds $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEW_FILES) FORCE
+	$$(call content_hash,$(2)/final.def $(2)/final.odb $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEWS)/pusch_carrier.lef \
 	    eco/eco1/merge_gds.tcl flow/stream_gds.py flow/platform.tcl)
 
-$(ECO1_BUILD)/$(1)/final/final.gds: $(ECO1_BUILD)/$(1)/final/final.sha256
-	cp $(2)/final.def $(ECO1_BUILD)/$(1)/final/final.def
-	TOP_DEF=$(ECO1_BUILD)/$(1)/final/final.def OUT_GDS=$$@ BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef \
-	    BLOCK_GDS=$(ECO1_CARRIER)/final/final.gds tclsh eco/eco1/merge_gds.tcl > $(ECO1_BUILD)/$(1)/final/merge.log 2>&1 \
-	    || { tail -20 $(ECO1_BUILD)/$(1)/final/merge.log; exit 1; }
+$(ECO1_BUILD)/$(1)/pusch_top/final/final.gds: $(ECO1_BUILD)/$(1)/pusch_top/final/final.sha256
+	cp $(2)/final.def $(2)/final.odb $(2)/final.v $(2)/final.spef $$(@D)/
+	ln -sfn ../pusch_carrier $(ECO1_BUILD)/$(1)/pusch_carrier
+	TOP_DEF=$$(@D)/final.def OUT_GDS=$$@ BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef \
+	    BLOCK_GDS=$(ECO1_CARRIER)/final/final.gds tclsh eco/eco1/merge_gds.tcl > $$(@D)/merge.log 2>&1 \
+	    || { tail -20 $$(@D)/merge.log; exit 1; }
 
-$(ECO1_BUILD)/$(1)/final/final.def: $(ECO1_BUILD)/$(1)/final/final.gds
+$(ECO1_BUILD)/$(1)/pusch_top/final/final.def: $(ECO1_BUILD)/$(1)/pusch_top/final/final.gds
 endef
 
-$(eval $(call eco1_top,pusch_top,build/pusch_top/final))
-$(eval $(call eco1_top,narrow,$(ECO_TOP)/final))
+$(eval $(call eco1_top,base_top,build/pusch_top/final))
+$(eval $(call eco1_top,narrow_top,$(ECO_TOP)/final))
 
-eco1-tops: $(ECO1_BUILD)/pusch_top/final/final.gds $(ECO1_BUILD)/narrow/final/final.gds
+eco1-tops: $(ECO1_BUILD)/base_top/pusch_top/final/final.gds $(ECO1_BUILD)/narrow_top/pusch_top/final/final.gds
 
 .PHONY: eco1-tops

@@ -12,8 +12,8 @@ patience = 3
 
 [files]
 synth = "build/pusch_top/synth/synth.v"
-def   = "build/eco1/pusch_top/final/final.def"
-gds   = "build/eco1/pusch_top/final/final.gds"
+def   = "build/eco1/base_top/pusch_top/final/final.def"
+gds   = "build/eco1/base_top/pusch_top/final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout

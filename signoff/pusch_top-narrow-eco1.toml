@@ -12,8 +12,8 @@ patience = 3
 
 [files]
 synth = "build/narrow/pusch_top/synth/synth.v"
-def   = "build/eco1/narrow/final/final.def"
-gds   = "build/eco1/narrow/final/final.gds"
+def   = "build/eco1/narrow_top/pusch_top/final/final.def"
+gds   = "build/eco1/narrow_top/pusch_top/final/final.gds"
 
 # ----------------------------------------------------------------------------
 # Frozen layout

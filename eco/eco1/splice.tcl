@@ -327,6 +327,9 @@ close $listing
 route_in_detail splice
 save_stage routed
 
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# Parasitics as sign-off extracts them
+source eco/eco1/signoff_timing.tcl
+read_signoff_parasitics $build_dir/eco_timer/splice
 read_constraints
+read_signoff_spef
 report_corners splice
