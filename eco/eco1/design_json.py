@@ -21,6 +21,7 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(p, prefix) for p in bench.get(key, [])]
+    bench["plusargs"] = [f"{args} +cases={prefix}/tests/cases" for args in bench["plusargs"]]
     design["model"] = moved(design["model"], prefix)
     design["flow"]["sdc"] = [moved(p, prefix) for p in design["flow"]["sdc"]]
     with open(out, "w") as f:
