@@ -24,6 +24,12 @@ $(ECO1_SOURCE)/ready: $(ECO1_SOURCE)/inputs.sha256
 	    $(ECO1_SOURCE) $(ECO1_BUILD)/$(level).json &&) true
 	touch $@
 
-eco1-source: $(ECO1_SOURCE)/ready
+# Cases written again by the patched generator and model, over the copied ones
+$(ECO1_SOURCE)/cases.done: $(ECO1_SOURCE)/ready
+	$(PYTHON) $(ECO1_SOURCE)/tests/cases/gen_cases.py --out $(ECO1_SOURCE)/tests/cases > $(ECO1_BUILD)/cases.log
+	touch $@
+
+eco1-source: $(ECO1_SOURCE)/ready $(ECO1_SOURCE)/cases.done
 
 .PHONY: eco1-source
+
