@@ -178,29 +178,30 @@ time and are copied into a free active set when an RE with `re_swap` arrives.
 A write in the cycle of that copy lands after it. Unlisted registers read 0
 and ignore writes.
 
-=====  ============  ======  ==================================================================
-Index  Name          Access  Fields
-=====  ============  ======  ==================================================================
-0      ID            RO      0x5043_0001
-1      GRANT         RW      [2:0] nprb, [4] 16QAM, [11:8] S, [15:12] L, [20:16] repetitions, [24] hop
-2      PRB           RW      [8:0] P1, [24:16] P2
-3      DMRS          RW      [13:0] DMRS symbol mask, bit l for symbol l
-4      DMRS_ID       RW      [15:0] N_ID of the DMRS sequence
-5      SLOT          RW      [6:0] slot number of repetition 0, [14:8] slot step, [22:16] slots a frame
-6      SCRAMBLE      RW      [15:0] RNTI, [25:16] n_ID of the data scrambling
-7      LDPC          RW      [8:0] Zc
-8      FILLER        RW      [12:0] FS first filler position, [28:16] F filler count
-9      EQ            RW      [15:0] sigma2 noise variance, [23:16] G LLR gain
-10     TRACK         RW      [15:0] THR_PHASE, [31:16] THR_SETTLE
-16     STATUS        mixed   [0] SWAP_REFUSED W1C, [1] BUNDLE_DROPPED W1C, [2] SET_REFUSED W1C,
-                             [8] settled RO, [9] set 0 busy RO, [10] set 1 busy RO,
-                             [11] readout active RO
-17     LLR_DROPPED   RO      [15:0] LLRs beyond the store in the last finished bundle
-18     TRACKER       RO      [15:0] last slope, [31:16] last common phase
-19     COUNTS        RO      [7:0] RESTARTS of the last bundle, [15:8] refused swaps,
-                             [23:16] dropped bundles, [31:24] finished bundles (all wrap)
-20     REFUSED_SETS  RO      [7:0] parameter sets refused at a swap (wraps)
-=====  ============  ======  ==================================================================
+=====  ===============  ======  ==================================================================
+Index  Name             Access  Fields
+=====  ===============  ======  ==================================================================
+0      ID               RO      release of the partition (section 4.2)
+1      GRANT            RW      [2:0] nprb, [4] 16QAM, [11:8] S, [15:12] L, [20:16] repetitions, [24] hop
+2      PRB              RW      [8:0] P1, [24:16] P2
+3      DMRS             RW      [13:0] DMRS symbol mask, bit l for symbol l
+4      DMRS_ID          RW      [15:0] N_ID of the DMRS sequence
+5      SLOT             RW      [6:0] slot number of repetition 0, [14:8] slot step, [22:16] slots a frame
+6      SCRAMBLE         RW      [15:0] RNTI, [25:16] n_ID of the data scrambling
+7      LDPC             RW      [8:0] Zc
+8      FILLER           RW      [12:0] FS first filler position, [28:16] F filler count
+9      EQ               RW      [15:0] sigma2 noise variance, [23:16] G LLR gain
+10     TRACK            RW      [15:0] THR_PHASE, [31:16] THR_SETTLE
+16     STATUS           mixed   [0] SWAP_REFUSED W1C, [1] BUNDLE_DROPPED W1C, [2] SET_REFUSED W1C,
+                                [3] SLOT_DISCARDED W1C (release 1.1), [8] settled RO,
+                                [9] set 0 busy RO, [10] set 1 busy RO, [11] readout active RO
+17     LLR_DROPPED      RO      [15:0] LLRs beyond the store in the last finished bundle
+18     TRACKER          RO      [15:0] last slope, [31:16] last common phase
+19     COUNTS           RO      [7:0] RESTARTS of the last bundle, [15:8] refused swaps,
+                                [23:16] dropped bundles, [31:24] finished bundles (all wrap)
+20     REFUSED_SETS     RO      [7:0] parameter sets refused at a swap (wraps)
+21     DISCARDED_SLOTS  RO      [7:0] repetition slots discarded (wraps, release 1.1)
+=====  ===============  ======  ==================================================================
 
 The slot number of repetition rep is (n_s0 + rep x step) mod slots a frame.
 
@@ -209,3 +210,40 @@ spacing check of the specification (section 4.5). Writes to GRANT, DMRS,
 LDPC and FILLER restart that check. The flags and counters clear on a
 clk-domain reset, and the W1C flags also by writing 1 to their bit. A new
 event wins over a clear in the same cycle.
+
+4.1 Discarded slots
+-------------------
+
+A slot marker without `re_swap` starts the next repetition of the current
+bundle. When no repetition of the bundle is left, or the partition holds no
+bundle, the slot is discarded. Its REs are not written, SLOT_DISCARDED is
+set and DISCARDED_SLOTS counts one more. This happens in the following
+cases.
+
+- The carrier's grant entry at the top announces more repetitions than the
+  GRANT register of the partition. Every slot after the partition's last
+  repetition is discarded. The packet follows that last repetition as
+  usual.
+- The bundle was dropped or its swap was refused. Every later slot of the
+  grant entry's bundle is discarded.
+
+The swap slot itself is never counted, because a refusal is reported by
+SWAP_REFUSED or SET_REFUSED. A slot whose marker drops the bundle because no
+RE record is free is counted in BUNDLE_DROPPED and not as a discard. A grant
+entry with fewer repetitions than the partition's GRANT register discards
+nothing. The next swap drops the open bundle instead, and BUNDLE_DROPPED is
+set.
+
+4.2 Releases
+------------
+
+Register 0 of each partition gives its release, as in the following table.
+The top's ID does not change. A release 1.0 partition reads 0 at STATUS bit
+3 and at register 21, which it does not have.
+
+=======  ==============  ============================================
+Release  Partition ID    Change
+=======  ==============  ============================================
+1.0      0x5043_0001     first release
+1.1      0x5043_0002     SLOT_DISCARDED and DISCARDED_SLOTS added
+=======  ==============  ============================================
