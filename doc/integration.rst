@@ -609,3 +609,22 @@ store.
 The decoder receives one packet a bundle and carrier, interleaved beat by
 beat with the other carriers' packets, with TID on every beat and TLAST on
 the packet's last beat. Filler positions carry +127.
+
+The repetition count is programmed twice, in GRANT_ALC at the top and in
+the partition's GRANT register, and the two must agree. A grant entry with
+more repetitions than the partition's set leaves discarded slots, and one
+with fewer has its bundle dropped at the next swap (Sanukite-PUSCH Ports and
+Registers, section 4.1).
+
+From release 1.1, software that polls STATUS after each bundle sees a
+discard as SLOT_DISCARDED (bit 3) and clears it by writing 0x8 to STATUS,
+which leaves the other flags set. DISCARDED_SLOTS (register 21) is not
+cleared by software. The slots discarded between two reads are the
+difference of the two values modulo 256, so the register must be read
+before 256 more slots can be discarded.
+
+Software tells the releases apart by the partition ID (register 0 of each
+partition window, Sanukite-PUSCH Ports and Registers, section 4.2). Because
+a release 1.0 partition reads 0 at both new places, a driver for both
+releases reads the ID first and takes a discard count only from a release
+1.1 partition.
