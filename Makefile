@@ -12,11 +12,11 @@ include tools/tools_checks.mk
 include flow/flow.mk
 include flow/backend.mk
 include eco/narrow.mk
-include eco/eco1.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/narrow_checks.mk
 include scripts/power_feed.mk
+include eco/eco1.mk
 include flow/signoff.mk
 
 SIGNOFF := signoff run
@@ -26,7 +26,7 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
     check-set-release-shapes check-set-release-shapes-netlist \
-    check-set-release-netlist check-cases check-pin-cases
+    check-set-release-netlist check-cases check-pin-cases ci-eco1
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels
@@ -53,4 +53,9 @@ ci-early: build/pusch_carrier/global.odb build/pusch_top/synth/synth.v
 	$(SIGNOFF) signoff/pusch_carrier.toml --early build/pusch_carrier/global.def --out build/ci/pusch_carrier.early
 	$(SIGNOFF) signoff/pusch_top.toml --early build/pusch_top/synth/synth.v --out build/ci/pusch_top.early
 
-.PHONY: ci ci-function ci-model ci-early sweep sweep-fails
+# Release 1.1: the patched copy's bench, the cones of its synthesis, and
+# the 1.1 bench failing on the 1.0 RTL
+ci-eco1: $(ECO1_CARRIER)/patch.tcl check-eco1-bench-fails
+	$(SIGNOFF) signoff/pusch_carrier-eco1.toml --only lock,design,bench --out build/ci/pusch_carrier-eco1
+
+.PHONY: ci ci-function ci-model ci-early ci-eco1 sweep sweep-fails

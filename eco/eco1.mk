@@ -134,6 +134,7 @@ $(ECO1_VIEW_FILES) &: $(ECO1_VIEWS)/final.sha256
 eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v $(ECO1_CARRIER)/final/pusch_carrier_eco1.png
 
 include eco/eco1/timing.mk
+include eco/eco1/checks.mk
 
 .PHONY: eco1-carrier
 
@@ -198,3 +199,31 @@ check-eco1-bench-fails: $(ECO1_SOURCE)/ready $(ECO1_SOURCE)/cases.done
 	@echo "check-eco1-bench-fails: the 1.1 bench fails on the 1.0 RTL at the new checks"
 
 .PHONY: check-eco1-bench-fails
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+# The macros of flow/handoff.mk, for each revision of release 1.1.
+base-1.1_pusch_carrier_DIR   := $(ECO1_CARRIER)
+base-1.1_pusch_top_DIR       := $(ECO1_BUILD)/base_top/pusch_top
+narrow-1.1_pusch_carrier_DIR := $(ECO1_CARRIER)
+narrow-1.1_pusch_top_DIR     := $(ECO1_BUILD)/narrow_top/pusch_top
+ECO1_HANDOFF_REVISIONS       := base-1.1 narrow-1.1
+
+$(foreach revision,$(ECO1_HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(ECO1_HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revision))))
+
+define eco1_handoff
+handoff-$(1)-check: handoff-$(1)
+	@test -f $$($(1)_pusch_top_DIR)/final/final.odb \
+	    || { echo "handoff: $$($(1)_pusch_top_DIR)/final/final.odb is missing"; exit 1; }
+	$$(HANDOFF_CHECK) $(HANDOFF_DIR)/$(1) $$(foreach level,$$(LEVELS),--level $$(level) --modes "$$($$(level)_MODES)")
+
+.PHONY: handoff-$(1)-check
+endef
+$(foreach revision,$(ECO1_HANDOFF_REVISIONS),$(eval $(call eco1_handoff,$(revision))))
+
+handoff-1.1: handoff-check-fails $(HANDOFF_DIR)/runs.rst $(HANDOFF_DIR)/signoff.csv \
+    $(ECO1_HANDOFF_REVISIONS:%=handoff-%-check)
+
+.PHONY: handoff-1.1

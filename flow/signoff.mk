@@ -17,6 +17,11 @@ SIGNOFF_FLAGS   = -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 # keeps the base partition, so only its top has a configuration.
 NARROW_CONFIGS ?= pusch_top-narrow
 
+# Configurations of release 1.1, the functional ECO on the 1.0 layouts of
+# both revisions (eco/eco1.mk), partition first; with none, the call builds
+# and signs off release 1.0 alone.
+ECO1_CONFIGS ?= pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
+
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
 # ----------------------------------------------------------------------------
@@ -25,7 +30,7 @@ NARROW_CONFIGS ?= pusch_top-narrow
 # later ones, so that one run shows every miss, and the target fails at the
 # end. A failed build stops the revision that needs it.
 signoff:
-	rm -rf build/pusch_carrier build/pusch_top build/narrow build/handoff $(CHECKS)
+	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/handoff $(CHECKS)
 	@status=0; started=$$(date +%s); \
 	if $(MAKE) finish-pusch_carrier; then \
 	    $(SIGNOFF) signoff/pusch_carrier.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -42,6 +47,18 @@ signoff:
 	            else status=1; fi; \
 	        else \
 	            $(MAKE) handoff-base || status=1; \
+	        fi; \
+	        if [ -n "$(ECO1_CONFIGS)" ]; then \
+	            if $(MAKE) eco1-carrier; then \
+	                $(SIGNOFF) signoff/$(firstword $(ECO1_CONFIGS)).toml $(SIGNOFF_FLAGS) || status=1; \
+	                if $(MAKE) eco1-tops; then \
+	                    for config in $(wordlist 2,$(words $(ECO1_CONFIGS)),$(ECO1_CONFIGS)); do \
+	                        $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	                    done; \
+	                    $(MAKE) checks-eco1 || status=1; \
+	                    $(MAKE) handoff-1.1 || status=1; \
+	                else status=1; fi; \
+	            else status=1; fi; \
 	        fi; \
 	    else status=1; fi; \
 	else status=1; fi; \

@@ -91,7 +91,7 @@ diff -ru a/rtl/carrier_sequencer.sv b/rtl/carrier_sequencer.sv
    assign swap_refused    = marker && head_swap && !swap_room;
 +  // A repetition's marker that finds no bundle to continue: the grant
 +  // table announced more repetitions than the set holds, or the bundle was
-+  // dropped. Its slot is discarded.
++  // dropped or its set refused at the swap. Its slot is discarded.
 +  assign slot_discarded  = marker && !head_swap && !repeat_wanted;
    assign set_refused     = swap_room && !shadow_ok;
    assign bundle_finished = set_release && !set_was_dropped[set_release_idx];
