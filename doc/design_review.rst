@@ -147,8 +147,9 @@ run that covers it. Bench runs are named by their `+test` argument.
 Two defects were found by bench cases after the RTL freeze, and the RTL was
 changed for them (F1 and F2). Run record 9 gives the cases and the figures.
 Findings F3 and F4 corrected the specification's set-release bound and left
-the RTL unchanged. The following table gives each finding in the form of
-section 1.
+the RTL unchanged. Finding F5 is the functional change of release 1.1, made
+as an ECO on the 1.0 layouts. The following table gives each finding in the
+form of section 1.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +214,22 @@ section 1.
        (cases release_qam2, release_qam4, release_bursts and release_late,
        each with a swap in the next slot), with
        check-set-release-shapes-tight as the bad case (run 29).
+   * - F5
+     - The grant table's repetition count above the partition's set (five
+       against three, say): the slots after the set's last repetition are
+       discarded with no flag and no count, so software cannot tell a lost
+       repetition from a late one.
+     - medium
+     - Release 1.1 adds SLOT_DISCARDED (STATUS bit 3, W1C) and
+       DISCARDED_SLOTS (register 21, a wrapping count), and moves the
+       partition ID to 0x5043_0002 (Sanukite-PUSCH Ports and Registers,
+       sections 4.1 and 4.2). The top's RTL is unchanged. The change is a
+       patch to a copy of the RTL, bench and model, and an ECO on the 1.0
+       partition layout.
+     - Bench run `grants` of release 1.1, with both directions of
+       mismatch, the clear and the count read over APB;
+       ``make check-eco1-bench-fails`` as the bad case (the 1.1 bench on
+       the 1.0 RTL).
 
 3 Not taken up
 ==============

@@ -65,17 +65,11 @@ proc on_macro {x y margin} {
     return 0
 }
 
-proc place_spares {} {
-    global spare_share spare_mix spare_flop spare_flavour spare_regions spare_pitch_um spare_flop_insts
+proc spare_points {pitch boxes} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
-    set pitch [expr {round($spare_pitch_um * $units)}]
     set margin [expr {round(3.0 * $units)}]
-    set boxes [lmap pattern $spare_regions { unit_box $pattern }]
-
-    # Candidate points: every grid point over the named units, every second
-    # one elsewhere
     set points {}
     set row 0
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
@@ -89,26 +83,50 @@ proc place_spares {} {
         }
         incr row
     }
+    return $points
+}
+
+# Points spaced evenly through a group, none twice
+proc spread {group take} {
+    set chosen {}
+    if {$take <= 0} { return $chosen }
+    set stride [expr {double([llength $group]) / $take}]
+    for {set i 0} {$i < $take} {incr i} {
+        lappend chosen [lindex $group [expr {int($i * $stride)}]]
+    }
+    return $chosen
+}
+
+proc place_spares {} {
+    global spare_share spare_mix spare_flop spare_flavour spare_regions spare_pitch_um spare_flop_insts
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set boxes [lmap pattern $spare_regions { unit_box $pattern }]
 
     set per_cluster 0
     foreach {kind cell count} $spare_mix { incr per_cluster $count }
     set wanted [expr {round([logic_cell_count] * $spare_share)}]
     set clusters [expr {int(ceil(double($wanted) / ($per_cluster + 1.5)))}]
-    if {[llength $points] < $clusters} { error "eco: $clusters spare clusters wanted, [llength $points] free grid points" }
-    # Near points first, then the rest, each group in grid order, spread by a
-    # fixed stride
-    set near_points [lsearch -all -inline -index 2 $points 1]
-    set far_points  [lsearch -all -inline -index 2 $points 0]
-    set chosen {}
-    set take_near [expr {min([llength $near_points], ($clusters * 2 + 2) / 3)}]
-    set take_far  [expr {$clusters - $take_near}]
-    foreach {group take} [list $near_points $take_near $far_points $take_far] {
-        if {$take <= 0} continue
-        set stride [expr {double([llength $group]) / $take}]
-        for {set i 0} {$i < $take} {incr i} {
-            lappend chosen [lindex $group [expr {int($i * $stride)}]]
+
+    # Two thirds of the clusters over the named units where the grid has the
+    # points; the pitch shrinks until it has a point for every cluster.
+    set pitch_um $spare_pitch_um
+    while 1 {
+        set points [spare_points [expr {round($pitch_um * $units)}] $boxes]
+        set near_points [lsearch -all -inline -index 2 $points 1]
+        set far_points  [lsearch -all -inline -index 2 $points 0]
+        set take_near [expr {min([llength $near_points], ($clusters * 2 + 2) / 3)}]
+        set take_far  [expr {$clusters - $take_near}]
+        if {$take_far > [llength $far_points]} {
+            set take_far [llength $far_points]
+            set take_near [expr {$clusters - $take_far}]
         }
+        if {$take_near <= [llength $near_points]} break
+        set pitch_um [expr {$pitch_um * 0.9}]
+        if {$pitch_um < 4.0} { error "eco: no grid for $clusters spare clusters" }
     }
+    set chosen [concat [spread $near_points $take_near] [spread $far_points $take_far]]
+    puts [format "eco: spare grid at %.1f um, %d of %d clusters over the named units" $pitch_um $take_near $clusters]
 
     set spares {}
     set spare_flop_insts {}
