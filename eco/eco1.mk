@@ -141,19 +141,25 @@ include eco/eco1/checks.mk
 # ----------------------------------------------------------------------------
 # Tops of release 1.1: the 1.0 layouts with the ECO partition
 # ----------------------------------------------------------------------------
-# Each 1.0 top's final database, netlist, DEF and parasitics are kept as
-# they are, and its GDS is merged again with the ECO partition's layout.
+# Each 1.0 top's final DEF, netlist and parasitics are kept as they are; its
+# database is read again with the ECO partition's abstract, and its GDS is
+# merged again with the ECO partition's layout.
 # Each revision's folder holds its top and a link to the ECO partition, as
 # the checks of the narrowed revision expect (scripts/narrow_checks.mk).
 # $(call eco1_top,REVISION,1.0 FINAL FOLDER)
 define eco1_top
 $(ECO1_BUILD)/$(1)/pusch_top/final/final.sha256: $(2)/final.gds $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEW_FILES) FORCE
-	$$(call content_hash,$(2)/final.def $(2)/final.odb $(ECO1_CARRIER)/final/final.gds $(ECO1_VIEWS)/pusch_carrier.lef \
-	    eco/eco1/merge_gds.tcl flow/stream_gds.py flow/platform.tcl)
+	$$(call content_hash,$(2)/final.def $(2)/final.v $(2)/final.spef $(ECO1_CARRIER)/final/final.gds \
+	    $(ECO1_VIEWS)/pusch_carrier.lef eco/eco1/top_db.tcl eco/eco1/merge_gds.tcl flow/stream_gds.py flow/platform.tcl)
 
 $(ECO1_BUILD)/$(1)/pusch_top/final/final.gds: $(ECO1_BUILD)/$(1)/pusch_top/final/final.sha256
-	cp $(2)/final.def $(2)/final.odb $(2)/final.v $(2)/final.spef $$(@D)/
+	cp $(2)/final.def $(2)/final.v $(2)/final.spef $$(@D)/
 	ln -sfn ../pusch_carrier $(ECO1_BUILD)/$(1)/pusch_carrier
+	TOP_DEF=$$(@D)/final.def BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef OUT_DB=$$(@D)/final.odb \
+	    $(LAYOUT) eco/eco1/top_db.tcl > $$(@D)/top_db.log 2>&1 || { tail -20 $$(@D)/top_db.log; exit 1; }
+	TOP_DEF=$$(@D)/final.def BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef OUT_DB=$$(@D)/signoff.odb \
+	    openroad -no_splash -no_init -exit eco/eco1/top_db.tcl > $$(@D)/signoff_db.log 2>&1 \
+	    || { tail -20 $$(@D)/signoff_db.log; exit 1; }
 	TOP_DEF=$$(@D)/final.def OUT_GDS=$$@ BLOCK_LEFS=$(ECO1_VIEWS)/pusch_carrier.lef \
 	    BLOCK_GDS=$(ECO1_CARRIER)/final/final.gds tclsh eco/eco1/merge_gds.tcl > $$(@D)/merge.log 2>&1 \
 	    || { tail -20 $$(@D)/merge.log; exit 1; }

@@ -11,8 +11,10 @@ design  = "build/eco1/pusch_top.json"
 patience = 3
 
 [files]
+# The 1.1 top's DEF is the 1.0 file; its database binds the 1.1 partition's
+# abstract, and the sign-off command reads it as OpenROAD writes it.
 synth = "build/pusch_top/synth/synth.v"
-def   = "build/eco1/base_top/pusch_top/final/final.def"
+odb   = "build/eco1/base_top/pusch_top/final/signoff.odb"
 gds   = "build/eco1/base_top/pusch_top/final/final.gds"
 
 # ----------------------------------------------------------------------------
