@@ -14,6 +14,21 @@ pusch_carrier,setup_slack_ns,0.008177
 pusch_carrier,synth_cells,44205
 pusch_carrier,timed_endpoints,30422
 pusch_carrier,wire_length_um,286492
+pusch_carrier-eco1,bench_cycles_per_re,2
+pusch_carrier-eco1,bench_traffic_end_ns,15280.6
+pusch_carrier-eco1,bench_traffic_start_ns,8113.5
+pusch_carrier-eco1,cell_area_um2,7187.71
+pusch_carrier-eco1,core_area_um2,21185.4
+pusch_carrier-eco1,die_area_um2,22498.1
+pusch_carrier-eco1,excepted_endpoints,0
+pusch_carrier-eco1,exceptions,2
+pusch_carrier-eco1,hold_slack_ns,0.013985
+pusch_carrier-eco1,period_ns,0.889
+pusch_carrier-eco1,power_mw,56.3361
+pusch_carrier-eco1,setup_slack_ns,0.008374
+pusch_carrier-eco1,synth_cells,44455
+pusch_carrier-eco1,timed_endpoints,30458
+pusch_carrier-eco1,wire_length_um,288352
 pusch_top,bench_cycles_per_re,2
 pusch_top,bench_traffic_end_ns,15280.6
 pusch_top,bench_traffic_start_ns,8113.5
