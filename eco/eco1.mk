@@ -232,4 +232,10 @@ $(foreach revision,$(ECO1_HANDOFF_REVISIONS),$(eval $(call eco1_handoff,$(revisi
 handoff-1.1: handoff-check-fails $(HANDOFF_DIR)/runs.rst $(HANDOFF_DIR)/signoff.csv \
     $(ECO1_HANDOFF_REVISIONS:%=handoff-%-check)
 
-.PHONY: handoff-1.1
+# Insertion delay and spare-cell tables of the integration notes' release
+# 1.1 section
+integration-tables-1.1: handoff-1.1
+	$(PYTHON) eco/eco1/integration_tables.py --doc doc/integration.rst --handoff $(HANDOFF_DIR) \
+	    --def $(ECO1_CARRIER)/final/final.def
+
+.PHONY: handoff-1.1 integration-tables-1.1

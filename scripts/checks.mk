@@ -78,9 +78,12 @@ check-channels:
 # Scan shift
 # ----------------------------------------------------------------------------
 # $(call scan_shift,LEVEL,NETLISTS,WORK)
+# SCAN_SPARE names spare flip-flops, which must be on no chain.
+SCAN_SPARE ?=
 define scan_shift
 	$(PYTHON) scripts/scan_shift_sim.py prepare --level $(1) --design designs/$(1).json \
-	    $(2:%=--netlist %) --cells $(CHECKS)/cells --work $(3) $(SIM_MODELS:%=--macro-model %)
+	    $(2:%=--netlist %) --cells $(CHECKS)/cells --work $(3) $(SIM_MODELS:%=--macro-model %) \
+	    $(if $(SCAN_SPARE),--spare '$(SCAN_SPARE)')
 	$(call four_state,$(3)/files.f,scan_shift_tb,$(3)/simulate.log)
 	@$(PYTHON) scripts/scan_shift_sim.py judge --work $(3) --simulation-exit $(3)/simulate.log.exit
 endef

@@ -84,8 +84,9 @@ class ChainTracer:
             raise files.InputError(f"{self.module.name}: net {bit} leads to {places} in the chain")
         return stops[0]
 
-    def trace(self, chain_summaries):
-        """One entry per scan_in bit: flops, inversions, end and the flops passed."""
+    def trace(self, chain_summaries, spare=None):
+        """One entry per scan_in bit: flops, inversions, end and the flops passed.
+        Scan flops whose name matches spare must be on no chain."""
         chains = []
         visited_flops = set()
         visited_partition_chains = set()
@@ -125,8 +126,14 @@ class ChainTracer:
 
         # Every scan flop and every partition chain is on exactly one chain
         problems = []
+        self.spares = 0
         for index, (master, name, pins) in enumerate(self.module.instances):
-            if SCAN_FLOP.match(master) and index not in visited_flops:
+            if SCAN_FLOP.match(master) and spare and re.fullmatch(spare, name):
+                if index in visited_flops:
+                    problems.append(f"spare flop {name} is on a chain")
+                else:
+                    self.spares += 1
+            elif SCAN_FLOP.match(master) and index not in visited_flops:
                 problems.append(f"scan flop {name} is on no chain")
             elif PLAIN_FLOP.match(master):
                 problems.append(f"{name} ({master}) has no scan input")
@@ -217,11 +224,16 @@ def prepare(args):
 
     partitions = {master for master, _, _ in top.instances if master in modules and master != top.name}
     summaries, problems = {}, []
+    spares = 0
     for name in sorted(partitions):
-        chains, found = ChainTracer(modules[name], set(), args.scan_in, args.scan_out).trace({})
+        tracer = ChainTracer(modules[name], set(), args.scan_in, args.scan_out)
+        chains, found = tracer.trace({}, args.spare)
         summaries[name] = chains
+        spares += tracer.spares
         problems += [f"{name}: {problem}" for problem in found]
-    chains, found = ChainTracer(top, partitions, args.scan_in, args.scan_out).trace(summaries)
+    tracer = ChainTracer(top, partitions, args.scan_in, args.scan_out)
+    chains, found = tracer.trace(summaries, args.spare)
+    spares += tracer.spares
     problems += found
     if not chains or any(chain["flops"] == 0 for chain in chains):
         problems.append("a chain holds no flip-flop")
@@ -240,7 +252,8 @@ def prepare(args):
         out.write("\n".join([os.path.join(work, "scan_shift_tb.v")] + args.netlist + args.macro_model + models) + "\n")
     with open(os.path.join(work, "chains.json"), "w") as out:
         json.dump({"level": args.level, "cycles": cycles, "chains": chains, "problems": problems}, out, indent=1)
-    print(f"scan_shift_sim: {len(chains)} chains of {args.level} traced, {cycles} cycles to shift")
+    print(f"scan_shift_sim: {len(chains)} chains of {args.level} traced, {cycles} cycles to shift"
+          + (f", {spares} spare flops off the chains in each module's netlist" if args.spare else ""))
     return 0
 
 
@@ -298,6 +311,7 @@ def main():
     first.add_argument("--scan-in", default="scan_in")
     first.add_argument("--scan-out", default="scan_out")
     first.add_argument("--margin", type=int, default=100, help="cycles shifted beyond the longest chain")
+    first.add_argument("--spare", help="regular expression of spare flops, which must be on no chain")
     first.add_argument("--work", required=True, help="build folder of the run")
     second = steps.add_parser("judge", help="compare the shifted pattern")
     second.add_argument("--work", required=True, help="build folder of the run")

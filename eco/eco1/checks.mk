@@ -7,16 +7,32 @@
 
 ECO1_REVISIONS := base_top narrow_top
 ECO1_REVISION_CHECKS := check-narrow-scan check-narrow-xcheck check-narrow-latency check-narrow-flat-timing
+ECO1_SPARE_FLOPS     := spare_[0-9]+_sdfh_[0-9]+
 
 # Scan shift, control outputs after reset, latency bounds and flat timing at
 # SS and FF, in both modes
 define eco1_revision_checks
 check-eco1-$(1):
-	$$(MAKE) --no-print-directory $(ECO1_REVISION_CHECKS) NARROW=$(ECO1_BUILD)/$(1) CHECK_STAGE=final/final
+	$$(MAKE) --no-print-directory $(ECO1_REVISION_CHECKS) NARROW=$(ECO1_BUILD)/$(1) CHECK_STAGE=final/final \
+	    SCAN_SPARE='$(ECO1_SPARE_FLOPS)'
 
 .PHONY: check-eco1-$(1)
 endef
 $(foreach revision,$(ECO1_REVISIONS),$(eval $(call eco1_revision_checks,$(revision))))
+
+# The spare flip-flops must be on no chain: the new registers, which are
+# chained, named as spares must be caught by the partition's scan trace.
+ECO1_SCAN_CASE := $(ECO1_BUILD)/scan_spare_case
+
+check-eco1-scan-spare-fails: check-eco1-base_top
+	@rm -rf $(ECO1_SCAN_CASE) && mkdir -p $(ECO1_SCAN_CASE)
+	@$(PYTHON) scripts/scan_shift_sim.py prepare --level pusch_carrier --design designs/pusch_carrier.json \
+	    --netlist $(CHECKS)/base_top/netlists/final_final/pusch_carrier.v --cells $(CHECKS)/cells \
+	    --work $(ECO1_SCAN_CASE) $(SIM_MODELS:%=--macro-model %) --spare 'u_regs\.discarded_count.*' \
+	    > $(ECO1_SCAN_CASE)/prepare.log 2>&1
+	@grep -q 'spare flop u_regs.discarded_count.* is on a chain' $(ECO1_SCAN_CASE)/chains.json \
+	    || { echo "check-eco1-scan-spare-fails: chained flops named as spares were not caught"; exit 1; }
+	@echo "check-eco1-scan-spare-fails: chained flops named as spares were caught"
 
 # Drop at each top's own cells, from its sign-off run
 check-eco1-ir-own:
@@ -52,7 +68,7 @@ check-eco1-set-release: $(ECO1_SET_RELEASE)/netlist.f
 # ----------------------------------------------------------------------------
 # The timer's agreement with sign-off on the 1.0 tops reads their sign-off
 # runs, so it follows them in the same call.
-checks-eco1: $(ECO1_REVISIONS:%=check-eco1-%) check-eco1-ir-own check-eco1-set-release check-eco1-bench-fails \
+checks-eco1: $(ECO1_REVISIONS:%=check-eco1-%) check-eco1-scan-spare-fails check-eco1-ir-own check-eco1-set-release check-eco1-bench-fails \
     eco1-timer-1.0 eco1-timer-1.0-case
 
-.PHONY: checks-eco1 check-eco1-ir-own check-eco1-set-release
+.PHONY: checks-eco1 check-eco1-ir-own check-eco1-set-release check-eco1-scan-spare-fails
