@@ -46,6 +46,23 @@ pusch_top,setup_slack_ns,0.043307
 pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
 pusch_top,wire_length_um,493672
+pusch_top-eco1,bench_cycles_per_re,2
+pusch_top-eco1,bench_traffic_end_ns,15280.6
+pusch_top-eco1,bench_traffic_start_ns,8113.5
+pusch_top-eco1,cell_area_um2,4014.63
+pusch_top-eco1,core_area_um2,211900
+pusch_top-eco1,die_area_um2,214405
+pusch_top-eco1,excepted_endpoints,448
+pusch_top-eco1,exceptions,14
+pusch_top-eco1,hold_slack_ns,0.014174
+pusch_top-eco1,max_delays_ns,6.278
+pusch_top-eco1,multicycles,11
+pusch_top-eco1,period_ns,0.889
+pusch_top-eco1,power_mw,466.978
+pusch_top-eco1,setup_slack_ns,0.043307
+pusch_top-eco1,synth_cells,14906
+pusch_top-eco1,timed_endpoints,20146
+pusch_top-eco1,wire_length_um,493672
 pusch_top-narrow,bench_cycles_per_re,2
 pusch_top-narrow,bench_traffic_end_ns,15280.6
 pusch_top-narrow,bench_traffic_start_ns,8113.5
