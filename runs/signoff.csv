@@ -15,6 +15,7 @@ pusch_carrier,synth_cells,44205
 pusch_carrier,timed_endpoints,30422
 pusch_carrier,wire_length_um,286492
 pusch_carrier-eco1,bench_cycles_per_re,2
+pusch_carrier-eco1,bench_discarded_slots,2
 pusch_carrier-eco1,bench_traffic_end_ns,15280.6
 pusch_carrier-eco1,bench_traffic_start_ns,8113.5
 pusch_carrier-eco1,cell_area_um2,7187.71
@@ -47,6 +48,7 @@ pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
 pusch_top,wire_length_um,493672
 pusch_top-eco1,bench_cycles_per_re,2
+pusch_top-eco1,bench_discarded_slots,2
 pusch_top-eco1,bench_traffic_end_ns,15280.6
 pusch_top-eco1,bench_traffic_start_ns,8113.5
 pusch_top-eco1,cell_area_um2,4014.63

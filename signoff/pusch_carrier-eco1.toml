@@ -42,6 +42,16 @@ except = [
 reason = "functional ECO after release 1.0: new cells go into free sites and only the nets they touch are routed again"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# The grants run of the bench reads DISCARDED_SLOTS over APB after the grant
+# table's two slots beyond the partition's set, and prints the count.
+[[goal]]
+figure = "bench_discarded_slots"
+min = 2
+max = 2
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -26,6 +26,16 @@ keep   = ["netlist", "placement", "pins", "outline"]
 reason = "functional ECO of the partition after release 1.0: the top's layout is left as it is"
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# The grants run of the bench reads DISCARDED_SLOTS over APB after the grant
+# table's two slots beyond the partition's set, and prints the count.
+[[goal]]
+figure = "bench_discarded_slots"
+min = 2
+max = 2
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

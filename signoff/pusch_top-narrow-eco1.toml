@@ -38,6 +38,16 @@ figure = "die_area_um2"
 max = 210014
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------------------
+# The grants run of the bench reads DISCARDED_SLOTS over APB after the grant
+# table's two slots beyond the partition's set, and prints the count.
+[[goal]]
+figure = "bench_discarded_slots"
+min = 2
+max = 2
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
