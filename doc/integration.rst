@@ -93,33 +93,33 @@ measured from the south-west corner of the die.
 =====  ====================  =========  =====  =====  =========  =======
 Edge   Pins                  Direction  Count  Layer  From (um)  To (um)
 =====  ====================  =========  =====  =====  =========  =======
-east   ``llr_tdata[63:0]``   output     64     M4 M6  110.700    156.684
-east   ``llr_tid[2:0]``      output     3      M4 M6  134.288    135.756
-east   ``llr_tlast``         output     1      M4     134.988    134.988
-east   ``llr_tready``        input      1      M4     136.332    136.332
+east   ``llr_tdata[63:0]``   output     64     M4 M6  118.380    156.588
+east   ``llr_tid[2:0]``      output     3      M4 M6  135.056    136.620
+east   ``llr_tlast``         output     1      M4     135.948    135.948
+east   ``llr_tready``        input      1      M4     136.044    136.044
 east   ``llr_tvalid``        output     1      M6     136.336    136.336
-south  ``apb_paddr[15:0]``   input      16     M5 M7  9.996      205.644
-south  ``scan_in[7:0]``      input      8      M5 M7  61.164     390.544
-south  ``scan_out[7:0]``     output     8      M5 M7  62.220     390.672
-south  ``pclk``              input      1      M5     197.292    197.292
-south  ``apb_pwdata[31:0]``  input      32     M5 M7  197.388    201.516
-south  ``presetn``           input      1      M5     199.020    199.020
-south  ``apb_penable``       input      1      M5     201.612    201.612
-south  ``apb_psel``          input      1      M7     201.616    201.616
-south  ``apb_pready``        output     1      M5     201.804    201.804
-south  ``apb_pwrite``        input      1      M7     202.128    202.128
-south  ``apb_pslverr``       output     1      M7     202.896    202.896
-south  ``apb_prdata[31:0]``  output     32     M5 M7  203.536    208.140
+south  ``apb_paddr[15:0]``   input      16     M5 M7  9.996      208.144
+south  ``scan_in[7:0]``      input      8      M5 M7  55.692     390.544
+south  ``scan_out[7:0]``     output     8      M5 M7  56.592     390.672
+south  ``pclk``              input      1      M5     197.772    197.772
+south  ``apb_pwdata[31:0]``  input      32     M5 M7  197.868    200.940
+south  ``presetn``           input      1      M5     200.652    200.652
+south  ``apb_pwrite``        input      1      M7     202.000    202.000
+south  ``apb_psel``          input      1      M7     202.640    202.640
+south  ``apb_pready``        output     1      M5     202.764    202.764
+south  ``apb_penable``       input      1      M7     202.768    202.768
+south  ``apb_pslverr``       output     1      M5     203.340    203.340
+south  ``apb_prdata[31:0]``  output     32     M5 M7  203.436    208.140
 south  ``test_mode``         input      1      M5     308.076    308.076
 south  ``scan_en``           input      1      M5     368.940    368.940
-west   ``re7_valid``         input      1      M4     9.996      9.996
-west   ``re7_sym``           input      1      M4     10.092     10.092
-west   ``re7_slot``          input      1      M4     10.188     10.188
-west   ``re7_data[127:0]``   input      128    M4     10.284     22.476
-west   ``re6_valid``         input      1      M6     33.424     33.424
-west   ``re6_sym``           input      1      M6     33.552     33.552
-west   ``re6_slot``          input      1      M6     33.680     33.680
-west   ``re6_data[127:0]``   input      128    M6     33.808     50.064
+west   ``re7_valid``         input      1      M4     10.476     10.476
+west   ``re7_sym``           input      1      M4     10.572     10.572
+west   ``re7_slot``          input      1      M4     10.668     10.668
+west   ``re7_data[127:0]``   input      128    M4     10.764     22.956
+west   ``re6_valid``         input      1      M4     35.628     35.628
+west   ``re6_sym``           input      1      M4     35.724     35.724
+west   ``re6_slot``          input      1      M4     35.820     35.820
+west   ``re6_data[127:0]``   input      128    M4     35.916     48.108
 west   ``re5_valid``         input      1      M4     65.484     65.484
 west   ``re5_sym``           input      1      M4     65.580     65.580
 west   ``re5_slot``          input      1      M4     65.676     65.676
@@ -129,23 +129,23 @@ west   ``re4_sym``           input      1      M4     97.740     97.740
 west   ``re4_slot``          input      1      M4     97.836     97.836
 west   ``re4_data[127:0]``   input      128    M4     97.932     110.124
 west   ``clk``               input      1      M4     128.844    128.844
-west   ``rst_n``             input      1      M6     130.064    130.064
+west   ``rst_n``             input      1      M4     130.092    130.092
 west   ``re3_valid``         input      1      M4     157.452    157.452
 west   ``re3_sym``           input      1      M4     157.548    157.548
 west   ``re3_slot``          input      1      M4     157.644    157.644
 west   ``re3_data[127:0]``   input      128    M4     157.740    169.932
-west   ``re2_valid``         input      1      M4     186.444    186.444
-west   ``re2_sym``           input      1      M4     186.540    186.540
-west   ``re2_slot``          input      1      M4     186.636    186.636
-west   ``re2_data[127:0]``   input      128    M4     186.732    198.924
-west   ``re1_valid``         input      1      M4     216.396    216.396
-west   ``re1_sym``           input      1      M4     216.492    216.492
-west   ``re1_slot``          input      1      M4     216.588    216.588
-west   ``re1_data[127:0]``   input      128    M4     216.684    228.876
-west   ``re0_valid``         input      1      M4     243.660    243.660
-west   ``re0_sym``           input      1      M4     243.756    243.756
-west   ``re0_slot``          input      1      M4     243.852    243.852
-west   ``re0_data[127:0]``   input      128    M4     243.948    256.140
+west   ``re2_valid``         input      1      M4     186.924    186.924
+west   ``re2_sym``           input      1      M4     187.020    187.020
+west   ``re2_slot``          input      1      M4     187.116    187.116
+west   ``re2_data[127:0]``   input      128    M4     187.212    199.404
+west   ``re1_valid``         input      1      M4     216.108    216.108
+west   ``re1_sym``           input      1      M4     216.204    216.204
+west   ``re1_slot``          input      1      M4     216.300    216.300
+west   ``re1_data[127:0]``   input      128    M4     216.396    228.588
+west   ``re0_valid``         input      1      M4     243.276    243.276
+west   ``re0_sym``           input      1      M4     243.372    243.372
+west   ``re0_slot``          input      1      M4     243.468    243.468
+west   ``re0_data[127:0]``   input      128    M4     243.564    255.756
 =====  ====================  =========  =====  =====  =========  =======
 
 .. end generated
@@ -163,28 +163,28 @@ measured from the south-west corner of the die.
 Edge   Pins                 Direction  Count  Layer  From (um)  To (um)
 =====  ===================  =========  =====  =====  =========  =======
 north  ``test_mode``        input      1      M5     2.220      2.220
-north  ``scan_in[3:0]``     input      4      M5     52.524     53.484
-north  ``scan_out[3:0]``    output     4      M5     52.716     53.580
-north  ``rst_n``            input      1      M5     52.908     52.908
+north  ``scan_in[3:0]``     input      4      M5     47.052     47.820
+north  ``scan_out[3:0]``    output     4      M5     47.244     48.012
+north  ``rst_n``            input      1      M5     55.980     55.980
 north  ``scan_en``          input      1      M5     63.084     63.084
 north  ``cfg_addr[8:0]``    input      9      M5     63.180     63.948
-north  ``cfg_rdata[15:0]``  output     16     M5     64.044     67.500
+north  ``cfg_rdata[15:0]``  output     16     M5     64.044     66.924
 north  ``cfg_rvalid``       output     1      M5     64.620     64.620
-north  ``cfg_wdata[15:0]``  input      16     M5     64.812     67.212
-north  ``cfg_sel``          input      1      M5     65.580     65.580
-north  ``cfg_valid``        input      1      M5     65.676     65.676
-north  ``cfg_write``        input      1      M5     67.308     67.308
-north  ``clk``              input      1      M5     93.708     93.708
-north  ``llr_data[15:0]``   output     16     M5     150.156    179.340
-north  ``llr_last``         output     1      M5     150.252    150.252
-north  ``llr_ready``        input      1      M5     150.348    150.348
-north  ``llr_valid``        output     1      M5     150.444    150.444
-south  ``re_data[63:0]``    input      64     M5     18.924     24.972
-south  ``re_valid``         input      1      M5     25.260     25.260
-south  ``re_sym``           input      1      M5     42.252     42.252
-south  ``re_slot``          input      1      M5     42.348     42.348
-south  ``re_first``         input      1      M5     43.884     43.884
-south  ``re_swap``          input      1      M5     45.132     45.132
+north  ``cfg_wdata[15:0]``  input      16     M5     65.100     67.884
+north  ``cfg_write``        input      1      M5     66.252     66.252
+north  ``cfg_sel``          input      1      M5     67.116     67.116
+north  ``cfg_valid``        input      1      M5     67.212     67.212
+north  ``clk``              input      1      M5     95.628     95.628
+north  ``llr_data[15:0]``   output     16     M5     150.156    151.596
+north  ``llr_last``         output     1      M5     151.692    151.692
+north  ``llr_ready``        input      1      M5     151.788    151.788
+north  ``llr_valid``        output     1      M5     151.884    151.884
+south  ``re_data[63:0]``    input      64     M5     19.212     25.356
+south  ``re_valid``         input      1      M5     25.452     25.452
+south  ``re_slot``          input      1      M5     41.580     41.580
+south  ``re_sym``           input      1      M5     41.868     41.868
+south  ``re_first``         input      1      M5     41.964     41.964
+south  ``re_swap``          input      1      M5     42.252     42.252
 =====  ===================  =========  =====  =====  =========  =======
 
 .. end generated
@@ -223,15 +223,15 @@ on the partition's timing views.
 =================  =====  ======  ========  ========
 Level              Clock  Corner  Min (ps)  Max (ps)
 =================  =====  ======  ========  ========
-``pusch_carrier``  clk    SS      187.5     212.0
-``pusch_carrier``  clk    TT      138.4     161.6
-``pusch_carrier``  clk    FF      110.9     133.2
-``pusch_top``      clk    SS      469.9     522.0
-``pusch_top``      pclk   SS      154.7     165.8
-``pusch_top``      clk    TT      357.4     405.0
-``pusch_top``      pclk   TT      122.4     128.9
-``pusch_top``      clk    FF      293.7     338.0
-``pusch_top``      pclk   FF      102.5     107.8
+``pusch_carrier``  clk    SS      217.0     248.6
+``pusch_carrier``  clk    TT      162.1     188.7
+``pusch_carrier``  clk    FF      130.6     154.2
+``pusch_top``      clk    SS      491.7     544.2
+``pusch_top``      pclk   SS      152.6     161.5
+``pusch_top``      clk    TT      377.2     422.0
+``pusch_top``      pclk   TT      119.7     125.0
+``pusch_top``      clk    FF      311.5     352.4
+``pusch_top``      pclk   FF      99.4      104.0
 =================  =====  ======  ========  ========
 
 .. end generated
@@ -628,3 +628,195 @@ partition window, Sanukite-PUSCH Ports and Registers, section 4.2). Because
 a release 1.0 partition reads 0 at both new places, a driver for both
 releases reads the ID first and takes a discard count only from a release
 1.1 partition.
+
+11 Release 1.1
+==============
+
+Release 1.1 is a functional ECO on the release 1.0 layouts of both
+revisions (design review, finding F5). The partition gains the flag
+SLOT_DISCARDED (STATUS bit 3) and the count DISCARDED_SLOTS (register 21),
+and its ID reads 0x5043_0002 (Sanukite-PUSCH Ports and Registers, sections
+4.1 and 4.2). Nothing else at the ports or registers changes, and the top's
+RTL is that of release 1.0. The specification's set-release bound is
+corrected in the same release (section 11.5).
+
+The release is made of three sign-off configurations, each held to the
+locked limits of its level:
+
+- ``pusch_carrier-eco1``: the 1.0 partition's final layout with the ECO's
+  cells in free sites and only the nets that they touch routed again, and
+  257 spare cells (section 11.4).
+- ``pusch_top-eco1`` and ``pusch_top-narrow-eco1``: the 1.0 layouts of the
+  base and the narrowed top, unchanged, with the 1.1 partition's abstract,
+  Liberty views and GDS in place of the 1.0 partition's.
+
+The outlines, pins, supply pins and feed points of sections 4 to 6 hold
+for release 1.1 unchanged, since neither level's outline, pins or grid
+moves. ``make handoff-1.1`` writes the views of both 1.1 revisions under
+``build/handoff/base-1.1/`` and ``build/handoff/narrow-1.1/`` in the form of
+section 9.
+
+11.1 Partition figures
+----------------------
+
+The following table gives the partition's figures that the change moves,
+from its sign-off runs: release 1.0 from the run of record of
+``pusch_carrier``, release 1.1 from the run of record of
+``pusch_carrier-eco1`` (runs/signoff.csv).
+
+=======================  ==============  ==============
+Figure                   Release 1.0     Release 1.1
+=======================  ==============  ==============
+Setup slack at SS        +8.2 ps         +8.4 ps
+Hold slack at FF         +14.0 ps        +14.0 ps
+Timed end points         30,422          30,458
+Power, workload at TT    56.46 mW        56.34 mW
+Cell area                7,153.6 um2     7,187.7 um2
+Cells after synthesis    44,205          44,455
+Static drop, VDD / VSS   0.63% / 0.64%   0.63% / 0.64%
+=======================  ==============  ==============
+
+The partition's port timing is unchanged: the read data leave from the
+same registers, and the new registers feed only those registers' inputs.
+
+11.2 Clock insertion delay of the 1.1 views
+-------------------------------------------
+
+.. generated base-1.1 insertion
+
+The following table gives the clock insertion delay that each Liberty view of
+the release 1.1 base revision carries, for a rising edge at an input transition
+of 20 ps. Every figure is an estimate, because the SRAM clock pins load the
+tree with their typical view at every corner, and the figures of ``pusch_top``
+also rest on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      217.1     249.9
+``pusch_carrier``  clk    TT      162.1     190.1
+``pusch_carrier``  clk    FF      130.7     155.9
+``pusch_top``      clk    SS      491.7     544.6
+``pusch_top``      pclk   SS      152.6     161.5
+``pusch_top``      clk    TT      377.3     422.0
+``pusch_top``      pclk   TT      119.7     125.0
+``pusch_top``      clk    FF      311.5     352.4
+``pusch_top``      pclk   FF      99.4      104.0
+=================  =====  ======  ========  ========
+
+.. end generated
+
+.. generated narrow-1.1 insertion
+
+The following table gives the clock insertion delay that each Liberty view of
+the release 1.1 narrowed revision carries, for a rising edge at an input
+transition of 20 ps. Every figure is an estimate, because the SRAM clock pins
+load the tree with their typical view at every corner, and the figures of
+``pusch_top`` also rest on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      217.1     249.9
+``pusch_carrier``  clk    TT      162.1     190.1
+``pusch_carrier``  clk    FF      130.7     155.9
+``pusch_top``      clk    SS      487.3     549.7
+``pusch_top``      pclk   SS      158.7     167.4
+``pusch_top``      clk    TT      375.2     424.3
+``pusch_top``      pclk   TT      122.0     132.9
+``pusch_top``      clk    FF      311.4     352.6
+``pusch_top``      pclk   FF      101.0     112.8
+=================  =====  ======  ========  ========
+
+.. end generated
+
+11.3 The ECO in the partition
+-----------------------------
+
+The logic of the patched RTL was synthesised again in full, and the fan-in
+cones of the end points that the patch changes were copied from that
+netlist into the 1.0 database: the low 8 bits of the read data register
+and the 9 new registers. Register names match between the two netlists,
+so each cone is joined to the registers that it reads by name; the
+synthesis buffers were not copied. The old read-data logic that then drove
+nothing was removed. The new registers take the nearest leaf of the free
+running clock tree and are stitched into the scan chain link nearest to
+them. The following table gives the sign-off command's figures of the
+change against the 1.0 final DEF.
+
+==============  =====  ===============================================
+Figure          Count  What
+==============  =====  ===============================================
+cells_added     447    181 cone cells, 9 registers, 257 spare cells
+cells_removed   92     the old read-data cells
+cells_resized   0
+cells_moved     0
+nets_rerouted   612
+==============  =====  ===============================================
+
+11.4 Spare cells
+----------------
+
+The partition carries spare cells for later metal-only fixes, about 0.5%
+of its cells, in clusters on a regular grid over the free core, two thirds
+of them over the combiner, the LLR unit and the sequencer. A later ECO
+reaches a cluster's cells by name: ``spare_NN_nand2_0`` and ``_1``,
+``_nor2_0`` and ``_1``, ``_inv_0`` and ``_1``, ``_buf_0``, ``_ao22_0`` (a
+multiplexer with one of the inverters) and, in every second cluster,
+``_sdfh_0``. Their cells are RVT. The inputs are tied low through the
+cluster's tie cell and carry no other load, and the outputs are open.
+
+.. generated 1.1 spares
+
+The following table gives the 257 spare cells of the release 1.1
+partition in 27 clusters, 14 of them scan flip-flops, as the final
+layout places them (origin at the partition's lower left corner). Each
+cluster's inputs are held low by its own tie cell, ``spare_NN_tielo``; the
+flip-flops hang on the nearest leaf of the clock tree and are in no scan
+chain. Generated by eco/eco1/spare_table.py from the final DEF.
+
+==============  ============  ========================  ====================================================================
+Cluster         Centre (um)   Extent x, y (um)          Cells
+==============  ============  ========================  ====================================================================
+``spare_00_*``  123.4, 10.2   122.0-124.8, 8.1-11.3     1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_01_*``  155.5, 10.4   154.9-156.3, 9.2-11.1     1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_02_*``  156.2, 26.6   155.5-158.1, 25.6-27.3    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_03_*``  26.5, 42.5    25.9-27.2, 41.9-43.2      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_04_*``  123.4, 42.7   122.9-124.0, 42.1-43.2    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_05_*``  156.0, 42.4   154.7-157.3, 41.6-43.2    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_06_*``  75.5, 58.8    74.8-76.1, 58.0-59.7      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_07_*``  139.9, 59.0   139.4-140.5, 58.3-59.4    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_08_*``  156.3, 58.7   155.6-157.5, 58.3-59.1    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_09_*``  74.9, 75.0    74.5-75.4, 74.5-75.3      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_10_*``  123.9, 75.0   123.4-124.3, 74.2-76.4    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_11_*``  155.5, 75.1   154.8-156.1, 74.2-76.1    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_12_*``  43.2, 90.9    41.9-44.4, 88.8-92.1      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_13_*``  59.0, 91.4    58.2-59.4, 90.7-92.1      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_14_*``  91.0, 91.4    90.0-92.1, 90.7-92.1      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_15_*``  107.4, 91.1   106.8-108.0, 90.7-91.5    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_16_*``  139.8, 91.1   139.1-140.3, 90.7-91.5    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_17_*``  155.8, 91.6   155.1-156.4, 91.0-91.8    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_18_*``  26.4, 107.2   24.8-27.3, 106.9-107.5    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_19_*``  58.8, 107.4   58.3-59.4, 106.7-108.5    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_20_*``  75.1, 107.6   73.9-75.7, 106.4-108.5    1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_21_*``  107.3, 107.3  106.9-107.9, 106.9-108.0  1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_22_*``  123.5, 107.5  122.1-124.0, 105.8-108.3  1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_23_*``  155.9, 107.3  154.9-157.2, 106.4-107.7  1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_24_*``  26.3, 9.9     24.8-26.8, 9.4-11.1       1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+``spare_25_*``  74.9, 26.5    74.1-75.5, 25.9-27.0      1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 TIELOx1
+``spare_26_*``  10.4, 91.2    8.3-11.3, 90.7-91.5       1 AO22x1, 1 BUFx2, 2 INVx1, 2 NAND2x1, 2 NOR2x1, 1 SDFHx1, 1 TIELOx1
+==============  ============  ========================  ====================================================================
+
+.. end generated
+
+11.5 Set release
+----------------
+
+A set dropped after a repetition mismatch is free again well before the
+next swap can need it. Counted from the dropping slot's marker at the top's
+RE pins, the window to the next swap RE is 3,690 cycles. A load bundle that
+starts with the slot is bounded at 2,451 cycles; the latest swap RE of a
+slot (S = 11, one PRB at P1 = 10) measured 3,683 cycles on the 1.0 and 1.1
+netlists, 7 cycles inside the window, where the derivation alone gives
+3,709 (specification, section 4.1). The RTL of the set release is that of
+release 1.0.

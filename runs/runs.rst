@@ -46,6 +46,9 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 29    both           set release       ac7b311    --       --         --      --        --     --            016_set_release_load.rst
 30    pusch_top      ECO timer, 1.0    0c92e84    +40.3    0          +14.2   --        --     214,405 die   017_hold_correlation.rst
 31    narrowed top   ECO timer, 1.0    0c92e84    +27.5    0          +4.6    --        --     210,013 die   017_hold_correlation.rst
+32    carrier 1.1    sign-off PASS     5f4f9c2    +8.4     0          +14.0   --        0      22,498 die    018_eco_partition.rst
+33    top 1.1        sign-off PASS     51354e5    +43.3    0          +14.2   --        0      214,405 die   018_eco_partition.rst
+34    narrowed 1.1   sign-off PASS     90fc88f    +27.8    0          +3.8    --        0      210,013 die   018_eco_partition.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's

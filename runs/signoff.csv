@@ -82,3 +82,21 @@ pusch_top-narrow,setup_slack_ns,0.027388
 pusch_top-narrow,synth_cells,14906
 pusch_top-narrow,timed_endpoints,20146
 pusch_top-narrow,wire_length_um,494170
+pusch_top-narrow-eco1,bench_cycles_per_re,2
+pusch_top-narrow-eco1,bench_discarded_slots,2
+pusch_top-narrow-eco1,bench_traffic_end_ns,15280.6
+pusch_top-narrow-eco1,bench_traffic_start_ns,8113.5
+pusch_top-narrow-eco1,cell_area_um2,4030.89
+pusch_top-narrow-eco1,core_area_um2,207547
+pusch_top-narrow-eco1,die_area_um2,210013
+pusch_top-narrow-eco1,excepted_endpoints,448
+pusch_top-narrow-eco1,exceptions,14
+pusch_top-narrow-eco1,hold_slack_ns,0.003819
+pusch_top-narrow-eco1,max_delays_ns,6.278
+pusch_top-narrow-eco1,multicycles,11
+pusch_top-narrow-eco1,period_ns,0.889
+pusch_top-narrow-eco1,power_mw,467.093
+pusch_top-narrow-eco1,setup_slack_ns,0.027775
+pusch_top-narrow-eco1,synth_cells,14906
+pusch_top-narrow-eco1,timed_endpoints,20146
+pusch_top-narrow-eco1,wire_length_um,494170

@@ -21,18 +21,27 @@ in doc/integration.rst.
 
 ## Status
 
-Release 1.0 is signed off. One call of `make signoff
-SIGNOFF_RELEASE=--release` on commit 5028af0, from a fresh clone and an
-empty build folder, rebuilt every level of both revisions to GDS (the
-narrowed top's ECO flow included), and the sign-off command gave SIGNOFF
-PASS with `--release` on `pusch_carrier`, `pusch_top` and
-`pusch_top-narrow` (runs 26 to 28, run record 015). Every project check of
-both revisions passed in the same call, `make handoff` wrote the views of
-both, and signoff/pending is empty. The narrowed revision gives up
-16.416 um (2.05%) from the column channels alone and places the signed-off
-partition unchanged, so `pusch_carrier` serves both revisions. The
-following table gives the targets against those runs; runs/ has the
-records.
+Two releases stand side by side. Release 1.0 is the signed-off design of
+both revisions. Release 1.1 is a functional ECO on the 1.0 layouts: the
+partition reports slots that it discards after a repetition mismatch
+(STATUS bit 3 and register 21, design review F5), carries spare cells for
+later metal-only fixes, and the tops keep their 1.0 layouts. The
+specification's set-release bound is corrected in 1.1 (section 4.1,
+finding F4) without an RTL change.
+
+| Release | Configurations | Figures from |
+|---------|----------------|--------------|
+| 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
+| 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | RELEASE_11_RUNS |
+
+RELEASE_11_SUMMARY
+
+### Release 1.0
+
+The narrowed revision gives up 16.416 um (2.05%) from the column channels
+alone and places the signed-off partition unchanged, so `pusch_carrier`
+serves both revisions. The following table gives the targets against runs
+26 to 28; runs/ has the records.
 
 | Target                               | Limit                | pusch_carrier        | pusch_top (base)        | pusch_top (narrowed)     |
 |--------------------------------------|----------------------|----------------------|-------------------------|--------------------------|
@@ -97,8 +106,10 @@ levels, the reference model's self-test and the LLR write-back sweep, the
 flow of `pusch_carrier` through global placement with its constraint,
 macro and supply checks, the equivalence proof of that netlist against the
 RTL, the early constraint checks of both levels, the floorplan check, the
-set-release timing of the bench with its bad case, and the bad cases of the
-pin comparison.
+set-release timing of the bench on the RTL and the synthesized partition
+(the grants, load and worst-shape cases) with its bad cases, the bad cases
+of the pin comparison, and for release 1.1 the patched copy's bench, the
+ECO's cone list and the 1.1 bench's bad case on the 1.0 RTL.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off; only SIGNOFF PASS is signed off), Verilator, Yosys,
@@ -114,6 +125,33 @@ It runs the sign-off command on `pusch_carrier`, `pusch_top` and
 `make checks-narrow`, the feed points) and `make handoff`. It runs outside
 CI. `SIGNOFF_RELEASE=--release` holds every configuration to the release
 bars, and a run of its own with `--record` renews runs/signoff.csv.
+
+Release 1.1 follows in the same call: `make eco1-carrier` applies the
+patches of eco/eco1/ to a copy of the sources in build/eco1/source,
+synthesizes the patched partition, copies the changed cones into the 1.0
+partition's final database with the spare cells (eco/eco1/splice.tcl),
+routes the changed nets and writes the views; `make eco1-tops` binds both
+1.0 tops to the new partition and merges their GDS again. The call then
+signs off `pusch_carrier-eco1`, `pusch_top-eco1` and
+`pusch_top-narrow-eco1`, runs `make checks-eco1` and writes the 1.1 views
+with `make handoff-1.1`. To build one release alone:
+
+- Release 1.0: `make signoff ECO1_CONFIGS=` leaves release 1.1 out.
+- Release 1.1: its ECO starts from the 1.0 databases, so it cannot be
+  built without them, and its timer check reads the 1.0 tops' sign-off
+  runs. `make eco1-carrier eco1-tops` builds the 1.0 databases where they
+  are missing and then the 1.1 layouts alone; each 1.1 configuration is
+  then signed off with `signoff run signoff/NAME.toml`, the partition
+  first, and `make checks-eco1 handoff-1.1` follows.
+
+`make checks-eco1` runs the checks of release 1.1: on each 1.1 revision
+(build/eco1/base_top, build/eco1/narrow_top) the scan shift with the spare
+flip-flops off the chains, four-state reset, latency bounds and flat
+timing; each top's own-cell drop; the set-release shapes on the ECO
+netlist; the bad cases of the 1.1 bench (on the 1.0 RTL it must fail) and
+of the spare-flop scan rule; and the ECO timer's agreement with sign-off,
+within 2 ps, on the 1.0 tops' hold from `llr_tready` (`make eco1-timer-1.0`,
+with the 1.0 flow's own reading as its bad case).
 
 `make checks-narrow` runs the project's checks on the narrowed revision in
 build/narrow/: the pin comparison against the base, partition utilization
@@ -146,7 +184,8 @@ runs outside CI.
 | tests/       | model self-test, LLR schedule sweep, generated cases       |
 | constraints/ | SDC by clock and interface, modes func and shift           |
 | flow/        | layout scripts by stage, in OpenROAD Tcl                   |
-| eco/         | the narrowed top: patches to a copy of flow/, settings     |
+| eco/         | the narrowed top: patches to a copy of flow/, settings;    |
+|              | eco/eco1/: release 1.1, patches, splice, checks            |
 | scripts/     | the project's own check scripts                            |
 | signoff/     | sign-off configurations, locked limits, pending items      |
 | runs/        | runs table, run records, layout pictures                   |
