@@ -235,7 +235,7 @@ handoff-1.1: handoff-check-fails $(HANDOFF_DIR)/runs.rst $(HANDOFF_DIR)/signoff.
 # Insertion delay and spare-cell tables of the integration notes' release
 # 1.1 section
 integration-tables-1.1: handoff-1.1
-	$(PYTHON) eco/eco1/integration_tables.py --doc doc/integration.rst --handoff $(HANDOFF_DIR) \
+	$(PYTHON) eco/eco1/release_tables.py --doc doc/integration.rst --handoff $(HANDOFF_DIR) \
 	    --def $(ECO1_CARRIER)/final/final.def
 
 .PHONY: handoff-1.1 integration-tables-1.1

@@ -4,7 +4,7 @@ clock insertion delay of each 1.1 revision's views and the spare cells.
 The outline, pin and supply tables of release 1.0 hold for 1.1 unchanged,
 because the 1.1 layouts keep the 1.0 outlines, pins and grids.
 
-    integration_tables.py --doc doc/integration.rst --handoff build/handoff \
+    release_tables.py --doc doc/integration.rst --handoff build/handoff \
         --def build/eco1/pusch_carrier/final/final.def
 """
 import argparse
