@@ -133,19 +133,19 @@ returns without a handshake). PRDATA reads 0 with every PSLVERR. A write to a re
 register is ignored and completes without error. A partition read whose answer does not come
 back completes with PSLVERR.
 
-==================  =========  ======  ===========================================================
-Address             Name       Access  Fields
-==================  =========  ======  ===========================================================
-0x0000              ID         RO      0x5055_0001
-0x0004              COMMIT     RW1S    bit k: commit the shadow grant of carrier k (reads pending)
-0x0008              OVERRUN    W1C     bit k: stream k broke its beat spacing (sticky)
-0x000C              ACTIVE     RO      bit k: the active grant of carrier k has repetitions left
-0x0100 + 0x10 k     GRANT_PRB  RW      [8:0] P1 start PRB of hop 1, [24:16] P2 start PRB of hop 2
-0x0104 + 0x10 k     GRANT_ALC  RW      [2:0] nprb, [11:8] S, [15:12] L, [20:16] repetitions, [24] hop
-0x0108 + 0x10 k     ACTIVE_PRB RO      active copy of GRANT_PRB
-0x010C + 0x10 k     ACTIVE_ALC RO      active copy of GRANT_ALC, [20:16] repetitions left
-0x1000 + 0x400 k    (window)   --      registers of partition k (section 4), register n at 4 n
-==================  =========  ======  ===========================================================
+==================  ==========  ======  ===========================================================
+Address             Name        Access  Fields
+==================  ==========  ======  ===========================================================
+0x0000              ID          RO      0x5055_0001
+0x0004              COMMIT      RW1S    bit k: commit the shadow grant of carrier k (reads pending)
+0x0008              OVERRUN     W1C     bit k: stream k broke its beat spacing (sticky)
+0x000C              ACTIVE      RO      bit k: the active grant of carrier k has repetitions left
+0x0100 + 0x10 k     GRANT_PRB   RW      [8:0] P1 start PRB of hop 1, [24:16] P2 start PRB of hop 2
+0x0104 + 0x10 k     GRANT_ALC   RW      [2:0] nprb, [11:8] S, [15:12] L, [20:16] repetitions, [24] hop
+0x0108 + 0x10 k     ACTIVE_PRB  RO      active copy of GRANT_PRB
+0x010C + 0x10 k     ACTIVE_ALC  RO      active copy of GRANT_ALC, [20:16] repetitions left
+0x1000 + 0x400 k    (window)    --      registers of partition k (section 4), register n at 4 n
+==================  ==========  ======  ===========================================================
 
 3.1 Grant swap
 --------------
@@ -210,6 +210,9 @@ spacing check of the specification (section 4.5). Writes to GRANT, DMRS,
 LDPC and FILLER restart that check. The flags and counters clear on a
 clk-domain reset, and the W1C flags also by writing 1 to their bit. A new
 event wins over a clear in the same cycle.
+
+The readout active bit is also set while the partition clears the 512
+words of its LLR store after a clk-domain reset, before any bundle.
 
 4.1 Discarded slots
 -------------------

@@ -115,7 +115,7 @@ B[h][s] (four branches, 16-bit I and Q), and the partition holds the joined
 repetition count r[h] (0 to 16) and the tracker state for the bundle.
 
 Angles are 16-bit, with pi = 32768. CORDIC vectoring of (X, Y) first
-normalizes: with n the bit length of max(|X|, |Y|), both are shifted right
+normalizes: with n the bit length of max(\|X\|, \|Y\|), both are shifted right
 by max(0, n - 15). Then, with z = 0:
 
 - if x < 0 and y >= 0: (x, y, z) = (y, -x, 16384)
@@ -138,14 +138,14 @@ For each hop estimate, in this order:
    E[p+1] conj(E[p]); the slope is the CORDIC angle of S (0 for one PRB).
 2. Common phase, if r[h] > 0: C = sum over p and branches of
    E[p] conj(B[h][12 p]); phi is its CORDIC angle. If r[h] = 0, phi = 0.
-3. Restart: if r[h] > 0, the tracker is settled and |phi| > THR_PHASE, the
+3. Restart: if r[h] > 0, the tracker is settled and \|phi\| > THR_PHASE, the
    bundle restarts: B[h][s] = E for every s, r[h] = 1, and RESTARTS counts up.
 4. Otherwise the bundle is derotated and the repetition joins:
    B' = ((BI cp - BQ sp) >> 14, (BI sp + BQ cp) >> 14), then
    B[h][s] = sat16(B' + E), r[h] = min(r[h] + 1, 16).
    With r[h] = 0 before, B[h][s] = E.
 5. Settling: if the hop has a previous slope in this bundle and
-   |slope - previous| <= THR_SETTLE (16-bit angle difference), the tracker
+   \|slope - previous\| <= THR_SETTLE (16-bit angle difference), the tracker
    is settled. The slope becomes the previous slope of the hop.
 
 Angles wrap to 16 bits (pi reads as -32768), THR_PHASE and THR_SETTLE are
@@ -198,7 +198,7 @@ data symbols of both hops, j = 0 to C - 1, C = 12 nprb times the number of
 data symbols):
 
 - QPSK: v0 = xI, v1 = xQ.
-- 16QAM: v0 = xI, v1 = xQ, v2 = thr - |xI|, v3 = thr - |xQ|.
+- 16QAM: v0 = xI, v1 = xQ, v2 = thr - \|xI\|, v3 = thr - \|xQ\|.
 
 L_i = clamp127((v_i G) >> 12) with G the LLR gain. The bit index is
 n = Qm j + i, and L_i is negated where c(n) = 1 for c_init = RNTI 2^15 + n_ID
@@ -260,9 +260,13 @@ other than its own count, and it never stalls on such a mismatch:
   below otherwise. The new bundle runs on the other set and is not
   affected.
 - With the grant table's count above the partition's, the packet follows
-  the partition's last repetition, and the later slots are discarded
-  without a flag or a count. The top holds the next commit until its own
-  count is used up.
+  the partition's last repetition, and the later slots are discarded. In
+  release 1.0 this leaves no flag and no count. From release 1.1 each
+  discarded slot sets SLOT_DISCARDED (STATUS bit 3, sticky, cleared by
+  writing 1 to bit 3) and counts in DISCARDED_SLOTS (register 21, bits 7
+  to 0, wrapping), as does a repetition's slot of a dropped bundle or of a
+  set refused at its swap (Sanukite-PUSCH Ports and Registers, section
+  4.1). The top holds the next commit until its own count is used up.
 
 A bundle left waiting in the first case holds its set until the next swap,
 so a carrier that receives no further grant keeps one set busy.
@@ -449,6 +453,7 @@ Edge  Stage
 5     RE-buffer write, never delayed
 6     Spare
 ====  ==============================================================
+
 - RE-buffer read to LLR written back: at most 12 cycles, from the edge at
   which the RE-buffer macro samples the read address to the edge at which an
   LLR bank samples the write that holds each of the RE's LLRs.
@@ -506,6 +511,8 @@ REFUSED_SETS (register 20)  bits 7 to 0 count refused sets, wrapping from 255 to
 SWAP_REFUSED, COUNTS        unchanged by the refusal itself
 Open bundle                 dropped as at any swap (section 4.1)
 REs of the slot and later   discarded until a later swap is accepted
+DISCARDED_SLOTS             from release 1.1, counts each later repetition slot of
+                            the refused grant (section 4.1)
 LLR output                  no packet for the refused set
 ==========================  ====================================================
 

@@ -34,7 +34,30 @@ finding F4) without an RTL change.
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | RELEASE_11_RUNS |
 
-RELEASE_11_SUMMARY
+### Release 1.1
+
+RELEASE_11_CALL
+
+| Target                               | Limit                | pusch_carrier-eco1   | pusch_top-eco1          | pusch_top-narrow-eco1    |
+|--------------------------------------|----------------------|----------------------|-------------------------|--------------------------|
+| Sign-off verdict                     | SIGNOFF PASS         | V_C | V_T | V_N |
+| clk at SS with 5% OCV, setup (1)     | 889 ps               | S_C | S_T | S_N |
+| Hold at FF (1)                       | 0                    | H_C | H_T | H_N |
+| Flat timing, setup SS and hold FF    | 0                    |                      | F_T | F_N |
+| Static IR drop, chip feed            | 1.0% / 2.0% (2)      | I_C | I_T | I_N |
+| Routing, DRC, LVS                    | clean                | clean                | clean                   | clean                    |
+| Die area                             |                      | 22,498 um2           | 214,405 um2             | 210,013 um2              |
+| Frozen against the 1.0 final DEF     | listed changes only  | placement, pins, outline, clock tree: 92 removed, 23 sinks added (listed) | netlist, placement, pins, outline: 0 changes | netlist, placement, pins, outline: 0 changes |
+| ECO figures                          |                      | E_C |                         |                          |
+| Spare cells                          | about 0.5%           | 257 in 27 clusters, 14 flip-flops |               |                          |
+| Discarded-slot count in the bench    | 2 (goal)             | 2                    | 2                       | 2                        |
+| Scan shift, every chain              | no wrong bit, spares off | 4 chains, 7,174 flops, 14 spares off | 8 chains, 61,961 flops | 8 chains, 61,961 flops |
+| West pin to RE-buffer write, RE-buffer read to LLR written back | 6 and 12 cycles | | on the netlists, pass | on the netlists, pass |
+| Set release from the dropping marker | 3,690 cycles         | 3,683 worst, on the ECO netlist |            |                          |
+| Mutants, all and control             | 85% and 70%          | M_C | M_T | M_N |
+| Coverage, lines and branches         | 90%                  | C_C | C_T | C_N |
+
+![pusch_carrier, release 1.1: ECO cells red, spare cells blue](runs/pusch_carrier_eco1.png)
 
 ### Release 1.0
 
@@ -73,18 +96,35 @@ partition's own supply pins and so also holds a stretch of those pins
 
 ![pusch_top narrowed, east channel with the LLR merge](runs/pusch_top_narrow_east.png)
 
+Closed in release 1.1: the silent discard of slots beyond the partition's
+set (finding F5, SLOT_DISCARDED and DISCARDED_SLOTS); the set-release bound
+under load (finding F4, specification section 4.1, no RTL change); the hold
+correlation of the tops, traced to the flow's own extraction, which read
+the narrowed top's hold from `llr_tready` 8.3 ps better than sign-off
+(runs 30 and 31). The 1.0 flow keeps that offset, so that make rebuilds the
+signed-off 1.0 databases; the ECO's timing stage reads the parasitics as
+sign-off extracts them and agrees within 2 ps on that path
+(`make eco1-timer-1.0`).
+
 Open:
 
-- The narrowed top's hold at FF is +3.8 ps, on the input `llr_tready`
-  into the merge, against +12.1 ps in the flow's own report; the
-  difference on that input was not traced (run record 014).
-- The set-release bound after a repetition mismatch was corrected in the
-  specification from the LLR bank priority (finding F3): up to
-  4 min(Ncb, 4096) + 13 cycles when the other set combines. The bench
-  checks that general bound; the burst bound is derived and not checked
-  (run record 013).
+- The set release after the latest swap RE of a slot (S = 11, one PRB at
+  P1 = 10) measured 3,683 cycles from the dropping marker against the
+  window of 3,690; the derivation alone gives 3,709, so that margin of
+  7 cycles rests on the measurement (run 29). Streams slower than one RE
+  every two cycles are covered only by that run's sweep.
+- The narrowed top's hold at FF stays +3.8 ps in both releases, on
+  `llr_tready` into the merge; it meets the limit and was not widened.
+- The 1.1 tops' DEF is the 1.0 file byte for byte, which the sign-off
+  command's frozen check cannot take as a final layout. Their
+  configurations give the 1.1 database (the 1.0 DEF read with the 1.1
+  partition's abstract, written by OpenROAD, whose schema the command
+  reads) as the layout; see run record 018.
+- The bench's expected discard count in the `refused` run comes from the
+  case generator, not the model; the count's wrap at 256 and an event
+  meeting a clear in the same cycle are not tested.
 - Mutants surviving within the bars: 3 of 30 and 2 of 20 control mutants
-  in the partition, 1 of 30 and 2 of 20 control mutants at each top, with
+  in the partition (both releases), 1 of 30 and 2 of 20 at each top, with
   others proved equivalent or set aside by the sign-off command (run
   record 010); partition mutant 2 is proved equivalent by
   `make mutant-proofs`.
