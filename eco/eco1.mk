@@ -131,7 +131,8 @@ $(ECO1_VIEW_FILES) &: $(ECO1_VIEWS)/final.sha256
 	    $(LAYOUT) flow/abstract.tcl > $(ECO1_CARRIER)/logs/abstract_$(corner).log 2>&1 \
 	    || { tail -20 $(ECO1_CARRIER)/logs/abstract_$(corner).log; exit 1; };)
 
-eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v $(ECO1_CARRIER)/final/pusch_carrier_eco1.png
+eco1-carrier: $(ECO1_VIEW_FILES) $(ECO1_CARRIER)/synth/synth.v $(ECO1_CARRIER)/final/pusch_carrier_eco1.png \
+    $(ECO1_SOURCE)/cases.done
 
 include eco/eco1/timing.mk
 include eco/eco1/checks.mk
@@ -239,3 +240,28 @@ integration-tables-1.1: handoff-1.1
 	    --def $(ECO1_CARRIER)/final/final.def
 
 .PHONY: handoff-1.1 integration-tables-1.1
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.1
+# ----------------------------------------------------------------------------
+# The 1.1 part of make signoff, which also runs alone on a build folder that
+# holds release 1.0: it builds the 1.0 databases where they are missing, and
+# its timer check reads the 1.0 tops' sign-off runs. The bench's cases are
+# those that the patched generator wrote into the copy (cases.done).
+signoff-1.1:
+	@status=0; started=$$(date +%s); \
+	if $(MAKE) eco1-carrier; then \
+	    $(SIGNOFF) signoff/$(firstword $(ECO1_CONFIGS)).toml $(SIGNOFF_FLAGS) || status=1; \
+	    if $(MAKE) eco1-tops; then \
+	        for config in $(wordlist 2,$(words $(ECO1_CONFIGS)),$(ECO1_CONFIGS)); do \
+	            $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	        done; \
+	        $(MAKE) checks-eco1 || status=1; \
+	        $(MAKE) handoff-1.1 || status=1; \
+	    else status=1; fi; \
+	else status=1; fi; \
+	echo "signoff-1.1: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
+	if [ $$status -ne 0 ]; then echo "signoff-1.1: a build, a sign-off run or a check failed"; fi; \
+	exit $$status
+
+.PHONY: signoff-1.1

@@ -48,18 +48,7 @@ signoff:
 	        else \
 	            $(MAKE) handoff-base || status=1; \
 	        fi; \
-	        if [ -n "$(ECO1_CONFIGS)" ]; then \
-	            if $(MAKE) eco1-carrier; then \
-	                $(SIGNOFF) signoff/$(firstword $(ECO1_CONFIGS)).toml $(SIGNOFF_FLAGS) || status=1; \
-	                if $(MAKE) eco1-tops; then \
-	                    for config in $(wordlist 2,$(words $(ECO1_CONFIGS)),$(ECO1_CONFIGS)); do \
-	                        $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
-	                    done; \
-	                    $(MAKE) checks-eco1 || status=1; \
-	                    $(MAKE) handoff-1.1 || status=1; \
-	                else status=1; fi; \
-	            else status=1; fi; \
-	        fi; \
+	        if [ -n "$(ECO1_CONFIGS)" ]; then $(MAKE) signoff-1.1 || status=1; fi; \
 	    else status=1; fi; \
 	else status=1; fi; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
