@@ -52,6 +52,9 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 35    pusch_carrier  release PASS      452bd59    +8.2     0          +14.0   --        0      22,498 die    019_release_1_1.rst
 36    pusch_top      release PASS      452bd59    +43.3    0          +14.2   --        0      214,405 die   019_release_1_1.rst
 37    narrowed top   release PASS      452bd59    +27.4    0          +3.8    --        0      210,013 die   019_release_1_1.rst
+38    carrier 1.1    release PASS      73719da    +8.4     0          +14.0   --        0      22,498 die    019_release_1_1.rst
+39    top 1.1        release PASS      73719da    +43.3    0          +14.2   --        0      214,405 die   019_release_1_1.rst
+40    narrowed 1.1   release PASS      73719da    +27.8    0          +3.8    --        0      210,013 die   019_release_1_1.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's

@@ -32,30 +32,37 @@ finding F4) without an RTL change.
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
-| 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | RELEASE_11_RUNS |
+| 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
 
 ### Release 1.1
 
-RELEASE_11_CALL
+A single call of `make signoff SIGNOFF_RELEASE=--release` from a fresh
+clone on commit 452bd59 passed release 1.0 again (runs 35 to 37, the
+figures of the table above), and its 1.1 part failed on a missing make
+prerequisite: the 1.1 bench read the 1.0 cases (run record 019). After the
+fix, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da signed
+off the three 1.1 configurations in the same build folder. One call over
+all six configurations from an empty build folder is still to be run.
+The following table gives the targets against runs 38 to 40.
 
 | Target                               | Limit                | pusch_carrier-eco1   | pusch_top-eco1          | pusch_top-narrow-eco1    |
 |--------------------------------------|----------------------|----------------------|-------------------------|--------------------------|
-| Sign-off verdict                     | SIGNOFF PASS         | V_C | V_T | V_N |
-| clk at SS with 5% OCV, setup (1)     | 889 ps               | S_C | S_T | S_N |
-| Hold at FF (1)                       | 0                    | H_C | H_T | H_N |
-| Flat timing, setup SS and hold FF    | 0                    |                      | F_T | F_N |
-| Static IR drop, chip feed            | 1.0% / 2.0% (2)      | I_C | I_T | I_N |
+| Sign-off verdict                     | SIGNOFF PASS         | SIGNOFF PASS (run 38) | SIGNOFF PASS (run 39) | SIGNOFF PASS (run 40) |
+| clk at SS with 5% OCV, setup (1)     | 889 ps               | +8.4 ps | +43.3 ps | +27.8 ps |
+| Hold at FF (1)                       | 0                    | +14.0 ps | +14.2 ps | +3.8 ps |
+| Flat timing, setup SS and hold FF    | 0                    |                      | +6.7 ps, +12.8 ps | +6.7 ps, +12.6 ps |
+| Static IR drop, chip feed            | 1.0% / 2.0% (2)      | 0.63%, 0.64% | 1.89%, 1.81% | 1.89%, 1.81% |
 | Routing, DRC, LVS                    | clean                | clean                | clean                   | clean                    |
 | Die area                             |                      | 22,498 um2           | 214,405 um2             | 210,013 um2              |
 | Frozen against the 1.0 final DEF     | listed changes only  | placement, pins, outline, clock tree: 92 removed, 23 sinks added (listed) | netlist, placement, pins, outline: 0 changes | netlist, placement, pins, outline: 0 changes |
-| ECO figures                          |                      | E_C |                         |                          |
+| ECO figures                          |                      | 447 added (181 cone cells, 9 registers, 257 spares), 92 removed, 0 resized, 0 moved, 612 nets rerouted |                         |                          |
 | Spare cells                          | about 0.5%           | 257 in 27 clusters, 14 flip-flops |               |                          |
 | Discarded-slot count in the bench    | 2 (goal)             | 2                    | 2                       | 2                        |
 | Scan shift, every chain              | no wrong bit, spares off | 4 chains, 7,174 flops, 14 spares off | 8 chains, 61,961 flops | 8 chains, 61,961 flops |
 | West pin to RE-buffer write, RE-buffer read to LLR written back | 6 and 12 cycles | | on the netlists, pass | on the netlists, pass |
 | Set release from the dropping marker | 3,690 cycles         | 3,683 worst, on the ECO netlist |            |                          |
-| Mutants, all and control             | 85% and 70%          | M_C | M_T | M_N |
-| Coverage, lines and branches         | 90%                  | C_C | C_T | C_N |
+| Mutants, all and control             | 85% and 70%          | 27/30, 18/20 | 29/30, 16/20 | 29/30, 16/20 |
+| Coverage, lines and branches         | 90%                  | 98.8%, 98.2% | 99.1%, 98.2% | 99.1%, 98.2% |
 
 ![pusch_carrier, release 1.1: ECO cells red, spare cells blue](runs/pusch_carrier_eco1.png)
 
