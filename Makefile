@@ -16,6 +16,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/narrow_checks.mk
 include scripts/power_feed.mk
+include scripts/power_figures.mk
 include eco/eco1.mk
 include flow/signoff.mk
 
