@@ -463,11 +463,12 @@ First VDD strap     5.4 um above the block's south edge
 Joint to M7         a via array at every crossing of the same net
 ==================  ====================================================
 
-In the workload of run 11 the block draws 467.2 mW, which is 667 mA a rail
-at 0.7 V over 0.214 mm2. Each of the 148 M7 straps of a net then carries
-about 4.5 mA along its 265 um, or 17 uA/um. At 0.40 ohm a square a strap
-of 0.544 um has 0.74 ohm/um, and fed at points P apart it drops
-j r P^2 / 8 midway between them. The following table gives that added drop
+In the workload of run 36 the sign-off report gives the block 468.2 mW,
+which is 669 mA a rail at 0.7 V over 0.214 mm2. This is the total with both
+SRAM terms (section 6.3), so the estimate below is conservative. Each of
+the 148 M7 straps of a net then carries about 4.5 mA along its 265 um, or
+17 uA/um. At 0.40 ohm a square a strap of 0.544 um has 0.74 ohm/um, and
+fed at points P apart it drops j r P^2 / 8 midway between them. The following table gives that added drop
 for three pitches.
 
 =====================  ==============================
@@ -498,6 +499,9 @@ pusch_top, base          1.894%       1.805%       2.0%    16
 pusch_top, narrowed      1.898%       1.818%       2.0%    25
 =======================  ===========  ===========  ======  ===============
 
+Every drop in this section was computed at the power of the sign-off
+report of its run, with both SRAM terms of section 6.3.
+
 In the narrowed top the partitions stand at other phases of the M7 strap
 pattern. The feed of its worst copy leaves a shorter unfed stretch of pin
 (4.408 um) than the base copy that the partition's sign-off uses
@@ -510,6 +514,50 @@ The feed points of both levels are generated from the built layout by
 another offset on the block, the top's analysis must be repeated with
 their real positions (SOC_STRAP_PITCH and SOC_STRAP_OFFSET in
 scripts/power_feed.mk).
+
+6.3 Power of each level
+-----------------------
+
+Sign-off computes power from the workload on the final netlist at TT,
+with the extracted parasitics. It charges each SRAM its own Liberty power and adds the figure that
+the Sanukite-PUSCH Specification assumes for it (section 8, 19.80 mW for
+the eight SRAMs of a partition), so an SRAM counts about twice. At the top
+each partition is an instance of its abstract, whose Liberty view holds no
+power, and the top's analysis charges every copy the total of the
+partition's own sign-off run. The following table gives three figures of
+each level, from the release runs. The sign-off total is the sum of the
+standard cells, the SRAMs' Liberty power and the specified SRAM power. The
+other two figures leave out one of the SRAM terms.
+
+============================  ========  ===  =========  ============  ============
+Level                         Release   Run  Sign-off   Cells and     Cells and
+                                             total      SRAM          specified
+                                                        Liberty       SRAM
+============================  ========  ===  =========  ============  ============
+Partition                     1.0       35   56.46 mW   36.66 mW      31.04 mW
+Top's own cells, base         1.0       36   16.54 mW   16.54 mW      16.54 mW
+Block, base                   1.0       36   468.21 mW  309.81 mW     264.82 mW
+Top's own cells, narrowed     1.0       37   16.66 mW   16.66 mW      16.66 mW
+Block, narrowed               1.0       37   468.33 mW  309.93 mW     264.94 mW
+Partition                     1.1       38   56.34 mW   36.54 mW      30.92 mW
+Top's own cells, base         1.1       39   16.29 mW   16.29 mW      16.29 mW
+Block, base                   1.1       39   466.98 mW  308.58 mW     263.63 mW
+Top's own cells, narrowed     1.1       40   16.40 mW   16.40 mW      16.40 mW
+Block, narrowed               1.1       40   467.09 mW  308.69 mW     263.75 mW
+============================  ========  ===  =========  ============  ============
+
+The block is the top's own cells and eight partitions. The top holds no
+SRAM of its own, so its own cells count the same in all three figures.
+The partition's standard cells draw 11.24 mW in release 1.0 and 11.12 mW
+in release 1.1, and its SRAMs' Liberty power is 25.42 mW in both.
+
+Every IR-drop figure of both levels (sections 6.2 and 11.1) was computed at
+the sign-off total, with both SRAM terms. Each SRAM draws at least its
+specified power, so the drops are conservative and stand. The figure with
+the specified SRAM power is the one that the specification intends, and
+the figure with the SRAMs' Liberty power is the one that the memories'
+typical views give. ``make power-figures`` writes the figures of this
+table from the sign-off runs.
 
 7 Estimates
 ===========
@@ -529,8 +577,13 @@ Clock insertion delay of every view          the SRAMs' typical clock pin load, 
 (sections 4.5 and 5.5)
 Liberty views and insertion delay of         the partition's LEF and Liberty views, with the
 ``pusch_top``                                flat timing across the hierarchy as the check
-Static IR drop of both levels                the SRAM power that the Sanukite-PUSCH
-                                             Specification assumes (section 8)
+Power of both levels                         the SRAMs' typical Liberty power and the
+                                             SRAM power that the Sanukite-PUSCH
+                                             Specification assumes (section 8), both
+                                             charged to every SRAM (section 6.3)
+Static IR drop of both levels                the sign-off power, with both SRAM terms,
+                                             which is above the specified SRAM power,
+                                             so the drop is conservative
 GDS of both levels                           no SRAM layout, so the parent must merge the
                                              memories' own layouts into the SRAM cells
 ===========================================  =====================================================
@@ -662,19 +715,23 @@ section 9.
 The following table gives the partition's figures that the change moves,
 from its sign-off runs: release 1.0 from the run of record of
 ``pusch_carrier``, release 1.1 from the run of record of
-``pusch_carrier-eco1`` (runs/signoff.csv).
+``pusch_carrier-eco1`` (runs/signoff.csv). Their power equals that of
+runs 35 and 38, split as in section 6.3, and the static drop was computed
+at the sign-off total.
 
-=======================  ==============  ==============
-Figure                   Release 1.0     Release 1.1
-=======================  ==============  ==============
-Setup slack at SS        +8.2 ps         +8.4 ps
-Hold slack at FF         +14.0 ps        +14.0 ps
-Timed end points         30,422          30,458
-Power, workload at TT    56.46 mW        56.34 mW
-Cell area                7,153.6 um2     7,187.7 um2
-Cells after synthesis    44,205          44,455
-Static drop, VDD / VSS   0.63% / 0.64%   0.63% / 0.64%
-=======================  ==============  ==============
+=================================  ==============  ==============
+Figure                             Release 1.0     Release 1.1
+=================================  ==============  ==============
+Setup slack at SS                  +8.2 ps         +8.4 ps
+Hold slack at FF                   +14.0 ps        +14.0 ps
+Timed end points                   30,422          30,458
+Power, sign-off total              56.46 mW        56.34 mW
+Power, cells and SRAM Liberty      36.66 mW        36.54 mW
+Power, cells and specified SRAM    31.04 mW        30.92 mW
+Cell area                          7,153.6 um2     7,187.7 um2
+Cells after synthesis              44,205          44,455
+Static drop, VDD / VSS             0.63% / 0.64%   0.63% / 0.64%
+=================================  ==============  ==============
 
 The partition's port timing is unchanged: the read data leave from the
 same registers, and the new registers feed only those registers' inputs.

@@ -805,7 +805,32 @@ again. With every M7 strap fed ideally the top read 1.00% (run 16), which
 is that stretch alone, and with the SoC feed 1.89%. The partition read
 0.64% fed where the top's straps cross its pins (run 15). The sum of the
 two shares bounds the drop from the SoC's straps to any cell. For analysis
-each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each 256x32 1.2 mW.
+each 256x128 draws 3.0 mW, each 256x64 1.8 mW and each 256x32 1.2 mW,
+19.80 mW for the eight SRAMs of a partition.
+
+The sign-off power analysis adds these figures to each SRAM's own Liberty
+power instead of putting them in its place. In the workload an SRAM's
+Liberty power is 3.16 to 3.26 mW, nearly all of it internal (3.03 mW), so
+each SRAM is charged about twice the power assumed here. The following
+table gives the partition's power in the workload at TT (run 35) as the
+sum of its parts. The standard cells' 11.24 mW holds 0.11 mW of leakage.
+
+===================================  ========  ==========================
+Figure                               Power     Made of
+===================================  ========  ==========================
+Sign-off report total                56.46 mW  11.24, 25.42 and 19.80 mW
+Standard cells and SRAM Liberty      36.66 mW  11.24 and 25.42 mW
+Standard cells and specified SRAM    31.04 mW  11.24 and 19.80 mW
+===================================  ========  ==========================
+
+Every IR-drop figure of both levels, including those of this section, was
+computed at the sign-off report's power, with both SRAM terms. The top's
+analysis charges each partition the total of the partition's own run, so
+the block's 468.2 mW (run 36) would be 264.8 mW with the specified SRAM
+power alone. Every SRAM was charged at least its figure above, so the
+drops were computed at a higher current than specified and are
+conservative. The limits stand as they are. The power of each level and
+revision is given in the Sanukite-PUSCH Integration Notes, section 6.3.
 
 9 Scan
 ======
