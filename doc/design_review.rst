@@ -148,7 +148,9 @@ Two defects were found by bench cases after the RTL freeze, and the RTL was
 changed for them (F1 and F2). Run record 9 gives the cases and the figures.
 Findings F3 and F4 corrected the specification's set-release bound and left
 the RTL unchanged. Finding F5 is the functional change of release 1.1, made
-as an ECO on the 1.0 layouts. The following table gives each finding in the
+as an ECO on the 1.0 layouts. Finding F6 corrects the power figures of the
+documents for release 1.2 and changes neither RTL nor layout. The following
+table gives each finding in the
 form of section 1.
 
 .. list-table::
@@ -230,6 +232,25 @@ form of section 1.
        mismatch, the clear and the count read over APB;
        ``make check-eco1-bench-fails`` as the bad case (the 1.1 bench on
        the 1.0 RTL).
+   * - F6
+     - The partition's sign-off report gives 56.46 mW (run 35), of which
+       45.22 mW is SRAM power: the eight SRAMs' own Liberty power
+       (25.42 mW, 3.16 to 3.26 mW each) plus the specification's 19.80 mW,
+       which sign-off adds to each instance rather than using in place of
+       its Liberty power. Each SRAM is charged about twice its specified
+       power, and the IR-drop analyses of both levels ran at that current.
+     - low
+     - The documents give three figures for each level: the sign-off
+       total, the standard cells with the SRAMs' Liberty power, and the
+       standard cells with the specified SRAM power (31.04 mW for a
+       partition, 264.82 mW for the block, runs 35 and 36). Every drop is
+       stated as computed at the sign-off total. Since each SRAM was
+       charged at least its specified power, the drops are conservative
+       and stand, and the locked limits are unchanged.
+     - ``make power-figures``, which rebuilds each sign-off total from the
+       runs' power/instances.tsv and fails where they differ;
+       ``make check-power-figures-fails`` as the bad case (a run without
+       power/instances.tsv, an SRAM master outside power.macro_mw).
 
 3 Not taken up
 ==============

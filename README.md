@@ -52,6 +52,7 @@ The following table gives the targets against runs 38 to 40.
 | Hold at FF (1)                       | 0                    | +14.0 ps | +14.2 ps | +3.8 ps |
 | Flat timing, setup SS and hold FF    | 0                    |                      | +6.7 ps, +12.8 ps | +6.7 ps, +12.6 ps |
 | Static IR drop, chip feed            | 1.0% / 2.0% (2)      | 0.63%, 0.64% | 1.89%, 1.81% | 1.89%, 1.81% |
+| Power at TT, three figures (3)       |                      | 56.34 / 36.54 / 30.92 mW | 466.98 / 308.58 / 263.63 mW | 467.09 / 308.69 / 263.75 mW |
 | Routing, DRC, LVS                    | clean                | clean                | clean                   | clean                    |
 | Die area                             |                      | 22,498 um2           | 214,405 um2             | 210,013 um2              |
 | Frozen against the 1.0 final DEF     | listed changes only  | placement, pins, outline, clock tree: 92 removed, 23 sinks added (listed) | netlist, placement, pins, outline: 0 changes | netlist, placement, pins, outline: 0 changes |
@@ -80,6 +81,7 @@ serves both revisions. The following table gives the targets against runs
 | Hold at FF (1)                       | 0                    | +14.0 ps               | +14.2 ps                  | +3.8 ps                   |
 | Flat timing, setup SS and hold FF    | 0                    |                      | +6.7 ps, +13.2 ps                  | +6.7 ps, +14.1 ps                   |
 | Static IR drop, chip feed            | 1.0% / 2.0% (2)      | 0.63%, 0.64%                 | 1.90%, 1.81%                    | 1.90%, 1.82%                     |
+| Power at TT, three figures (3)       |                      | 56.46 / 36.66 / 31.04 mW | 468.21 / 309.81 / 264.82 mW | 468.33 / 309.93 / 264.94 mW |
 | Routing, DRC, LVS                    | clean                | clean                | clean                   | clean                    |
 | Die                                  | 22,500 / 214,500 um2 | 189.378 x 118.800 um | 801.360 x 267.552 um    | 784.944 x 267.552 um     |
 | Die area                             |                      | 22,498 um2           | 214,405 um2             | 210,013 um2              |
@@ -100,6 +102,13 @@ are estimates.
 top, because the top's analysis draws each partition's current on the
 partition's own supply pins and so also holds a stretch of those pins
 (specification section 8, run record 011).
+(3) The sign-off total, the standard cells with the SRAMs' Liberty power,
+and the standard cells with the specified SRAM power, for a partition and
+for the whole block (runs 35 to 37 and 38 to 40). The sign-off total
+charges each SRAM its Liberty power plus the specification's figure, about
+twice what the specification assumes. Every IR figure was computed at that
+total, so the drops are conservative (design review F6, Integration Notes,
+section 6.3).
 
 ![pusch_top narrowed, east channel with the LLR merge](runs/pusch_top_narrow_east.png)
 
@@ -215,6 +224,14 @@ at SS, TT and FF, netlist, SPEF and the SDC of each mode, with the runs
 table beside them. It fails if any view is missing. `make
 integration-tables-base` (or `-narrow`) writes the outline, pin, supply and
 clock tables of the integration notes from the same files.
+
+`make power-figures` writes the three power figures of each level to
+build/checks/power_figures.rst from the sign-off runs in build/signoff
+(POWER_RUNS_DIR points elsewhere, POWER_CONFIGS names the
+configurations). It rebuilds each sign-off total from the runs'
+power/instances.tsv and fails on a missing file, an instance it cannot
+classify, an SRAM master outside power.macro_mw or a total that differs
+from the report. `make check-power-figures-fails` runs its two bad cases.
 
 `make mutant-proofs` proves surviving mutants of the partition equivalent
 to the RTL on the unit that holds them, and checks that a mutant the
