@@ -91,13 +91,14 @@ def read_run(folder, sram_mw, std_pattern):
         if next(reader, None) != HEADER:
             raise FigureError(f"{path} does not start with the header {' '.join(HEADER)}")
         for number, row in enumerate(reader, start=2):
+            line = "\t".join(row)[:80]
             if len(row) != len(HEADER):
-                raise FigureError(f"{path}:{number}: unparsed line {chr(9).join(row)[:80]!r}")
+                raise FigureError(f"{path}:{number}: unparsed line {line!r}")
             instance, cell = row[0], row[1]
             try:
                 leakage, total = float(row[4]), float(row[5])
             except ValueError:
-                raise FigureError(f"{path}:{number}: unparsed power in {chr(9).join(row)[:80]!r}")
+                raise FigureError(f"{path}:{number}: unparsed power in {line!r}")
 
             if cell in sram_mw:
                 run["sram_w"] += total
