@@ -17,6 +17,8 @@ include scripts/checks.mk
 include scripts/narrow_checks.mk
 include scripts/power_feed.mk
 include eco/eco1.mk
+-include eco/eco2/source.mk
+-include eco/eco2/bench_checks.mk
 include flow/signoff.mk
 
 SIGNOFF := signoff run
