@@ -9,7 +9,8 @@
 ECO2_BUILD := build/eco2
 ECO2_REVISIONS := base_spares narrow_spares
 
--include eco/eco2/source.mk
+include eco/eco2/source.mk
+include eco/eco2/bench_checks.mk
 
 # ----------------------------------------------------------------------------
 # Spare cells on each 1.1 top
