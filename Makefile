@@ -28,7 +28,7 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
     check-set-release-shapes check-set-release-shapes-netlist \
-    check-set-release-netlist check-cases check-pin-cases ci-eco1
+    check-set-release-netlist check-cases check-pin-cases ci-eco1 ci-eco2
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels
@@ -60,4 +60,8 @@ ci-early: build/pusch_carrier/global.odb build/pusch_top/synth/synth.v
 ci-eco1: $(ECO1_CARRIER)/patch.tcl check-eco1-bench-fails
 	$(SIGNOFF) signoff/pusch_carrier-eco1.toml --only lock,design,bench --out build/ci/pusch_carrier-eco1
 
-.PHONY: ci ci-function ci-model ci-early ci-eco1 sweep sweep-fails
+# Release 1.2: the bench runs on the 1.1 RTL, the flag collision check on
+# the 1.1 partition's synthesis and their bad cases
+ci-eco2: checks-eco2-bench
+
+.PHONY: ci ci-function ci-model ci-early ci-eco1 ci-eco2 sweep sweep-fails

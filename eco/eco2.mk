@@ -11,6 +11,7 @@ ECO2_REVISIONS := base_spares narrow_spares
 
 include eco/eco2/source.mk
 include eco/eco2/bench_checks.mk
+include eco/eco2/checks.mk
 
 # ----------------------------------------------------------------------------
 # Spare cells on each 1.1 top
@@ -64,3 +65,63 @@ $(ECO2_narrow_spares)/final.sha256: $(ECO_SOURCE)/ready
 eco2-tops: $(ECO2_REVISIONS:%=eco2-%)
 
 .PHONY: eco2-tops
+
+# Picture of each 1.2 top with the spare clusters marked
+$(ECO2_BUILD)/%/pusch_top/final/pusch_top_spares.png: $(ECO2_BUILD)/%/pusch_top/final/final.gds eco/eco2/picture.py \
+    eco/eco1/picture.py
+	$(PYTHON) eco/eco2/picture.py $(ECO2_BUILD)/$*/pusch_top/final/final.def $@ \
+	    $$(echo 'source flow/platform.tcl; puts [concat $$cell_lefs $$macro_lefs]' | tclsh) $(ECO1_VIEWS)/pusch_carrier.lef
+
+eco2-pictures: $(ECO2_REVISIONS:%=$(ECO2_BUILD)/%/pusch_top/final/pusch_top_spares.png)
+
+.PHONY: eco2-pictures
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.2
+# ----------------------------------------------------------------------------
+# The 1.1 partition's views with each 1.2 top.
+base-1.2_pusch_carrier_DIR   := $(ECO1_CARRIER)
+base-1.2_pusch_top_DIR       := $(ECO2_base_spares)
+narrow-1.2_pusch_carrier_DIR := $(ECO1_CARRIER)
+narrow-1.2_pusch_top_DIR     := $(ECO2_narrow_spares)
+ECO2_HANDOFF_REVISIONS       := base-1.2 narrow-1.2
+
+$(foreach revision,$(ECO2_HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(ECO2_HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revision))))
+$(foreach revision,$(ECO2_HANDOFF_REVISIONS),$(eval $(call eco1_handoff,$(revision))))
+
+handoff-1.2: handoff-check-fails $(HANDOFF_DIR)/runs.rst $(HANDOFF_DIR)/signoff.csv \
+    $(ECO2_HANDOFF_REVISIONS:%=handoff-%-check)
+
+# Insertion delay and spare-cell tables of the integration notes' release
+# 1.2 section
+integration-tables-1.2: handoff-1.2
+	$(PYTHON) eco/eco2/release_tables.py --doc doc/integration.rst --handoff $(HANDOFF_DIR)
+	$(PYTHON) eco/eco2/spare_check.py --def $(ECO2_base_spares)/final/final.def \
+	    --start $(ECO1_BUILD)/base_top/pusch_top/final/final.def $(ECO2_CELL_LEFS:%=--lef %) \
+	    --listing $(ECO2_base_spares)/reports/spares_cells.txt --doc doc/integration.rst --block base
+	$(PYTHON) eco/eco2/spare_check.py --def $(ECO2_narrow_spares)/final/final.def \
+	    --start $(ECO1_BUILD)/narrow_top/pusch_top/final/final.def $(ECO2_CELL_LEFS:%=--lef %) \
+	    --listing $(ECO2_narrow_spares)/reports/spares_cells.txt --doc doc/integration.rst --block narrow
+
+.PHONY: handoff-1.2 integration-tables-1.2
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+# The 1.2 part of make signoff, after release 1.1, which also runs alone on
+# a build folder that holds release 1.1. Its checks read the 1.2 tops' runs.
+signoff-1.2:
+	@status=0; started=$$(date +%s); \
+	if $(MAKE) eco2-tops eco2-pictures eco2-source; then \
+	    for config in $(ECO2_CONFIGS); do \
+	        $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	    done; \
+	    $(MAKE) checks-eco2 || status=1; \
+	    $(MAKE) handoff-1.2 || status=1; \
+	else status=1; fi; \
+	echo "signoff-1.2: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
+	if [ $$status -ne 0 ]; then echo "signoff-1.2: a build, a sign-off run or a check failed"; fi; \
+	exit $$status
+
+.PHONY: signoff-1.2

@@ -22,6 +22,10 @@ NARROW_CONFIGS ?= pusch_top-narrow
 # and signs off release 1.0 alone.
 ECO1_CONFIGS ?= pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
 
+# Configurations of release 1.2, the spare cells on the 1.1 tops (eco/eco2.mk),
+# run after release 1.1; with none, the call ends with 1.1.
+ECO2_CONFIGS ?= pusch_top-eco2 pusch_top-narrow-eco2
+
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
 # ----------------------------------------------------------------------------
@@ -30,7 +34,7 @@ ECO1_CONFIGS ?= pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
 # later ones, so that one run shows every miss, and the target fails at the
 # end. A failed build stops the revision that needs it.
 signoff:
-	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/handoff $(CHECKS)
+	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/eco2 build/handoff $(CHECKS)
 	@status=0; started=$$(date +%s); \
 	if $(MAKE) finish-pusch_carrier; then \
 	    $(SIGNOFF) signoff/pusch_carrier.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -49,6 +53,7 @@ signoff:
 	            $(MAKE) handoff-base || status=1; \
 	        fi; \
 	        if [ -n "$(ECO1_CONFIGS)" ]; then $(MAKE) signoff-1.1 || status=1; fi; \
+	        if [ -n "$(ECO2_CONFIGS)" ]; then $(MAKE) signoff-1.2 || status=1; fi; \
 	    else status=1; fi; \
 	else status=1; fi; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \

@@ -449,6 +449,12 @@ foreach name [dict keys $changed_nets] {
 global_route -end_incremental -congestion_report_file $report_dir/spares_congestion.rpt
 
 route_in_detail spares
+
+# The 1.1 database was read from its DEF and holds no supply rules, so the
+# finish's global_connect would leave fill and spares off the rails
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 save_stage eco
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,133 @@
+# ============================================================================
+# pusch_top-eco2.toml : sign-off configuration of the top, release 1.2
+# ============================================================================
+# The release 1.1 layout of the top with spare clusters in free sites over
+# its own logic (eco/eco2.mk); the 1.1 partition's abstract, timing views and
+# layout are unchanged. The top's RTL is that of 1.0 and the partition's that
+# of 1.1; the bench is release 1.2's, in the patched copy build/eco2/source.
+
+include = ["signoff/pusch_top.limits.toml", "signoff/pusch_top.feed.toml"]
+design  = "build/eco2/pusch_top.json"
+patience = 3
+
+[files]
+synth = "build/pusch_top/synth/synth.v"
+def   = "build/eco2/base_spares/pusch_top/final/final.def"
+gds   = "build/eco2/base_spares/pusch_top/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen layout
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/eco1/base_top/pusch_top/final/final.def"
+keep   = ["placement", "pins", "outline", "clock_tree"]
+except = [
+    # Spare flip-flops added as sinks of the nearest free-running clock leaf,
+    # by the unit they serve (eco/eco2/top_spares.tcl, reports/spares_cells.txt)
+    # Over the extractors in the west channel
+    "spare_00_sdfh_0", "spare_02_sdfh_0", "spare_03_sdfh_0",
+    # Over the grant tables, channel between columns 0 and 1
+    "spare_05_sdfh_0",
+    # Over the merge, spine and east channel
+    "spare_08_sdfh_0", "spare_09_sdfh_0", "spare_10_sdfh_0",
+    # Along the link channels, between columns 0 and 1
+    "spare_14_sdfh_0",
+]
+reason = "spare cells after release 1.1: new cells go into free sites and only the nets they touch are routed"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.1, kept in 1.2
+# ----------------------------------------------------------------------------
+# The grants run of the bench reads DISCARDED_SLOTS over APB after the grant
+# table's two slots beyond the partition's set, and prints the count.
+[[goal]]
+figure = "bench_discarded_slots"
+min = 2
+max = 2
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["build/eco2/source/constraints/pusch_top.sdc", "build/eco2/source/constraints/pusch_top_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco2/source/constraints/pusch_top.sdc", "build/eco2/source/constraints/pusch_top_scan.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "pusch_carrier"
+lef  = "build/eco1/pusch_carrier/views/pusch_carrier.lef"
+gds  = "build/eco1/pusch_carrier/final/final.gds"
+lib  = { slow = "build/eco1/pusch_carrier/views/pusch_carrier_SS.lib", typical = "build/eco1/pusch_carrier/views/pusch_carrier_TT.lib", fast = "build/eco1/pusch_carrier/views/pusch_carrier_FF.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_main_reset.stage1", "u_main_pclk_reset.stage1"]
+reason = "rst_n is asynchronous and is sampled as data by a two-flop reset synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.stage1", "u_apb_clk_reset.stage1"]
+reason = "presetn is asynchronous and is sampled as data by a two-flop reset synchronizer in pclk and in clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request"]
+to     = ["u_apb_bridge.u_req_sync.stage1"]
+reason = "request level of the four-phase APB handshake, from pclk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.acknowledge"]
+to     = ["u_apb_bridge.u_ack_sync.stage1"]
+reason = "acknowledge level of the four-phase APB handshake, from clk back into pclk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_addr", "u_apb_bridge.hold_wdata"]
+to       = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+gated_by = ["u_apb_bridge.u_req_sync.stage2"]
+reason   = "the request data are loaded with the request and held until the next access, and clk takes them only when the synchronized request first shows"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb_bridge.answer_error", "u_apb_bridge.answer_rdata"]
+to       = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
+gated_by = ["u_apb_bridge.u_ack_sync.stage2"]
+reason   = "the answer is loaded with the acknowledge and held until the next access, and pclk takes it only when the synchronized acknowledge first shows"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and the byte address bits are ignored, as the interface specifies"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's scan flops are swapped and stitched by the layout flow after placement"
