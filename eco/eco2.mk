@@ -110,7 +110,8 @@ integration-tables-1.2: handoff-1.2
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
 # The 1.2 part of make signoff, after release 1.1, which also runs alone on
-# a build folder that holds release 1.1. Its checks read the 1.2 tops' runs.
+# a build folder that holds release 1.1. Its checks read the 1.2 tops' runs,
+# and the power figures read the runs of every release.
 signoff-1.2:
 	@status=0; started=$$(date +%s); \
 	if $(MAKE) eco2-tops eco2-pictures eco2-source; then \
@@ -118,6 +119,7 @@ signoff-1.2:
 	        $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
 	    done; \
 	    $(MAKE) checks-eco2 || status=1; \
+	    $(MAKE) power-figures check-power-figures-fails || status=1; \
 	    $(MAKE) handoff-1.2 || status=1; \
 	else status=1; fi; \
 	echo "signoff-1.2: $$(( ($$(date +%s) - started) / 60 )) minutes"; \

@@ -4,7 +4,8 @@
 # Included by the Makefile after scripts/checks.mk.
 
 POWER_RUNS_DIR ?= build/signoff
-POWER_CONFIGS  ?= pusch_carrier pusch_top pusch_top-narrow pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
+POWER_CONFIGS  ?= pusch_carrier pusch_top pusch_top-narrow pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1 \
+    pusch_top-eco2 pusch_top-narrow-eco2
 POWER_LIMITS   := signoff/pusch_carrier.limits.toml
 POWER_OUT      := $(CHECKS)/power_figures.rst
 POWER_CASES    := $(CHECKS)/cases/power_figures
