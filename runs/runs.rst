@@ -55,6 +55,8 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 38    carrier 1.1    release PASS      73719da    +8.4     0          +14.0   --        0      22,498 die    019_release_1_1.rst
 39    top 1.1        release PASS      73719da    +43.3    0          +14.2   --        0      214,405 die   019_release_1_1.rst
 40    narrowed 1.1   release PASS      73719da    +27.8    0          +3.8    --        0      210,013 die   019_release_1_1.rst
+41    top 1.2        PASS              1828510    +42.9    0          +14.2   --        0      214,405 die   020_release_1_2.rst
+42    narrowed 1.2   PASS              1828510    +27.8    0          +4.6    --        0      210,013 die   020_release_1_2.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -100,3 +102,7 @@ empty build folder, whose release 1.1 part failed on a missing make
 prerequisite and was stopped; runs 38 to 40 come from `make signoff-1.1
 SIGNOFF_RELEASE=--release` on commit 73719da in the same build folder
 (run record 019).
+
+Note 12: runs 41 and 42 are the release 1.2 configurations, each signed
+off in a run of its own with ``--record`` on the working tree of commit
+1828510, which differed from it only in documents.

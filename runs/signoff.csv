@@ -65,6 +65,24 @@ pusch_top-eco1,setup_slack_ns,0.043307
 pusch_top-eco1,synth_cells,14906
 pusch_top-eco1,timed_endpoints,20146
 pusch_top-eco1,wire_length_um,493672
+pusch_top-eco2,bench_cycles_per_re,2
+pusch_top-eco2,bench_discarded_slots,2
+pusch_top-eco2,bench_traffic_end_ns,15280.6
+pusch_top-eco2,bench_traffic_start_ns,8113.5
+pusch_top-eco2,cell_area_um2,4027.83
+pusch_top-eco2,core_area_um2,211900
+pusch_top-eco2,die_area_um2,214405
+pusch_top-eco2,excepted_endpoints,448
+pusch_top-eco2,exceptions,14
+pusch_top-eco2,hold_slack_ns,0.014223
+pusch_top-eco2,max_delays_ns,6.278
+pusch_top-eco2,multicycles,11
+pusch_top-eco2,period_ns,0.889
+pusch_top-eco2,power_mw,466.991
+pusch_top-eco2,setup_slack_ns,0.042913
+pusch_top-eco2,synth_cells,14906
+pusch_top-eco2,timed_endpoints,20146
+pusch_top-eco2,wire_length_um,493767
 pusch_top-narrow,bench_cycles_per_re,2
 pusch_top-narrow,bench_traffic_end_ns,15280.6
 pusch_top-narrow,bench_traffic_start_ns,8113.5
@@ -100,3 +118,21 @@ pusch_top-narrow-eco1,setup_slack_ns,0.027775
 pusch_top-narrow-eco1,synth_cells,14906
 pusch_top-narrow-eco1,timed_endpoints,20146
 pusch_top-narrow-eco1,wire_length_um,494170
+pusch_top-narrow-eco2,bench_cycles_per_re,2
+pusch_top-narrow-eco2,bench_discarded_slots,2
+pusch_top-narrow-eco2,bench_traffic_end_ns,15280.6
+pusch_top-narrow-eco2,bench_traffic_start_ns,8113.5
+pusch_top-narrow-eco2,cell_area_um2,4044.77
+pusch_top-narrow-eco2,core_area_um2,207547
+pusch_top-narrow-eco2,die_area_um2,210013
+pusch_top-narrow-eco2,excepted_endpoints,448
+pusch_top-narrow-eco2,exceptions,14
+pusch_top-narrow-eco2,hold_slack_ns,0.004619
+pusch_top-narrow-eco2,max_delays_ns,6.278
+pusch_top-narrow-eco2,multicycles,11
+pusch_top-narrow-eco2,period_ns,0.889
+pusch_top-narrow-eco2,power_mw,467.108
+pusch_top-narrow-eco2,setup_slack_ns,0.027777
+pusch_top-narrow-eco2,synth_cells,14906
+pusch_top-narrow-eco2,timed_endpoints,20146
+pusch_top-narrow-eco2,wire_length_um,494384

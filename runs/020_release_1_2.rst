@@ -1,0 +1,121 @@
+.. ============================================================================
+.. 020_release_1_2.rst : spare cells at the top, release 1.2
+.. ============================================================================
+
+===============================================
+Runs 41 to 50: Release 1.2 and the release call
+===============================================
+
+1 Spare cells at the top
+========================
+
+The top's own logic had no spare cells, so a metal-only fix in the
+extractors, grant tables, register bus, merge or the link pipelines would
+have found none. Release 1.2 adds them to both 1.1 tops as a scripted
+stage (``eco/eco2/top_spares.tcl``) on each top's 1.1 final database,
+followed by the finish of the flow with the 1.1 partition's views.
+
+The first placement put the clusters of each named unit at the unit's
+registers farthest from one another. The extractors have a few registers
+outside the west channel, so three of their four clusters landed on the
+spine and the edge channels, and the remaining clusters, placed at the
+cells farthest from any cluster, went to repair buffers along the edge
+channels, with two spare flip-flops 131 and 151 um from the nearest clock
+leaf. The farthest own register was then 140.7 um from a cluster. The
+stage now spreads each unit's clusters inside the box of the middle 80% of
+its registers, puts the remaining clusters at the registers farthest from
+any cluster, and gives the flip-flops to the half of the clusters nearest
+a clock leaf (every flip-flop within 10 um of its leaf). The farthest register came to
+68.1 um (base) and 62.3 um (narrowed).
+
+The first sign-off runs of both 1.2 tops failed two checks:
+
+- grid: ``1449172 supply pins are on no net of their kind``. The 1.1 top's
+  database was read from its DEF (release 1.1, run record 018) and holds
+  no global connection rules, so the finish's ``global_connect`` left the
+  new fill and the spares off the rails. The stage now adds the rules
+  before it saves; the grid check then passed.
+- frozen: ``6 frozen.except names that match no change``. New gates are
+  no change of placement or clock tree; only the spare flip-flops, which
+  add clock sinks, are. The except lists now name the eight flip-flops of
+  each revision, grouped by the unit they serve.
+
+With both fixes every check passed on both tops except ``record``, which
+wants a run of record. Runs 41 and 42 are those runs, each in a run of its
+own with ``--record``.
+
+2 Verdicts of runs 41 and 42
+============================
+
+Both runs were made on the working tree of commit 1828510, whose design,
+flow and configuration files they read; the tree differed only in
+documents. Each passed every check with ``--record`` and added its rows to
+runs/signoff.csv. IR figures are VDD and VSS with the SoC feed, against
+2.0% for each top.
+
+======================  ====  ============  ========  ========  ============  =======================
+Configuration           Run   Verdict       Setup SS  Hold FF   IR drop       Mutants, coverage
+======================  ====  ============  ========  ========  ============  =======================
+pusch_top-eco2          41    SIGNOFF PASS  +42.9 ps  +14.2 ps  1.89%, 1.81%  29/30, 16/20; 99.1/98.2%
+pusch_top-narrow-eco2   42    SIGNOFF PASS  +27.8 ps  +4.6 ps   1.89%, 1.81%  29/30, 16/20; 99.1/98.2%
+======================  ====  ============  ========  ========  ============  =======================
+
+Against the 1.1 tops (runs 39 and 40), setup moved from +43.3 to +42.9 ps
+at the base and stayed +27.8 ps at the narrowed top; hold at FF stayed
++14.2 ps and rose from +3.8 to +4.6 ps. The frozen check counted 143 and
+152 cells added, none removed, resized or moved, and 32 and 68 nets
+rerouted, with the eight spare flip-flops of each top as the only clock
+changes.
+
+3 Project checks of release 1.2
+===============================
+
+``make checks-eco2`` on the working tree of the same commit:
+
+- spare check: 143 cells in 15 clusters (0.50% of 28,444 own cells) and
+  152 in 16 (0.53% of 28,577), each cluster the partition's mix, every
+  input on its cluster's tie net, eight flip-flops each on a clock leaf;
+  the farthest own register 68.1 um (``g_carrier[4].u_extractor.first_sym``)
+  and 62.3 um (``g_carrier[0].u_extractor.g_two_beats.sending``), Manhattan,
+  to a cluster's centre. Its bad cases, an untied spare input and a spare
+  flip-flop moved onto the tie net, both failed with their own messages.
+- scan shift: 8 chains, 61,961 flops, 22 spare flip-flops off the chains
+  (the top's 8 and the partition's 14) in both revisions; chained top flops
+  named as spares were caught (``check-eco2-scan-spare-fails``).
+- four-state reset and latency bounds (4 and 12 cycles against 6 and 12):
+  pass on both.
+- flat timing: base setup +6.7 ps at SS, hold +12.8 ps at FF; narrowed
+  +6.7 ps and +12.7 ps; both modes pass.
+- pin comparison of the narrowed 1.2 top against the base: pass.
+- own-cell drop: base 0.61% and 0.64%, narrowed 0.66% and 0.64%, against
+  2.0%.
+
+4 The bench items of release 1.1
+================================
+
+``make checks-eco2-bench``: the 12 runs of the 1.2 bench on the 1.1 RTL
+pass, the longest (``refused``) in 2.8 s and 158,024 cycles; the flag
+collision check passes on the synthesized 1.1 partition for all four
+flags; its bad case (the clear wins) fails on each flag on the shared edge
+alone with ``COLLISION FAIL 8 errors``; a model that also counts the swap
+slot fails the ``refused`` run at the count reads alone; an RTL count that
+saturates at 255 fails it at ``APB read of 1c54 gave 000000ff, expected
+00000000``. No test showed an RTL fault, so the partition stays that of
+release 1.1.
+
+5 Power
+=======
+
+``make power-figures`` over runs 35 to 40 and 41 and 42 gives, for the
+whole block, 466.99 mW at sign-off, 308.59 mW with the SRAMs' Liberty power
+and 263.65 mW with the specified SRAM power (base 1.2), and 467.11,
+308.71 and 263.76 mW (narrowed 1.2). The top's own cells draw 16.30 and
+16.42 mW; each partition is charged the 56.34 mW of its 1.1 run.
+
+6 The release call
+==================
+
+The release call, one ``make signoff SIGNOFF_RELEASE=--release
+SIGNOFF_JOBS=12`` over all eight configurations from a fresh clone with an
+empty build folder, runs on the commit that carries this record; its
+result is added here when it ends.

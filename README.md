@@ -21,18 +21,73 @@ in doc/integration.rst.
 
 ## Status
 
-Two releases stand side by side. Release 1.0 is the signed-off design of
+Three releases stand side by side. Release 1.0 is the signed-off design of
 both revisions. Release 1.1 is a functional ECO on the 1.0 layouts: the
 partition reports slots that it discards after a repetition mismatch
 (STATUS bit 3 and register 21, design review F5), carries spare cells for
 later metal-only fixes, and the tops keep their 1.0 layouts. The
 specification's set-release bound is corrected in 1.1 (section 4.1,
-finding F4) without an RTL change.
+finding F4) without an RTL change. Release 1.2 adds spare cells to the
+top's own logic of both revisions as a placement-kept ECO on the 1.1
+tops, tests the three bench items that 1.1 left open, and states power by
+source (finding F6). None of the new tests showed a fault, so the
+partition of 1.2 is that of 1.1, unchanged.
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
+| 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510 (run record 020) |
+
+The release call of 1.2, one `make signoff SIGNOFF_RELEASE=--release`
+over all eight configurations from a fresh clone with an empty build
+folder, runs on the commit that carries this text; run record 020 gives
+its result when it ends.
+
+### Release 1.2
+
+The following table gives the targets against runs 41 and 42. The
+partition is that of release 1.1 (run 38).
+
+| Target                               | Limit                | pusch_top-eco2          | pusch_top-narrow-eco2    |
+|--------------------------------------|----------------------|-------------------------|--------------------------|
+| Sign-off verdict                     | SIGNOFF PASS         | SIGNOFF PASS (run 41)   | SIGNOFF PASS (run 42)    |
+| clk at SS with 5% OCV, setup (1)     | 889 ps               | +42.9 ps                | +27.8 ps                 |
+| Hold at FF (1)                       | 0                    | +14.2 ps                | +4.6 ps                  |
+| Flat timing, setup SS and hold FF    | 0                    | +6.7 ps, +12.8 ps       | +6.7 ps, +12.7 ps        |
+| Static IR drop, chip feed            | 2.0% (2)             | 1.89%, 1.81%            | 1.89%, 1.81%             |
+| Own-cell drop, VDD and VSS           | 2.0%                 | 0.61%, 0.64%            | 0.66%, 0.64%             |
+| Power at TT, three figures (3)       |                      | 466.99 / 308.59 / 263.65 mW | 467.11 / 308.71 / 263.76 mW |
+| Routing, DRC, LVS                    | clean                | clean                   | clean                    |
+| Frozen against the 1.1 final DEF     | listed changes only  | placement, pins, outline, clock tree: 8 sinks added (listed) | placement, pins, outline, clock tree: 8 sinks added (listed) |
+| ECO figures                          |                      | 143 added, 0 removed, 0 resized, 0 moved, 32 nets rerouted | 152 added, 0 removed, 0 resized, 0 moved, 68 nets rerouted |
+| Spare cells at the top               | about 0.5%           | 143 in 15 clusters, 8 flip-flops (0.50%) | 152 in 16 clusters, 8 flip-flops (0.53%) |
+| Farthest own register from a cluster |                      | 68.1 um                 | 62.3 um                  |
+| Scan shift, every chain              | no wrong bit, spares off | 8 chains, 61,961 flops, 22 spares off | 8 chains, 61,961 flops, 22 spares off |
+| Four-state reset, latency bounds     | pass                 | pass                    | pass                     |
+| Kept pins (west, north, south)       | unmoved              |                         | pass                     |
+| Mutants, all and control             | 85% and 70%          | 29/30, 16/20            | 29/30, 16/20             |
+| Coverage, lines and branches         | 90%                  | 99.1%, 98.2%            | 99.1%, 98.2%             |
+
+The spare clusters stand over the extractors in the west channel, the
+grant tables in the first column channel, the register bus and the merge
+along the spine and in the east channel, and at the registers farthest
+from any cluster along the spine and the edge channels. In the narrowed
+revision the two middle column channels have no rows, so its clusters use
+the west channel, the first column channel, the spine and the edge
+channels (Integration Notes, section 12.1, with the table of every
+cluster). The distance is Manhattan, from a register's centre to the
+centre of its nearest cluster (`make check-eco2-spares-base_spares`).
+
+![pusch_top, release 1.2: spare clusters blue, partitions green](runs/pusch_top_eco2.png)
+
+The bench of release 1.2 keeps its 12 runs (the longest, `refused`, 2.8 s
+on the RTL). The `refused` run takes its expected discard count from the
+reference model and drives the count through 255 to 0 and 1; an event
+meeting a W1C clear on the same clk edge is tested for all four STATUS
+flags on the synthesized 1.1 partition by `make
+check-eco2-flag-collision`, since the bench cannot put an APB write on a
+given clk edge. `make checks-eco2-bench` runs them with their bad cases.
 
 ### Release 1.1
 
@@ -41,8 +96,9 @@ clone on commit 452bd59 passed release 1.0 again (runs 35 to 37, the
 figures of the table above), and its 1.1 part failed on a missing make
 prerequisite: the 1.1 bench read the 1.0 cases (run record 019). After the
 fix, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da signed
-off the three 1.1 configurations in the same build folder. One call over
-all six configurations from an empty build folder is still to be run.
+off the three 1.1 configurations in the same build folder. The single call
+over every configuration from an empty build folder is the release call of
+1.2 (run record 020).
 The following table gives the targets against runs 38 to 40.
 
 | Target                               | Limit                | pusch_carrier-eco1   | pusch_top-eco1          | pusch_top-narrow-eco1    |
@@ -112,6 +168,14 @@ section 6.3).
 
 ![pusch_top narrowed, east channel with the LLR merge](runs/pusch_top_narrow_east.png)
 
+Closed in release 1.2: spare cells at the top of both revisions; the
+three bench items that release 1.1 left open (the `refused` run's discard
+count from the model, the count's wrap at 256, and an event against a W1C
+clear on one edge for all four STATUS flags), none of which showed a
+fault; power stated by source, with every IR figure computed at the
+sign-off total, which charges each SRAM its Liberty power plus the
+specified figure (finding F6).
+
 Closed in release 1.1: the silent discard of slots beyond the partition's
 set (finding F5, SLOT_DISCARDED and DISCARDED_SLOTS); the set-release bound
 under load (finding F4, specification section 4.1, no RTL change); the hold
@@ -136,9 +200,17 @@ Open:
   configurations give the 1.1 database (the 1.0 DEF read with the 1.1
   partition's abstract, written by OpenROAD, whose schema the command
   reads) as the layout; see run record 018.
-- The bench's expected discard count in the `refused` run comes from the
-  case generator, not the model; the count's wrap at 256 and an event
-  meeting a clear in the same cycle are not tested.
+- An event meeting a W1C clear on the same clk edge is tested on the
+  synthesized partition's ports (`make check-eco2-flag-collision`), not in
+  the bench and not on the routed netlist, because the bench cannot place
+  an APB write on a given clk edge.
+- The top's spare clusters follow the partition's mix, with a flip-flop in
+  half of them (those nearest a clock leaf); the farthest own register is
+  68.1 um (base) and 62.3 um (narrowed) from a cluster. The narrowed
+  revision's two middle column channels hold no rows and so no spares.
+- The spare stage's own count of changed nets (23 and 24) is smaller than
+  the sign-off command's nets_rerouted (32 and 68); the difference was not
+  broken down.
 - Mutants surviving within the bars: 3 of 30 and 2 of 20 control mutants
   in the partition (both releases), 1 of 30 and 2 of 20 at each top, with
   others proved equivalent or set aside by the sign-off command (run
@@ -164,8 +236,9 @@ macro and supply checks, the equivalence proof of that netlist against the
 RTL, the early constraint checks of both levels, the floorplan check, the
 set-release timing of the bench on the RTL and the synthesized partition
 (the grants, load and worst-shape cases) with its bad cases, the bad cases
-of the pin comparison, and for release 1.1 the patched copy's bench, the
-ECO's cone list and the 1.1 bench's bad case on the 1.0 RTL.
+of the pin comparison, for release 1.1 the patched copy's bench, the
+ECO's cone list and the 1.1 bench's bad case on the 1.0 RTL, and for
+release 1.2 the bench runs, the flag collision check and their bad cases.
 
 The project needs the installed sign-off command `signoff` (its checks are
 the project's sign-off; only SIGNOFF PASS is signed off), Verilator, Yosys,
@@ -209,6 +282,28 @@ of the spare-flop scan rule; and the ECO timer's agreement with sign-off,
 within 2 ps, on the 1.0 tops' hold from `llr_tready` (`make eco1-timer-1.0`,
 with the 1.0 flow's own reading as its bad case).
 
+Release 1.2 follows in the same call (`make signoff-1.2`, which also
+runs alone on a build folder that holds 1.1): `make eco2-tops` adds the
+spare clusters to each 1.1 top's final database (eco/eco2/top_spares.tcl),
+routes the changed nets and finishes each top with the 1.1 partition's
+views; the call then signs off `pusch_top-eco2` and
+`pusch_top-narrow-eco2` with the bench of release 1.2 (the patches of
+eco/eco2/ over those of 1.1, in build/eco2/source), runs `make
+checks-eco2`, the power figures of all three releases and `make
+handoff-1.2`. `make signoff ECO2_CONFIGS=` leaves release 1.2 out.
+
+`make checks-eco2` runs the checks of release 1.2: on each 1.2 revision
+(build/eco2/base_spares, build/eco2/narrow_spares) the spare check
+(mix, tie nets, clock leaves, share and the farthest register), scan shift
+with the spare flip-flops off the chains, four-state reset, latency bounds
+and flat timing at SS and FF; the narrowed top's pin comparison against
+the base; each top's own-cell drop; the bad cases of the spare check (an
+untied input, a flop off the tree) and of the top's spare-flop scan rule;
+and `make checks-eco2-bench`, the 12 bench runs on the 1.1 RTL with their
+times, the flag collision check and the bad cases of all three bench
+items. `make integration-tables-1.2` writes the insertion delay and spare
+tables of the integration notes' section 12.
+
 `make checks-narrow` runs the project's checks on the narrowed revision in
 build/narrow/: the pin comparison against the base, partition utilization
 (56% at most), channel widths, scan shift, four-state reset, latency bounds,
@@ -250,6 +345,7 @@ runs outside CI.
 | flow/        | layout scripts by stage, in OpenROAD Tcl                   |
 | eco/         | the narrowed top: patches to a copy of flow/, settings;    |
 |              | eco/eco1/: release 1.1, patches, splice, checks            |
+|              | eco/eco2/: release 1.2, top spares, bench patch, checks    |
 | scripts/     | the project's own check scripts                            |
 | signoff/     | sign-off configurations, locked limits, pending items      |
 | runs/        | runs table, run records, layout pictures                   |
