@@ -519,13 +519,15 @@ scripts/power_feed.mk).
 -----------------------
 
 Sign-off computes power from the workload on the final netlist at TT,
-with the extracted parasitics. It charges each SRAM its own Liberty power and adds the figure that
-the Sanukite-PUSCH Specification assumes for it (section 8, 19.80 mW for
+with the extracted parasitics. It charges each SRAM its own Liberty power
+and adds the figure that the Sanukite-PUSCH Specification assumes for it
+(section 8, 19.80 mW for
 the eight SRAMs of a partition), so an SRAM counts about twice. At the top
 each partition is an instance of its abstract, whose Liberty view holds no
 power, and the top's analysis charges every copy the total of the
 partition's own sign-off run. The following table gives three figures of
-each level, from the release runs. The sign-off total is the sum of the
+each level, from the release runs of 1.0 and 1.1 and the runs of record
+of 1.2. The sign-off total is the sum of the
 standard cells, the SRAMs' Liberty power and the specified SRAM power. The
 other two figures leave out one of the SRAM terms.
 
@@ -544,12 +546,18 @@ Top's own cells, base         1.1       39   16.29 mW   16.29 mW      16.29 mW
 Block, base                   1.1       39   466.98 mW  308.58 mW     263.63 mW
 Top's own cells, narrowed     1.1       40   16.40 mW   16.40 mW      16.40 mW
 Block, narrowed               1.1       40   467.09 mW  308.69 mW     263.75 mW
+Top's own cells, base         1.2       41   16.30 mW   16.30 mW      16.30 mW
+Block, base                   1.2       41   466.99 mW  308.59 mW     263.65 mW
+Top's own cells, narrowed     1.2       42   16.42 mW   16.42 mW      16.42 mW
+Block, narrowed               1.2       42   467.11 mW  308.71 mW     263.76 mW
 ============================  ========  ===  =========  ============  ============
 
 The block is the top's own cells and eight partitions. The top holds no
 SRAM of its own, so its own cells count the same in all three figures.
 The partition's standard cells draw 11.24 mW in release 1.0 and 11.12 mW
-in release 1.1, and its SRAMs' Liberty power is 25.42 mW in both.
+in releases 1.1 and 1.2, and its SRAMs' Liberty power is 25.42 mW in
+all three. The top's spare cells of release 1.2, whose flip-flops are
+clocked, add 0.01 and 0.02 mW to the top's own cells (runs 39 to 42).
 
 Every IR-drop figure of both levels (sections 6.2 and 11.1) was computed at
 the sign-off total, with both SRAM terms. Each SRAM draws at least its
@@ -1018,6 +1026,11 @@ cells_resized   0               0
 cells_moved     0               0
 nets_rerouted   32              68
 ==============  ==============  ==================
+
+Power and IR drop of the 1.2 tops are in sections 6.3 and 7 beside
+those of 1.0 and 1.1: 466.99 mW at sign-off for the base block, 263.65 mW
+with the specified SRAM power (run 41), and static drops of 1.89% and
+1.81% with the SoC feed, computed at the sign-off total.
 
 12.3 Clock insertion delay of the 1.2 views
 -------------------------------------------
