@@ -115,7 +115,65 @@ and 263.65 mW with the specified SRAM power (base 1.2), and 467.11,
 6 The release call
 ==================
 
-The release call, one ``make signoff SIGNOFF_RELEASE=--release
-SIGNOFF_JOBS=12`` over all eight configurations from a fresh clone with an
-empty build folder, runs on the commit that carries this record; its
-result is added here when it ends.
+The release call,
+
+::
+
+    make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12
+
+started on commit f3138b8 in a fresh clone with an empty build folder at
+09:05. It rebuilt both revisions of release 1.0 and signed off
+``pusch_carrier``, ``pusch_top`` and ``pusch_top-narrow`` with
+``--release`` (runs 43 to 45), ran every 1.0 check and ``make handoff``,
+then built release 1.1 and signed off ``pusch_carrier-eco1`` and
+``pusch_top-eco1`` (runs 46 and 47). ``pusch_top-narrow-eco1`` failed on
+its mutants and DRC checks alone, each with ``No space left on device``
+(``Write error on file: .../drc//window274.gds (errno=28)``): the
+machine's disk, which also held two earlier release build folders, the
+working build and copies of sign-off runs, was full. The call then
+stopped during the 1.1 checks, at the narrowed top's timer check, about
+2 hours 5 minutes in.
+
+After the old folders were removed, the call's remaining steps ran in the
+same clone and build folder on the same commit, without rebuilding
+anything:
+
+- ``signoff run signoff/pusch_top-narrow-eco1.toml --release -j 6``:
+  SIGNOFF PASS (run 48), beside the next step.
+- ``make signoff-1.2 SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12``: the
+  spare stage on both 1.1 tops, SIGNOFF PASS on ``pusch_top-eco2`` and
+  ``pusch_top-narrow-eco2`` (runs 49 and 50), ``make checks-eco2``, the
+  power figures with their bad cases and ``make handoff-1.2``, all passed,
+  exit 0 after 68 minutes.
+- ``make checks-eco1 handoff-1.1``: the 1.1 checks that the stop had cut
+  short, and the 1.1 views: scan shift with the spares off the chains,
+  four-state reset, latency and flat timing on both 1.1 revisions, own-cell
+  drop, set release on the ECO netlist (874, 759, 639 and 3,683 cycles),
+  the bad cases, and the timer's agreement with sign-off (+0.02 and
+  +0.74 ps); exit 0.
+
+So every configuration of the three releases passed with ``--release``
+from one fresh clone on one commit, but not from one uninterrupted call:
+the single call stands as three pieces after a disk-full stop.
+
+======================  ====  ============  ========  ========  ============  ===========================
+Configuration           Run   Verdict       Setup SS  Hold FF   IR drop       Power, three figures (mW)
+======================  ====  ============  ========  ========  ============  ===========================
+pusch_carrier           43    SIGNOFF PASS  +8.2 ps   +14.0 ps  0.63%, 0.64%  56.46 / 36.66 / 31.04
+pusch_top               44    SIGNOFF PASS  +43.3 ps  +14.2 ps  1.90%, 1.81%  468.21 / 309.81 / 264.82
+pusch_top-narrow        45    SIGNOFF PASS  +27.4 ps  +3.8 ps   1.90%, 1.82%  468.33 / 309.93 / 264.94
+pusch_carrier-eco1      46    SIGNOFF PASS  +8.4 ps   +14.0 ps  0.63%, 0.64%  56.34 / 36.54 / 30.92
+pusch_top-eco1          47    SIGNOFF PASS  +43.3 ps  +14.2 ps  1.89%, 1.81%  466.98 / 308.58 / 263.63
+pusch_top-narrow-eco1   48    SIGNOFF PASS  +27.8 ps  +3.8 ps   1.89%, 1.81%  467.09 / 308.69 / 263.75
+pusch_top-eco2          49    SIGNOFF PASS  +42.9 ps  +14.2 ps  1.89%, 1.81%  466.99 / 308.59 / 263.65
+pusch_top-narrow-eco2   50    SIGNOFF PASS  +27.8 ps  +4.6 ps   1.89%, 1.81%  467.11 / 308.71 / 263.76
+======================  ====  ============  ========  ========  ============  ===========================
+
+Each figure equals that of the runs of record (runs 26 to 28, 32 to 34,
+41 and 42) or of the release calls of 1.0 and 1.1 (runs 35 to 40). The
+power figures are the sign-off total, the cells with the SRAMs' Liberty
+power, and the cells with the specified SRAM power (``make
+power-figures``). The spare checks in the call gave the same 143 and 152
+cells, 68.1 and 62.3 um, and the frozen check the same 143 and 152 cells
+added and 32 and 68 nets rerouted, as runs 41 and 42. signoff/pending is
+empty.

@@ -57,6 +57,14 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 40    narrowed 1.1   release PASS      73719da    +27.8    0          +3.8    --        0      210,013 die   019_release_1_1.rst
 41    top 1.2        PASS              1828510    +42.9    0          +14.2   --        0      214,405 die   020_release_1_2.rst
 42    narrowed 1.2   PASS              1828510    +27.8    0          +4.6    --        0      210,013 die   020_release_1_2.rst
+43    pusch_carrier  release PASS      f3138b8    +8.2     0          +14.0   --        0      22,498 die    020_release_1_2.rst
+44    pusch_top      release PASS      f3138b8    +43.3    0          +14.2   --        0      214,405 die   020_release_1_2.rst
+45    narrowed top   release PASS      f3138b8    +27.4    0          +3.8    --        0      210,013 die   020_release_1_2.rst
+46    carrier 1.1    release PASS      f3138b8    +8.4     0          +14.0   --        0      22,498 die    020_release_1_2.rst
+47    top 1.1        release PASS      f3138b8    +43.3    0          +14.2   --        0      214,405 die   020_release_1_2.rst
+48    narrowed 1.1   release PASS      f3138b8    +27.8    0          +3.8    --        0      210,013 die   020_release_1_2.rst
+49    top 1.2        release PASS      f3138b8    +42.9    0          +14.2   --        0      214,405 die   020_release_1_2.rst
+50    narrowed 1.2   release PASS      f3138b8    +27.8    0          +4.6    --        0      210,013 die   020_release_1_2.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -106,3 +114,10 @@ SIGNOFF_RELEASE=--release` on commit 73719da in the same build folder
 Note 12: runs 41 and 42 are the release 1.2 configurations, each signed
 off in a run of its own with ``--record`` on the working tree of commit
 1828510, which differed from it only in documents.
+
+Note 13: runs 43 to 50 come from the release call of 1.2, `make signoff
+SIGNOFF_RELEASE=--release` on commit f3138b8 from a fresh clone and an
+empty build folder, which a full disk cut into pieces: runs 43 to 47 from
+the call itself, run 48 repeated in the same build folder after the
+call's own run of it failed with ``No space left on device``, and runs 49
+and 50 from ``make signoff-1.2`` in that folder (run record 020).

@@ -37,12 +37,20 @@ partition of 1.2 is that of 1.1, unchanged.
 |---------|----------------|--------------|
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
-| 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510 (run record 020) |
+| 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020) |
 
-The release call of 1.2, one `make signoff SIGNOFF_RELEASE=--release`
-over all eight configurations from a fresh clone with an empty build
-folder, runs on the commit that carries this text; run record 020 gives
-its result when it ends.
+The release call of 1.2, `make signoff SIGNOFF_RELEASE=--release
+SIGNOFF_JOBS=12` from a fresh clone with an empty build folder on commit
+f3138b8, gave SIGNOFF PASS with `--release` on all eight configurations
+(runs 43 to 50), but not in one piece: the machine's disk filled up after
+two hours, which failed `pusch_top-narrow-eco1` on its DRC and mutant
+checks (`No space left on device`) and stopped the call in the 1.1
+checks. In the same clone and build folder, without a rebuild,
+`pusch_top-narrow-eco1` then passed (run 48), `make signoff-1.2` signed
+off both 1.2 tops and ran every 1.2 check, the power figures and
+`make handoff-1.2`, and `make checks-eco1 handoff-1.1` finished the 1.1
+part (run record 020). An uninterrupted single call over all eight
+configurations is still to be run.
 
 ### Release 1.2
 
@@ -98,7 +106,8 @@ prerequisite: the 1.1 bench read the 1.0 cases (run record 019). After the
 fix, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da signed
 off the three 1.1 configurations in the same build folder. The single call
 over every configuration from an empty build folder is the release call of
-1.2 (run record 020).
+1.2, which passed every configuration but was cut into three pieces by a
+full disk (run record 020).
 The following table gives the targets against runs 38 to 40.
 
 | Target                               | Limit                | pusch_carrier-eco1   | pusch_top-eco1          | pusch_top-narrow-eco1    |
@@ -200,6 +209,9 @@ Open:
   configurations give the 1.1 database (the 1.0 DEF read with the 1.1
   partition's abstract, written by OpenROAD, whose schema the command
   reads) as the layout; see run record 018.
+- The release call over all eight configurations ran in three pieces
+  after a disk-full stop (run record 020); one uninterrupted call is
+  still to be run.
 - An event meeting a W1C clear on the same clk edge is tested on the
   synthesized partition's ports (`make check-eco2-flag-collision`), not in
   the bench and not on the routed netlist, because the bench cannot place
