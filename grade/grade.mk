@@ -1,0 +1,49 @@
+# ============================================================================
+# grade.mk : the 1.2 GHz grade, built in a patched copy of release 1.2
+# ============================================================================
+# Included by the Makefile after eco/eco2.mk. Releases 1.0 to 1.2 build from
+# the project's files as they are. The grade copies the project into
+# build/grade/source, applies the patches of 1.1, 1.2 and then its own, and
+# runs the copy's own make there, so that every stage of the flow runs on the
+# grade's RTL, constraints and settings. The copy's build folder is
+# build/grade/out.
+
+GRADE_BUILD   := build/grade
+GRADE_SOURCE  := $(GRADE_BUILD)/source
+GRADE_OUT     := $(GRADE_BUILD)/out
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_COPIED  := Makefile rtl tb model tests constraints designs flow scripts tools eco signoff grade
+GRADE_MAKE     = $(MAKE) -C $(GRADE_SOURCE) THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Patched copy and its design descriptions
+# ----------------------------------------------------------------------------
+$(GRADE_SOURCE)/inputs.sha256: FORCE
+	$(call content_hash,$(foreach item,$(GRADE_COPIED),$(shell find $(item) -type f | sort)) \
+	    $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/eco1/design_json.py)
+
+$(GRADE_SOURCE)/ready: $(GRADE_SOURCE)/inputs.sha256
+	rm -rf $(foreach item,$(GRADE_COPIED),$(GRADE_SOURCE)/$(item))
+	cp -r $(GRADE_COPIED) $(GRADE_SOURCE)/
+	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_SOURCE) -p1 < $(patch) &&) true
+	mkdir -p $(GRADE_OUT)
+	ln -sfn ../out $(GRADE_SOURCE)/build
+	$(foreach level,pusch_carrier pusch_top,$(PYTHON) eco/eco1/design_json.py $(GRADE_SOURCE)/designs/$(level).json \
+	    $(GRADE_SOURCE) $(GRADE_BUILD)/$(level).json &&) true
+	touch $@
+
+# Cases written again by the patched generator and model, over the copied ones
+$(GRADE_SOURCE)/cases.done: $(GRADE_SOURCE)/ready
+	$(PYTHON) $(GRADE_SOURCE)/tests/cases/gen_cases.py --out $(GRADE_SOURCE)/tests/cases > $(GRADE_BUILD)/cases.log
+	touch $@
+
+grade-source: $(GRADE_SOURCE)/ready $(GRADE_SOURCE)/cases.done
+
+.PHONY: grade-source
+
+# ----------------------------------------------------------------------------
+# Stages in the copy
+# ----------------------------------------------------------------------------
+# grade-TARGET runs TARGET of the copy's make, for example grade-place-pusch_carrier.
+grade-%: $(GRADE_SOURCE)/ready
+	$(GRADE_MAKE) $*
