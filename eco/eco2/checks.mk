@@ -38,6 +38,51 @@ check-eco2-ir-own:
 	$(call ir_own_cells,build/signoff/pusch_top-narrow-eco2)
 
 # ----------------------------------------------------------------------------
+# Rerouted nets
+# ----------------------------------------------------------------------------
+# Each net whose routing differs between the 1.1 top and its 1.2 top, and
+# the count to set beside the frozen check's nets_rerouted. An analysis aid:
+# it fails nothing.
+# $(call eco2_rerouted_nets,REVISION FOLDER,1.1 TOP FOLDER,OUTPUT)
+define eco2_rerouted_nets
+	$(PYTHON) eco/eco2/rerouted_nets.py --start $(2)/final/final.def \
+	    --final $(ECO2_BUILD)/$(1)/pusch_top/final/final.def $(ECO2_CELL_LEFS:%=--lef %) --out $(3) > /dev/null
+	@tail -1 $(3)
+endef
+
+eco2-rerouted-nets:
+	$(call eco2_rerouted_nets,base_spares,$(ECO1_BUILD)/base_top/pusch_top,$(ECO2_BUILD)/rerouted_nets_base.txt)
+	$(call eco2_rerouted_nets,narrow_spares,$(ECO1_BUILD)/narrow_top/pusch_top,$(ECO2_BUILD)/rerouted_nets_narrow.txt)
+
+# One untouched net of the base's final DEF with two of its wires swapped,
+# and with one wire made longer. Each must add that net to the count, the
+# first as 'order' and the second as 'wires'.
+ECO2_REROUTED_CASES := $(ECO2_BUILD)/rerouted_cases
+ECO2_REROUTED_NET   := _00001_
+
+# $(call eco2_rerouted_case,NAME,SED SCRIPT,EXPECTED KIND)
+define eco2_rerouted_case
+	@sed -E '$(2)' $(ECO2_SPARE_DEF) > $(ECO2_REROUTED_CASES)/$(1).def
+	@if cmp -s $(ECO2_SPARE_DEF) $(ECO2_REROUTED_CASES)/$(1).def; then \
+	    echo "eco2-rerouted-nets-cases: the $(1) edit changed nothing"; exit 1; fi
+	@$(PYTHON) eco/eco2/rerouted_nets.py --start $(ECO1_BUILD)/base_top/pusch_top/final/final.def \
+	    --final $(ECO2_REROUTED_CASES)/$(1).def > $(ECO2_REROUTED_CASES)/$(1).txt
+	@grep -q '^$(3) $(ECO2_REROUTED_NET) ' $(ECO2_REROUTED_CASES)/$(1).txt \
+	    || { echo "eco2-rerouted-nets-cases: $(1) did not list $(ECO2_REROUTED_NET) as $(3)"; exit 1; }
+	@if cmp -s <(tail -1 $(ECO2_REROUTED_CASES)/$(1).txt) <(tail -1 $(ECO2_BUILD)/rerouted_nets_base.txt); then \
+	    echo "eco2-rerouted-nets-cases: $(1) left the count at $$(tail -1 $(ECO2_BUILD)/rerouted_nets_base.txt)"; exit 1; fi
+	@echo "eco2-rerouted-nets-cases: $(1): $$(grep '^$(3) $(ECO2_REROUTED_NET) ' $(ECO2_REROUTED_CASES)/$(1).txt), $$(tail -1 $(ECO2_REROUTED_CASES)/$(1).txt)"
+	@rm -f $(ECO2_REROUTED_CASES)/$(1).def
+endef
+
+eco2-rerouted-nets-cases: eco2-rerouted-nets
+	@rm -rf $(ECO2_REROUTED_CASES) && mkdir -p $(ECO2_REROUTED_CASES)
+	$(call eco2_rerouted_case,swapped,/^ +NEW M2 \( 204795 30555 \) \( 204849 \* \)$$/{h;d}; /^ +NEW M2 \( 204345 30555 \) \( 204795 \* \)$$/G,order)
+	$(call eco2_rerouted_case,longer,s/^( +NEW M2 \( 204795 30555 \) \( )204849( \* \))$$/\1204885\2/,wires)
+
+.PHONY: eco2-rerouted-nets eco2-rerouted-nets-cases
+
+# ----------------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------------
 # Chained registers of the top named as spares must be caught by the top's
