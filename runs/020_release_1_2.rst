@@ -177,3 +177,87 @@ power-figures``). The spare checks in the call gave the same 143 and 152
 cells, 68.1 and 62.3 um, and the frozen check the same 143 and 152 cells
 added and 32 and 68 nets rerouted, as runs 41 and 42. signoff/pending is
 empty.
+
+7 Nets rerouted beyond the changed ones
+=======================================
+
+The spare stage reports 23 (base) and 24 (narrowed) changed nets, which
+are one tie net for each cluster and the eight clock leaves that took a
+spare flip-flop. The frozen check counted 32 and 68 nets rerouted. These
+figures were read from ``build/signoff/pusch_top-eco2/report.json`` and
+``build/signoff/pusch_top-narrow-eco2/report.json`` of the working build,
+which hold runs 41 and 42. Runs 49 and 50 gave the same counts, but their
+layouts were not compared here.
+
+``make eco2-rerouted-nets`` compares the NETS section of each 1.1 top's
+final DEF with that of its 1.2 top (``eco/eco2/rerouted_nets.py``) and
+lists every net whose routing differs. It gives exactly 32 and 68, so the
+check, like the stage, counts each new tie net as rerouted. In
+``make eco2-rerouted-nets-cases`` two wires of an untouched net are swapped
+in one copy of the base DEF and one of them is lengthened in another. Each
+copy lists that net, as wire order and as other wires, and raises the
+count to 33.
+
+The nets of each top fall into these causes:
+
+==========================================================  ====  ========
+Cause                                                       Base  Narrowed
+==========================================================  ====  ========
+Tie net of a new cluster                                    15    16
+Clock leaf that took a spare flip-flop                      8     8
+Wire over the M2 pins or blockage of a spare flip-flop      7     20
+Moved to make way for a new tie or leaf wire                2     24
+Other clock nets, wire order alone, fill or vias            0     0
+Total                                                       32    68
+==========================================================  ====  ========
+
+The first two rows are the stage's own figure. It counts only the nets
+whose wires it removed, so it cannot include the rest. Every other net is a
+signal net within 2 um of a spare cell. The DEF that the stage writes
+before the finish already holds every difference, and the special nets of
+both tops are unchanged.
+
+Of the spare mix, only the flip-flop has shapes on M2, which are its D, SE
+and SI pins (on the tie net) and a blockage. The stage places spares in
+free sites, so a flip-flop can land under the top's M2 wiring. A scratch
+copy of the stage checked the routing right after placement, with the
+changed nets' wires removed, and named exactly these nets against a spare
+flip-flop, listed by its cluster:
+
+- base, ``spare_00``: ``_01558_`` and ``net18546``
+- base, ``spare_03``: ``net2080``
+- base, ``spare_08``: ``net3664``, ``net12702`` and ``net12871``
+- base, ``spare_09``: ``net7909``
+- narrowed, ``spare_01``: ``_04374_``
+- narrowed, ``spare_03``: ``net14339``, ``net14392``, ``net14767``,
+  ``net15150``, ``net15449``, ``net17942`` and ``net17946``
+- narrowed, ``spare_06``: ``_02227_``, ``net5452`` and ``net18005``
+- narrowed, ``spare_07``: ``net6099`` and ``net12550``
+- narrowed, ``spare_08``: ``_03516_``, ``_10155_`` and ``net16204``
+- narrowed, ``spare_09``: ``_12946_``, ``net16209`` and ``net16596``
+- narrowed, ``spare_13``: ``net8401``
+
+The other nets were moved by the router to make room for the new tie and
+leaf wires. In the base top these are ``_14373_`` at ``spare_06`` and
+``_11501_`` at ``spare_08``, on M2 to M4. In the narrowed top 14 of the 24
+lie at ``spare_03`` in the west channel near the south-west corner. The
+legalizer spread that cluster over 28 um and moved its flip-flop 25.6 um,
+so its tie net climbs to M7 and its leaf net (``clknet_leaf_5_clk``)
+reaches a flip-flop 9.6 um from the leaf's buffer. All but one of the 14 nets had wires moved on M5 to M7. They are
+``net2547``, ``net2909``, ``net3052``, ``net3059``, ``net3270``,
+``net3459``, ``net3807``, ``net7021``, ``net8105``, ``net8356``,
+``net14384``, ``net15240``, ``net18181`` and ``net19764``. The other ten
+are four at ``spare_15`` in the south edge channel (``net9332``,
+``net14355``, ``net19873`` and ``net20622``), three at ``spare_04``
+(``net5373``, ``net13659`` and ``net15442``), two at ``spare_08``
+(``_10648_`` and ``_15109_``) and ``net1314`` at ``spare_12``.
+
+A scratch copy of the stage whose route ends after its first pass lists
+the violations left then. At the base it names ``_14373_`` against
+``spare_06_low``, and in the narrowed top 11 of the 24 nets against a tie
+net or, for ``net3059``, against ``clknet_leaf_5_clk``. The other 13 nets,
+and ``_11501_``, moved in later passes, whose violations are not kept.
+Their partner is therefore not known, only that they lie beside the new
+wires of their cluster. Whole reruns of the stage in a scratch folder, on
+two threads, wrote eco DEFs identical to the build's, so the copies start
+from the same layout.
