@@ -856,3 +856,127 @@ counts, which the stitch step prints (flow of this revision, runs/ run 10):
   eight top chains shift in parallel. More top chains would need more
   partition scan ports; four a partition keep the partition's own test at
   17.7 us a load.
+
+10 Speed grade at 1.2 GHz
+=========================
+
+10.1 What the grade is
+----------------------
+
+The grade is the block of release 1.2 closed at clk 833 ps (1.2 GHz): the
+1.1 partition, with the discarded-slot flag and count, and the 1.0 top.
+It runs the 1.2 bench, model and cases unchanged. It is a new netlist and a
+new layout of both levels and both revisions, signed off as
+`pusch_carrier-1200`, `pusch_top-1200` and `pusch_top-narrow-1200`.
+Releases 1.0 to 1.2 keep building from the project's files as they are:
+the grade is a copy of the 1.2 source with patches of its own on top of
+those of 1.1 and 1.2, built by the copy's own make (`make grade-TARGET`).
+
+What the SoC sees stays fixed:
+
+- Each grade top has the outline, signal pins and pin order of the 1.0 top
+  of the same revision, so it drops into the same floorplan.
+- The supply pins, the M7 straps, keep their 1.0 centres.
+- The partition keeps its outline of 22,498 um2 and may reach 56%
+  utilization (section 7.1's measure).
+- The top's channels stay at most 10 um wide.
+- The cycle counts stay: one RE every two cycles, West pin to RE-buffer
+  write at most 6 cycles, RE-buffer read to LLR written back at most 12
+  cycles (section 4.4).
+
+10.2 Clocks and budgets
+-----------------------
+
+clk runs at 833 ps in the functional mode with the same 27 ps setup and
+8 ps hold uncertainty, 5% on-chip variation on cells and wires and twice
+that on the typical-only SRAM views, at the same SS and FF corners. pclk
+and the scan shift clock stay at 10 ns.
+
+The top's port budgets stay in ps, because the neighbours' timing does not
+follow this block's clock: RE streams 356 ps, `llr_tready` and the LLR
+stream 311 ps, APB 4.5 ns. They leave the top 450 ps from an RE pin to
+its first register and 495 ps from `llr_tready` to the merge registers,
+after the uncertainty.
+
+The link split of section 7.3 is derived again. The top's side of a link
+is a launching register and up to 520 um of buffered channel wire, about
+470 ps at SS whatever the clock; on the 1.0 top's final layout the longest
+one, an RE data bit into partition 6, took 530 ps from the launching
+register's clock pin to the partition pin, at +77 ps of flat slack. That
+time does not shrink with the period, so the top keeps 60% of the cycle,
+500 ps, and each partition port keeps 40%, 333 ps: 22 ps less than at
+889 ps. The partition takes the loss in its own link registers (section
+10.4). The scan ports and the partitions' scan inputs are timed in the
+functional mode over seven clk cycles (5.8 ns) instead of six, which still
+covers the 4.5 ns pin budgets at the chain ends; the equivalence proof that
+holds `scan_en` low, which bounds the six cycles at 889 ps, bounds seven.
+The APB-to-clk register paths keep a bound of one clk period, 833 ps.
+
+The SLVT share stays at most 32% of cells. The IR-drop shares stay at 1.0%
+in a partition and 2.0% in the top. Each SRAM's analysis power rises with
+frequency to 3.2 mW (256x128), 1.92 mW (256x64) and 1.28 mW (256x32).
+
+10.3 The gap at 833 ps
+----------------------
+
+The plan scaled the 889 ps sign-off by the period and expected these
+classes to miss by the figures in the second column. The trial put the
+1.2 RTL through synthesis at 833 ps and the layout flow on the 1.0
+floorplans, with scan flops, clock gates, OCV and uncertainty, and read
+each class at SS (`grade/path_classes.tcl`; the partition at the flow's
+final stage on extracted wires, the top at placement and global route).
+
+=======================================  ===========  ========  ==========
+Path class                               Expected     Trial     Stage
+=======================================  ===========  ========  ==========
+Partition input ports (`cfg_sel`,        about -14    -6.2      final
+`re_valid`, `cfg_valid`)
+Combiner branch sum (`partial` to `z`)   about -50    -12.3     final
+Combiner products                        --           +42.7     final
+Repetition start                         about -50    +46.6     final
+Top `llr_tready` into the merge          about -13    +7.5      clock tree
+Top RE extractors (`re_word_live` fan-   --           -16.3     placement
+out)
+Top register bus read (`resp_rdata`)     --           -267      global route
+Top links into the partitions            --           -90       global route
+=======================================  ===========  ========  ==========
+
+Synthesis at 833 ps rebuilt the adder trees faster than a scaled delay
+says, and the repetition start already computes its k0 terms once per
+set, so two of the expected misses did not appear. The worst combiner
+path runs on SLVT from end to end and loses 46 ps to the clock tree
+(its capture register's clock arrives that much before the launching one).
+The top's misses at global route come from detours round its crowded
+spine, which the 1.0 top at 889 ps closed at +3.7 ps.
+
+10.4 Changes for the grade
+--------------------------
+
+Each change is a patch in `grade/` and keeps the cycle counts.
+
+- Combiner (design review finding H2). The branch and group selection
+  moves from the products stage into the macro-output registers, in the
+  SRAM read stage, which has the slack; the products stage then adds the
+  products of each lane in pairs, and the branch sum adds fewer operands.
+  The LLR path keeps its 12 cycles.
+- Partition input ports. The link registers behind `cfg_valid`,
+  `cfg_sel` and `re_valid` are duplicated, so that each copy drives a part
+  of the fan-out within the 306 ps that a port leaves.
+- Top output stage. `llr_tready` goes only into a register. A two-entry
+  skid buffer at the output keeps one beat a cycle and AXI4-Stream's rules
+  (the Sanukite-PUSCH Interface Specification gives what the port shows).
+- Top extractors and register bus. The extractor's word-valid register is
+  duplicated by link-word group, and the register bus read is cured at its
+  cause.
+- M7 straps (design review finding H1). The top's drop of 1.89% scales with
+  current to 2.02%; 1.07% of it stays with every M7 strap fed ideally, so
+  the grid's own share must fall from 0.95% to at most 0.82%. The grade
+  tops widen their M7 straps from 0.544 um to 0.704 um at the 1.0 centres
+  (VDD to VSS centres 0.896 um apart, so the gap between them falls from
+  0.352 to 0.192 um). The M7 share is the top's drop with the SoC feed less
+  its drop with every M7 strap fed ideally; the narrowed top, with the same
+  current on fewer straps, is judged first.
+- Spare cells are designed in at both levels, at the mix and share of
+  releases 1.1 (partition) and 1.2 (top), placed by the flow after global
+  placement and scan stitching and before repair, so they stay off the
+  chains; the spare flops hang on clock leaves.
