@@ -942,8 +942,10 @@ Top links into the partitions            --           -90       global route
 =======================================  ===========  ========  ==========
 
 Synthesis at 833 ps rebuilt the adder trees faster than a scaled delay
-says, and the repetition start already computes its k0 terms once per
-set, so two of the expected misses did not appear. The worst combiner
+says, and the repetition start already computes Ncb, Nv, k0 and the row
+starts in one-cycle steps of its own sequence, which is the repair that the
+plan's "near zero before repair" refers to, so two of the expected misses
+did not appear. The worst combiner
 path runs on SLVT from end to end and loses 46 ps to the clock tree
 (its capture register's clock arrives that much before the launching one).
 The top's misses at global route come from detours round its crowded
