@@ -13,7 +13,12 @@ GRADE_SOURCE  := $(GRADE_BUILD)/source
 GRADE_OUT     := $(GRADE_BUILD)/out
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_COPIED  := Makefile rtl tb model tests constraints designs flow scripts tools eco signoff grade
-GRADE_MAKE     = $(MAKE) -C $(GRADE_SOURCE) THREADS=$(THREADS)
+GRADE_PINS    := $(GRADE_BUILD)/pins_1.0.txt
+GRADE_MAKE     = $(MAKE) -C $(GRADE_SOURCE) THREADS=$(THREADS) GRADE_COPY=1 GRADE_PINS=$(abspath $(GRADE_PINS))
+
+# The copy holds this file too; its own make, called with GRADE_COPY=1,
+# takes none of the rules below.
+ifeq ($(GRADE_COPY),)
 
 # ----------------------------------------------------------------------------
 # Patched copy and its design descriptions
@@ -44,6 +49,21 @@ grade-source: $(GRADE_SOURCE)/ready $(GRADE_SOURCE)/cases.done
 # ----------------------------------------------------------------------------
 # Stages in the copy
 # ----------------------------------------------------------------------------
+# The grade's tops keep the signal pins of the 1.0 tops, taken from the 1.0
+# base top's final layout; the narrowed top derives its own from them as the
+# narrowed 1.0 top does.
+$(GRADE_PINS).sha256: build/pusch_top/final/final.gds FORCE
+	$(call content_hash,build/pusch_top/final/final.def grade/pins_file.py scripts/pin_compare.py)
+
+$(GRADE_PINS): $(GRADE_PINS).sha256
+	$(PYTHON) grade/pins_file.py --def build/pusch_top/final/final.def --out $@
+
 # grade-TARGET runs TARGET of the copy's make, for example grade-place-pusch_carrier.
+# Targets of the top need the 1.0 pins first.
+grade_needs_pins = $(filter-out %pusch_carrier grade-source,$(1))
+
 grade-%: $(GRADE_SOURCE)/ready
+	$(if $(call grade_needs_pins,grade-$*),$(MAKE) $(GRADE_PINS))
 	$(GRADE_MAKE) $*
+
+endif
