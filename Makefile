@@ -29,7 +29,7 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
     check-set-release-shapes check-set-release-shapes-netlist \
-    check-set-release-netlist check-cases check-pin-cases ci-eco1 ci-eco2
+    check-set-release-netlist check-cases check-pin-cases ci-eco1 ci-eco2 ci-grade
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels
@@ -65,4 +65,10 @@ ci-eco1: $(ECO1_CARRIER)/patch.tcl check-eco1-bench-fails
 # the 1.1 partition's synthesis and their bad cases
 ci-eco2: checks-eco2-bench
 
-.PHONY: ci ci-function ci-model ci-early ci-eco1 ci-eco2 sweep sweep-fails
+# Release 2.0: the grade's patched copy, and the 1.2 bench on its RTL at both
+# levels
+ci-grade: grade-source
+	$(SIGNOFF) signoff/pusch_carrier-1200.toml --only lock,design,bench --out build/ci/pusch_carrier-1200
+	$(SIGNOFF) signoff/pusch_top-1200.toml --only lock,design,bench --out build/ci/pusch_top-1200
+
+.PHONY: ci ci-function ci-model ci-early ci-eco1 ci-eco2 ci-grade sweep sweep-fails

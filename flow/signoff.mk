@@ -26,6 +26,10 @@ ECO1_CONFIGS ?= pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
 # run after release 1.1; with none, the call ends with 1.1.
 ECO2_CONFIGS ?= pusch_top-eco2 pusch_top-narrow-eco2
 
+# Configurations of release 2.0, the 1.2 GHz grade (grade/grade.mk), run after
+# release 1.2; with none, the call ends with 1.2.
+GRADE_CONFIGS ?= pusch_carrier-1200 pusch_top-1200 pusch_top-narrow-1200
+
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
 # ----------------------------------------------------------------------------
@@ -34,7 +38,7 @@ ECO2_CONFIGS ?= pusch_top-eco2 pusch_top-narrow-eco2
 # later ones, so that one run shows every miss, and the target fails at the
 # end. A failed build stops the revision that needs it.
 signoff:
-	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/eco2 build/handoff $(CHECKS)
+	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/eco2 build/grade build/handoff $(CHECKS)
 	@status=0; started=$$(date +%s); \
 	if $(MAKE) finish-pusch_carrier; then \
 	    $(SIGNOFF) signoff/pusch_carrier.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -54,6 +58,7 @@ signoff:
 	        fi; \
 	        if [ -n "$(ECO1_CONFIGS)" ]; then $(MAKE) signoff-1.1 || status=1; fi; \
 	        if [ -n "$(ECO2_CONFIGS)" ]; then $(MAKE) signoff-1.2 || status=1; fi; \
+	        if [ -n "$(GRADE_CONFIGS)" ]; then $(MAKE) signoff-2.0 || status=1; fi; \
 	    else status=1; fi; \
 	else status=1; fi; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \

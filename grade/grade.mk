@@ -66,4 +66,6 @@ grade-%: $(GRADE_SOURCE)/ready
 	$(if $(call grade_needs_pins,grade-$*),$(MAKE) $(GRADE_PINS))
 	$(GRADE_MAKE) $*
 
+include grade/release.mk
+
 endif
