@@ -63,6 +63,29 @@ The front end must leave at least two cycles between beats of one stream
 accepted beat of its stream by one cycle is dropped, is not counted, and sets
 the stream's bit in OVERRUN.
 
+1.3 LLR stream
+--------------
+
+The LLR stream follows AXI4-Stream. A beat moves on a clk edge at which
+`llr_tvalid` and `llr_tready` are both high. Once `llr_tvalid` is high,
+`llr_tdata`, `llr_tlast` and `llr_tid` hold until the beat moves, and
+`llr_tvalid` is raised without waiting for `llr_tready`. The merge serves the
+carriers that have a finished word in round-robin order, one beat at a time,
+so the packets of several carriers interleave and `llr_tid` names the carrier
+of every beat. `llr_tlast` marks the last beat of a carrier's packet, whose
+word is padded with zero LLRs above the last one. While `llr_tready` is high
+the stream can carry one beat every cycle.
+
+In the 1.2 GHz grade `llr_tready` reaches only the output stage, which holds
+up to two beats in the output register and a skid register behind it. The
+merge keeps taking words from the partitions while the skid register is
+empty, so a word taken in the cycle in which `llr_tready` falls waits there
+and is the next beat to leave. The handshake rules, the round-robin order,
+the rate of one beat a cycle and the latency of a beat while `llr_tready` is
+high stay as in release 1.2. While `llr_tready` is low, the merge can take
+one more word from the partitions than release 1.2 does. Releases 1.0 to 1.2
+keep the single output register.
+
 2 Partition ports
 =================
 
