@@ -252,7 +252,162 @@ form of section 1.
        ``make check-power-figures-fails`` as the bad case (a run without
        power/instances.tsv, an SRAM master outside power.macro_mw).
 
-3 Not taken up
+3 Review of the 1.2 GHz grade
+=============================
+
+The grade changes the microarchitecture, so its plan (Specification,
+section 10, with the gap table of the plan's section on the grade) went to
+reviewers who had no part in it and got only the requirements and the
+plan. H1 and H2 are the findings of the plan's own review; G1 to G14 are
+those of the grade's review. The "Covered by" column names the check or
+run; where the grade's sign-off runs are still to come, it says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The top's drop of 1.89% scales with current to 2.02% at 1.2 GHz,
+       over its 2.0%; 1.07% stays with every M7 strap fed ideally, so only
+       the M7 grid can give the rest.
+     - high
+     - M7 straps widened at the 1.0 centres to 0.608 um, the widest legal
+       width (G4), with the M7 share measured on the narrowed top first.
+     - ``make grade-m7-share`` (fed sign-off run less a run with every M7
+       strap an ideal source, at most 0.82%) and its bad case
+       ``make grade-check-m7-share-fails``; the ir check of both grade tops.
+   * - H2
+     - The combiner has no stage to borrow from at 833 ps, and the SRAM
+       access is timed at 240 ps.
+     - high
+     - SLVT and upsizing were found spent in the trial; the group selection
+       moves into the SRAM read stage and the branch sum becomes one adder
+       tree (Specification, section 10.4). The LLR path keeps 12 cycles.
+     - The path class report (``grade/path_classes.tcl``) of the grade
+       partition: branch sum -12.3 ps in the trial, +46.7 ps with the
+       change, both at the flow's final stage; the latency check on the
+       final netlist (11 to 12 of 12); the partition's sign-off.
+   * - G1
+     - The top's side of the longest link took 530 ps at 889 ps and does
+       not shrink, so 60% of 833 ps (500 ps) does not cover it, and the
+       trial read -90 ps on the links at global route.
+     - high
+     - The split stays: the flat path carries the partition's late clock
+       pin, and the grade top reached the links at +2.1 ps at global route
+       and +83.9 ps at its final stage with the register-bus and extractor
+       changes, which took the congestion out of the column-1 junction. No
+       repeater register was added, so edge 6 stays spare.
+     - Flat timing at SS and FF across the hierarchy
+       (``make grade-checks``, check-flat-timing of the copy) and the
+       grade tops' sign-off.
+   * - G2
+     - The register-bus read closed at +3.7 ps at 889 ps, so about -52 ps
+       at 833 ps even without detours.
+     - high
+     - A registered one-hot read select and no reset on the read data
+       (Specification, section 10.4); no cycle is added.
+     - Register-bus class +98.7 ps at global route and +92.6 ps at the
+       final stage; the bench's APB reads; the grade top's sign-off.
+   * - G3
+     - Duplicating a partition input's register adds a load on the pin
+       and shortens nothing.
+     - high
+     - Taken: no register is duplicated; the link data and register-bus
+       address and data registers load every cycle, so each port reaches 2
+       to 5 registers instead of 27 to 69.
+     - Partition input class -6.2 ps in the trial, +20.6 ps with the
+       change (flow's final stage); the partition's port budgets in its
+       sign-off.
+   * - G4
+     - A 0.704 um M7 strap breaks M7.W.2 (at most 0.640 um) and M7.W.3
+       (no even multiple of 0.032 um); the widest legal width at the 1.0
+       centres is 0.608 um, which gives about 0.85% if the share is wholly
+       the straps' resistance.
+     - high
+     - 0.608 um straps. Where the share stays above 0.82%, the item stays
+       open with its figure.
+     - The drc check of both grade tops; ``make grade-m7-share``.
+   * - G5
+     - The M7 share also holds spreading through the partitions' M6
+       between fed straps, the narrowed top had no 1.0 figure, and wider
+       straps take M7 tracks.
+     - medium
+     - The narrowed 1.0 top's share was measured: 0.89% on VDD and 0.81%
+       on VSS at 1.125 GHz (its sign-off run less a run with every strap
+       ideal). Global-route overflow of the grade tops is read in their
+       run records.
+     - ``make grade-m7-share``; the routing check of both grade tops.
+   * - G6
+     - If `llr_tready` only went into a register, a beat would move twice
+       when TREADY stays high.
+     - medium
+     - `llr_tready` drives the output and skid registers' load enables in
+       the same cycle; only the merge's own ready is registered.
+     - The locked bench's backpressure run on the grade top; the
+       interface specification, section 1.3.
+   * - G7
+     - 56% leaves 374 um2 over the 1.0 netlist, and spare cells added
+       after the floorplan escape the measure.
+     - medium
+     - The utilization is reported for the grade partition, and the spare
+       cells' area is stated beside it.
+     - ``make grade-checks`` (check-utilization at 56%, with its bad case
+       over_utilization at 58.5%); 53.05% at the floorplan in the grade's
+       trial with the partition changes.
+   * - G8
+     - The trial gave no SLVT share.
+     - medium
+     - Shares reported: 6.1% of cells at synthesis and 14.9% of the final
+       cells of the grade partition.
+     - check-slvt of ``make grade-checks`` (at most 32%, with its bad case).
+   * - G9
+     - The worst combiner path lost 46 ps to clock skew, and the cost of
+       adding products in pairs was not given.
+     - low
+     - The products are not added in pairs; the single adder tree alone
+       took the class to +46.7 ps.
+     - Path class report of the grade partition.
+   * - G10
+     - Selection in the read stage must follow the read's own phase, since
+       a read can slip a cycle.
+     - low
+     - The words shift from the macro load that each issue starts, not
+       from cycle parity.
+     - The locked bench (a build without the shift fails two runs).
+   * - G11
+     - A setup multiplier of seven without a hold multiplier would move
+       the hold check by six cycles.
+     - low
+     - Hold multiplier of six with it, on the same ports and pins, in the
+       functional mode only.
+     - The grade's constraints; hold at FF in the grade's sign-off runs.
+   * - G12
+     - The ingest path already uses 5 of its 6 edges (4 cycles of 6 from
+       the input register), so only one register can be added.
+     - low
+     - No register is added on the west path.
+     - Latency check on the RTL and final netlist (4 cycles).
+   * - G13
+     - Duplicated registers may be merged, and spare flops have no load.
+     - low
+     - Synthesis keeps every register by name; the spare cells are
+       checked by name and kept off the chains.
+     - Scan shift of the copy's checks with the spare flops named; the
+       spare check of the grade layouts.
+   * - G14
+     - Timing views, power, IR, test time and flat hold at FF of the grade
+       are not stated for a chip team.
+     - medium
+     - The integration notes get a section for the grade.
+     - Sanukite-PUSCH Integration Notes, section on the grade;
+       ``make grade-handoff``.
+
+4 Not taken up
 ==============
 
 LANES = 4 cannot meet the edge-channel budget (about 399 wires against 345

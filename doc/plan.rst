@@ -954,31 +954,56 @@ spine, which the 1.0 top at 889 ps closed at +3.7 ps.
 10.4 Changes for the grade
 --------------------------
 
-Each change is a patch in `grade/` and keeps the cycle counts.
+Each change is a patch in `grade/` and keeps the cycle counts: West pin to
+RE-buffer write stays at 4 cycles of the 6 (edge 5 of the table in section
+4.4, with edge 6 spare) and RE-buffer read to LLR written back at 11 to 12
+of the 12, on the RTL and on the final netlist.
 
-- Combiner (design review finding H2). The branch and group selection
-  moves from the products stage into the macro-output registers, in the
-  SRAM read stage, which has the slack; the products stage then adds the
-  products of each lane in pairs, and the branch sum adds fewer operands.
-  The LLR path keeps its 12 cycles.
-- Partition input ports. The link registers behind `cfg_valid`,
-  `cfg_sel` and `re_valid` are duplicated, so that each copy drives a part
-  of the fan-out within the 306 ps that a port leaves.
-- Top output stage. `llr_tready` goes only into a register. A two-entry
-  skid buffer at the output keeps one beat a cycle and AXI4-Stream's rules
-  (the Sanukite-PUSCH Interface Specification gives what the port shows).
-- Top extractors and register bus. The extractor's word-valid register is
-  duplicated by link-word group, and the register bus read is cured at its
-  cause.
+- Combiner (design review finding H2). SLVT and upsizing were spent: the
+  trial's worst path ran on SLVT from end to end. The RE and bundle words
+  now shift down one branch group a cycle after the macro load, so the group
+  selection sits in the SRAM read stage, which has the slack, and each
+  lane's products read fixed words. The branch sum is one sum of z and
+  every partial product, which synthesis builds as a single adder tree where
+  the lane-used selection had split it into chained carry chains. The
+  products are not added in pairs, because the branch sum no longer needs
+  it and the products stage is now the tighter of the two.
+- Partition input ports. The register-bus address and data registers and
+  the RE link data register load in every cycle, since each is read only
+  behind its request or `link_valid`. `cfg_valid` and `cfg_sel` then reach
+  2 registers instead of 27 and `re_valid` 5 instead of 69. No register is
+  duplicated and no cycle is added.
+- Top output stage. `llr_tready` reaches only the output register and a
+  skid register behind it, whose load enables it drives in the same cycle.
+  The merge takes a word from the gearboxes whenever the skid register is
+  empty. The rate stays one beat a cycle and the latency with
+  `llr_tready` high is unchanged; while it is low, the merge can take one
+  word more than release 1.2 (Sanukite-PUSCH Interface Specification,
+  section 1.3).
+- Top extractors. Each of four groups of link-word bits gets its own copy
+  of the sampled valid and live registers, in the same cycle, with an
+  assertion that the copies agree.
+- Top register bus. The read select is a registered one-hot select loaded
+  as the fabric enters its read state, from an address that the bridge
+  holds from the cycle before the request (an assertion checks it), and the
+  read data register has no reset, since the bridge reads it only with its
+  valid. No cycle is added to a read.
+- Top pins. Every signal pin of a grade top takes its shape from the 1.0
+  top's final layout (the narrowed top derives its own from the base as in
+  1.0), and `grade/pins_unmoved.py` compares all four edges.
 - M7 straps (design review finding H1). The top's drop of 1.89% scales with
   current to 2.02%; 1.07% of it stays with every M7 strap fed ideally, so
-  the grid's own share must fall from 0.95% to at most 0.82%. The grade
-  tops widen their M7 straps from 0.544 um to 0.704 um at the 1.0 centres
-  (VDD to VSS centres 0.896 um apart, so the gap between them falls from
-  0.352 to 0.192 um). The M7 share is the top's drop with the SoC feed less
-  its drop with every M7 strap fed ideally; the narrowed top, with the same
-  current on fewer straps, is judged first.
+  the grid's own share should fall from 0.95% to at most 0.82%. The rules
+  cap M7 at 0.640 um and forbid even multiples of 0.032 um, so the widest
+  legal strap is 0.608 um. The grade tops use it at the 1.0 centres (VDD to
+  VSS centres 0.896 um apart, gap 0.288 um). If the share is wholly the
+  straps' resistance along their length it falls only to 0.85%. The M7
+  share is the top's drop with the SoC feed less its drop with every M7
+  strap fed ideally (`make grade-m7-share`); the narrowed top, with the
+  same current on fewer straps, is judged first.
 - Spare cells are designed in at both levels, at the mix and share of
   releases 1.1 (partition) and 1.2 (top), placed by the flow after global
   placement and scan stitching and before repair, so they stay off the
   chains; the spare flops hang on clock leaves.
+- The scan ports and the partitions' scan inputs keep a hold multiplier of
+  six cycles with the setup multiplier of seven.
