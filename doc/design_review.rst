@@ -297,11 +297,11 @@ run; where the grade's sign-off runs are still to come, it says so.
        not shrink, so 60% of 833 ps (500 ps) does not cover it, and the
        trial read -90 ps on the links at global route.
      - high
-     - The split stays: the flat path carries the partition's late clock
-       pin, and the grade top reached the links at +2.1 ps at global route
-       and +83.9 ps at its final stage with the register-bus and extractor
-       changes, which took the congestion out of the column-1 junction. No
-       repeater register was added, so edge 6 stays spare.
+     - Taken: every RE link takes one repeater register between the
+       extractor and the partition (Specification, section 10.4), which
+       uses the spare edge 6; the split stays. Without it, the grade top
+       with the 1.0 pins read -189.1 ps on the links of columns 2 and 3 at
+       global route; with it, +63.8 ps at the flow's final stage.
      - Flat timing at SS and FF across the hierarchy
        (``make grade-checks``, check-flat-timing of the copy) and the
        grade tops' sign-off.
@@ -390,8 +390,10 @@ run; where the grade's sign-off runs are still to come, it says so.
      - The ingest path already uses 5 of its 6 edges (4 cycles of 6 from
        the input register), so only one register can be added.
      - low
-     - No register is added on the west path.
-     - Latency check on the RTL and final netlist (4 cycles).
+     - The link repeater (G1) is the one register added on the west path,
+       which then takes 5 cycles of its 6.
+     - The bench's West-pin-to-write assertion and the copy's latency check
+       on the RTL and the final netlist.
    * - G13
      - Duplicated registers may be merged, and spare flops have no load.
      - low

@@ -954,10 +954,10 @@ spine, which the 1.0 top at 889 ps closed at +3.7 ps.
 10.4 Changes for the grade
 --------------------------
 
-Each change is a patch in `grade/` and keeps the cycle counts: West pin to
-RE-buffer write stays at 4 cycles of the 6 (edge 5 of the table in section
-4.4, with edge 6 spare) and RE-buffer read to LLR written back at 11 to 12
-of the 12, on the RTL and on the final netlist.
+Each change is a patch in `grade/` and keeps the cycle bounds: West pin to
+RE-buffer write goes from 4 to 5 cycles of the 6 (the link repeater below
+takes edge 6 of the table in section 4.4), and RE-buffer read to LLR
+written back stays at 11 to 12 of the 12.
 
 - Combiner (design review finding H2). SLVT and upsizing were spent: the
   trial's worst path ran on SLVT from end to end. The RE and bundle words
@@ -988,6 +988,13 @@ of the 12, on the RTL and on the final netlist.
   holds from the cycle before the request (an assertion checks it), and the
   read data register has no reset, since the bridge reads it only with its
   valid. No cycle is added to a read.
+- Top link repeater (design review finding G1). With the 1.0 pins and the
+  new partition views, the links of columns 2 and 3 read -189 ps at global
+  route: some 600 um of buffered channel wire from the extractor's link
+  register to the partition pin, against the partition's late clock pin.
+  Every RE link (valid, data, first, symbol, slot and swap) takes one
+  register between the extractor and the partition, so each half of the
+  wire has a cycle; the controls reset with the top, the data do not.
 - Top pins. Every signal pin of a grade top takes its shape from the 1.0
   top's final layout (the narrowed top derives its own from the base as in
   1.0), and `grade/pins_unmoved.py` compares all four edges.
