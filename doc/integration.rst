@@ -1106,3 +1106,48 @@ those of release 1.1) keeps its 12 runs:
 Each of these fails on a bad copy: a model that also counts the swap slot,
 an RTL count that saturates at 255, and an RTL in which the clear wins
 (``make checks-eco2-bench``).
+
+13 The 1.2 GHz grade
+====================
+
+The grade is the block of release 1.2 closed at clk 833 ps (1.2 GHz), in
+both revisions, as a new netlist and a new layout of both levels
+(Specification, section 10). A chip team takes it in place of release 1.2
+with the same floorplan. What stays the same:
+
+- The outline of each top, its signal pins and their order on every edge
+  are those of the 1.0 top of the same revision (``make grade-check-pins``
+  compares every pin shape).
+- The supply pins keep their 1.0 centres and pitch (section 4.4), but each
+  M7 strap is 0.608 um wide instead of 0.544 um, so the gap between a VDD
+  and a VSS strap is 0.288 um. The feed points of section 6.2 are those of
+  the 1.0 tops (``make grade-check-feed-points``).
+- The partition keeps its outline. The ports, registers and software
+  interface are those of release 1.2.
+- pclk, the scan shift clock, the chains and the test time are unchanged:
+  a partition's scan chains and the eight top chains keep their ports. The
+  chains are longer by the grade's new registers (the link repeaters, the
+  extractor copies and the output stage's skid register).
+
+What changes for a chip team:
+
+- Timing. The views are written as in section 8, at 833 ps. The multicycle
+  path to `scan_out` that the parent applies in mode `func` is seven clk
+  cycles instead of six. The top's port budgets stay in ps (RE 356 ps,
+  `llr_tready` and the LLR stream 311 ps, APB 4.5 ns), so the neighbours'
+  constraints do not change.
+- The LLR stream. `llr_tready` reaches only the output stage, which holds
+  up to two beats; while `llr_tready` is low the merge can take one word
+  more from the partitions than release 1.2 does (Sanukite-PUSCH Interface
+  Specification, section 1.3). The handshake rules, the order, the rate
+  and the latency with `llr_tready` high are those of release 1.2.
+- Latency. Each RE reaches its partition one cycle later, through a
+  repeater register on every link: West pin to RE-buffer write is 5 cycles
+  of the 6 that the specification allows (section 4.4 of the
+  specification). RE-buffer read to LLR written back stays at 11 to 12 of
+  12.
+- Power and IR drop, below.
+
+13.1 Power and IR drop
+----------------------
+

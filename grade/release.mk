@@ -151,3 +151,9 @@ signoff-2.0:
 	exit $$status
 
 .PHONY: signoff-2.0
+
+# Insertion delay tables of the integration notes' section on the grade
+grade-integration-tables: grade-handoff
+	$(PYTHON) grade/release_tables.py --doc doc/integration.rst --handoff $(GRADE_OUT)/handoff
+
+.PHONY: grade-integration-tables
