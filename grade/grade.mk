@@ -47,3 +47,8 @@ grade-source: $(GRADE_SOURCE)/ready $(GRADE_SOURCE)/cases.done
 # grade-TARGET runs TARGET of the copy's make, for example grade-place-pusch_carrier.
 grade-%: $(GRADE_SOURCE)/ready
 	$(GRADE_MAKE) $*
+
+# ----------------------------------------------------------------------------
+# Checks of the grade's layouts
+# ----------------------------------------------------------------------------
+include grade/checks.mk
