@@ -67,5 +67,6 @@ grade-%: $(GRADE_SOURCE)/ready
 	$(GRADE_MAKE) $*
 
 include grade/release.mk
+include grade/checks.mk
 
 endif
