@@ -28,9 +28,13 @@ $(GRADE_SOURCE)/inputs.sha256: FORCE
 	    $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/eco1/design_json.py)
 
 $(GRADE_SOURCE)/ready: $(GRADE_SOURCE)/inputs.sha256
-	rm -rf $(foreach item,$(GRADE_COPIED),$(GRADE_SOURCE)/$(item))
-	cp -r $(GRADE_COPIED) $(GRADE_SOURCE)/
-	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_SOURCE) -p1 < $(patch) &&) true
+	rm -rf $(GRADE_BUILD)/next && mkdir -p $(GRADE_BUILD)/next
+	cp -r $(GRADE_COPIED) $(GRADE_BUILD)/next/
+	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_BUILD)/next -p1 < $(patch) &&) true
+	@# Only files whose content changed are replaced, so that a run reading the
+	@# copy meanwhile sees no file go missing.
+	rsync -rlc --delete $(foreach item,$(GRADE_COPIED),$(GRADE_BUILD)/next/$(item)) $(GRADE_SOURCE)/
+	rm -rf $(GRADE_BUILD)/next
 	mkdir -p $(GRADE_OUT)
 	ln -sfn ../out $(GRADE_SOURCE)/build
 	$(foreach level,pusch_carrier pusch_top,$(PYTHON) eco/eco1/design_json.py $(GRADE_SOURCE)/designs/$(level).json \
