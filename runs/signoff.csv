@@ -14,6 +14,22 @@ pusch_carrier,setup_slack_ns,0.008177
 pusch_carrier,synth_cells,44205
 pusch_carrier,timed_endpoints,30422
 pusch_carrier,wire_length_um,286492
+pusch_carrier-1200,bench_cycles_per_re,2
+pusch_carrier-1200,bench_discarded_slots,2
+pusch_carrier-1200,bench_traffic_end_ns,14819.5
+pusch_carrier-1200,bench_traffic_start_ns,8103.8
+pusch_carrier-1200,cell_area_um2,7076.45
+pusch_carrier-1200,core_area_um2,21185.4
+pusch_carrier-1200,die_area_um2,22498.1
+pusch_carrier-1200,excepted_endpoints,0
+pusch_carrier-1200,exceptions,2
+pusch_carrier-1200,hold_slack_ns,0.013674
+pusch_carrier-1200,period_ns,0.833
+pusch_carrier-1200,power_mw,59.7564
+pusch_carrier-1200,setup_slack_ns,0.022014
+pusch_carrier-1200,synth_cells,44225
+pusch_carrier-1200,timed_endpoints,30418
+pusch_carrier-1200,wire_length_um,294007
 pusch_carrier-eco1,bench_cycles_per_re,2
 pusch_carrier-eco1,bench_discarded_slots,2
 pusch_carrier-eco1,bench_traffic_end_ns,15280.6
