@@ -31,6 +31,9 @@ $(GRADE_SOURCE)/ready: $(GRADE_SOURCE)/inputs.sha256
 	rm -rf $(GRADE_BUILD)/next && mkdir -p $(GRADE_BUILD)/next
 	cp -r $(GRADE_COPIED) $(GRADE_BUILD)/next/
 	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_BUILD)/next -p1 < $(patch) &&) true
+	@# The cases are written again by the patched generator and model before
+	@# the copy is refreshed, so that the copy never holds the 1.0 cases.
+	$(PYTHON) $(GRADE_BUILD)/next/tests/cases/gen_cases.py --out $(GRADE_BUILD)/next/tests/cases > $(GRADE_BUILD)/cases.log
 	@# Only files whose content changed are replaced, so that a run reading the
 	@# copy meanwhile sees no file go missing.
 	rsync -rlc --delete $(foreach item,$(GRADE_COPIED),$(GRADE_BUILD)/next/$(item)) $(GRADE_SOURCE)/
@@ -41,9 +44,8 @@ $(GRADE_SOURCE)/ready: $(GRADE_SOURCE)/inputs.sha256
 	    $(GRADE_SOURCE) $(GRADE_BUILD)/$(level).json &&) true
 	touch $@
 
-# Cases written again by the patched generator and model, over the copied ones
+# The cases come with the copy (above).
 $(GRADE_SOURCE)/cases.done: $(GRADE_SOURCE)/ready
-	$(PYTHON) $(GRADE_SOURCE)/tests/cases/gen_cases.py --out $(GRADE_SOURCE)/tests/cases > $(GRADE_BUILD)/cases.log
 	touch $@
 
 grade-source: $(GRADE_SOURCE)/ready $(GRADE_SOURCE)/cases.done

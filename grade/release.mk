@@ -154,6 +154,7 @@ signoff-2.0:
 
 # Insertion delay tables of the integration notes' section on the grade
 grade-integration-tables: grade-handoff
-	$(PYTHON) grade/release_tables.py --doc doc/integration.rst --handoff $(GRADE_OUT)/handoff
+	$(PYTHON) grade/release_tables.py --doc doc/integration.rst --handoff $(GRADE_OUT)/handoff \
+	    --revision base --revision narrow
 
 .PHONY: grade-integration-tables
