@@ -63,6 +63,24 @@ pusch_top,setup_slack_ns,0.043307
 pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
 pusch_top,wire_length_um,493672
+pusch_top-1200,bench_cycles_per_re,2
+pusch_top-1200,bench_discarded_slots,2
+pusch_top-1200,bench_traffic_end_ns,14819.5
+pusch_top-1200,bench_traffic_start_ns,8103.8
+pusch_top-1200,cell_area_um2,4334.15
+pusch_top-1200,core_area_um2,211900
+pusch_top-1200,die_area_um2,214405
+pusch_top-1200,excepted_endpoints,448
+pusch_top-1200,exceptions,14
+pusch_top-1200,hold_slack_ns,0.014446
+pusch_top-1200,max_delays_ns,6.166
+pusch_top-1200,multicycles,13
+pusch_top-1200,period_ns,0.833
+pusch_top-1200,power_mw,497.351
+pusch_top-1200,setup_slack_ns,0.013888
+pusch_top-1200,synth_cells,16340
+pusch_top-1200,timed_endpoints,23158
+pusch_top-1200,wire_length_um,506872
 pusch_top-eco1,bench_cycles_per_re,2
 pusch_top-eco1,bench_discarded_slots,2
 pusch_top-eco1,bench_traffic_end_ns,15280.6
