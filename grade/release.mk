@@ -158,3 +158,11 @@ grade-integration-tables: grade-handoff
 	    --revision base --revision narrow
 
 .PHONY: grade-integration-tables
+
+# Pictures of the grade's partition and top for runs/, from the finish
+# step's pictures, reduced to a few colours
+grade-pictures:
+	convert $(GRADE_OUT)/pusch_carrier/final/pusch_carrier.png -resize 75% -colors 32 runs/pusch_carrier_1200.png
+	convert $(GRADE_OUT)/pusch_top/final/pusch_top.png -colors 32 runs/pusch_top_1200.png
+
+.PHONY: grade-pictures
