@@ -281,6 +281,8 @@ run; where the grade's sign-off runs are still to come, it says so.
      - ``make grade-m7-share`` (fed sign-off run less a run with every M7
        strap an ideal source, at most 0.82%) and its bad case
        ``make grade-check-m7-share-fails``; the ir check of both grade tops.
+       Base top (run 60): 1.93% and 1.84% fed, 1.05% and 1.04% ideal, so
+       0.88% and 0.80%: VDD misses 0.82%, and the item is open.
    * - H2
      - The combiner has no stage to borrow from at 833 ps, and the SRAM
        access is timed at 240 ps.

@@ -1012,5 +1012,10 @@ written back stays at 11 to 12 of the 12.
   releases 1.1 (partition) and 1.2 (top), placed by the flow after global
   placement and scan stitching and before repair, so they stay off the
   chains; the spare flops hang on clock leaves.
+- Top placement. The extractors' region names their datapath registers,
+  so that the grade's per-group copies of the valid and live registers are
+  placed by the grants they feed, and the narrowed top places at a density
+  of 0.35 against the base's 0.40, which keeps the spine east of the first
+  junction under its routing capacity (run record 022).
 - The scan ports and the partitions' scan inputs keep a hold multiplier of
   six cycles with the setup multiplier of seven.
