@@ -1151,3 +1151,97 @@ What changes for a chip team:
 13.1 Power and IR drop
 ----------------------
 
+The following table gives the sign-off figures of the grade at TT in the
+workload, with each SRAM charged at the specification's analysis power for
+1.2 GHz (3.2, 1.92 and 1.28 mW) on top of its Liberty power, as in section
+6.3. The drops are at that power, with the SoC feed of section 6.2.
+
+==========================  ============  ============================  ============
+Level                       Power         Static drop, VDD and VSS      Limit
+==========================  ============  ============================  ============
+``pusch_carrier-1200``      59.76 mW      0.77%, 0.74% (run 59)         1.0%
+``pusch_top-1200``          497.35 mW     1.93%, 1.84% (run 60)         2.0%
+``pusch_top-narrow-1200``   497.99 mW     1.93%, 1.85% (run 61)         2.0%
+==========================  ============  ============================  ============
+
+The top's power is the block's: its own cells and eight partitions, each
+counted at the partition's 59.76 mW. Release 1.2's block drew 466.99 mW
+(run 41). The top's drop is the figure that H1 of the design review
+expected (2.02% if the 1.0 grid had stayed); the wider M7 straps hold it
+under 2.0%. With every M7 strap fed ideally the base top reads 1.05% on
+VDD and 1.04% on VSS, so the M7 grid's own share is 0.88% and 0.80%
+(``make grade-m7-share``), against the 0.82% that would keep the margin of
+1.125 GHz on both rails: VDD misses it (section 13.4). The narrowed top reads
+1.05% and 1.06% with every strap ideal, so 0.87% and 0.80%.
+
+13.2 Clock insertion delay of the grade's views
+-----------------------------------------------
+
+.. generated grade-base insertion
+
+The following table gives the clock insertion delay that each Liberty view of
+the 1.2 GHz base revision carries, for a rising edge at an input transition of
+20 ps. Every figure is an estimate, because the SRAM clock pins load the tree
+with their typical view at every corner, and the figures of ``pusch_top`` also
+rest on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      194.1     218.6
+``pusch_carrier``  clk    TT      145.7     166.4
+``pusch_carrier``  clk    FF      117.4     137.0
+``pusch_top``      clk    SS      462.2     522.1
+``pusch_top``      pclk   SS      156.4     167.0
+``pusch_top``      clk    TT      352.1     401.7
+``pusch_top``      pclk   TT      123.4     130.2
+``pusch_top``      clk    FF      288.2     335.8
+``pusch_top``      pclk   FF      103.9     109.2
+=================  =====  ======  ========  ========
+
+.. end generated
+
+.. generated grade-narrow insertion
+
+The narrowed grade top has no final layout yet (section 13.4), so its views
+are not written.
+
+.. end generated
+
+13.3 Spare cells
+----------------
+
+The grade's spare cells are placed by the layout flow after global
+placement and scan stitching, at the mix of releases 1.1 and 1.2: in each
+cluster two NAND2x1, two NOR2x1, two INVx1, a BUFx2, an AO22x1 and a TIELOx1
+that holds every input low, and an SDFHx1 in the clusters nearest a clock
+leaf. The flip-flops hang on leaves of the free-running clock and are on no
+scan chain.
+
+==========================  ======  ========  =====  ===============  ===================
+Layout                      Cells   Clusters  Flops  Share            Farthest register
+==========================  ======  ========  =====  ===============  ===================
+``pusch_carrier-1200``      266     28        14     0.54% of 49,266  29.0 um
+``pusch_top-1200``          152     16        8      0.49% of 31,080  124.6 um
+``pusch_top-narrow-1200``   152     16        8      0.48% of 31,529  100.5 um
+==========================  ======  ========  =====  ===============  ===================
+
+The narrowed top moves the base top's clusters to points of its own
+floorplan and adds none. ``make grade-check-spares`` checks the mix, the tie
+nets, the clock leaves and the share of each layout.
+
+13.4 Open in the grade
+----------------------
+
+- No grade configuration has yet been signed off with the release bars
+  (``--release``); the release call of the grade is still to be run.
+- Flat timing of the base revision at SS in mode func reads -11.4 ps on
+  `llr_tready` into the merge's output registers, where the top's own
+  sign-off reads +13.9 ps. A chip team that times the block flat should
+  expect that figure until it is closed.
+- The M7 grid's own share of the base top's drop is 0.88% on VDD, above the
+  0.82% that keeps the margin of 1.125 GHz; the total drop, 1.93%, is within
+  the top's 2.0%.
+- The narrowed revision's hand-off views and the copy's project checks of
+  the narrowed revision are not yet written and run; its pin comparison
+  against the narrowed 1.0 top and its spare check pass.

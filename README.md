@@ -10,7 +10,9 @@ soft combining in circular-buffer order. The top (`pusch_top`) extracts the
 granted PRBs from eight RE streams, holds the grant tables behind APB3 and
 merges the finished LLRs onto one 64-bit AXI4-Stream to the decoder. The
 block is delivered in two revisions: the base, and a narrowed revision that
-gives up 16.416 um along the east edge to a grown neighbour.
+gives up 16.416 um along the east edge to a grown neighbour, and in a
+faster grade at 1.2 GHz (clk 833 ps) of both revisions, which drops into
+the same floorplans.
 
 ![pusch_top, narrowed revision, routed](runs/pusch_top_narrow.png)
 
@@ -21,7 +23,7 @@ in doc/integration.rst.
 
 ## Status
 
-Three releases stand side by side. Release 1.0 is the signed-off design of
+Four releases stand side by side. Release 1.0 is the signed-off design of
 both revisions. Release 1.1 is a functional ECO on the 1.0 layouts: the
 partition reports slots that it discards after a repetition mismatch
 (STATUS bit 3 and register 21, design review F5), carries spare cells for
@@ -38,19 +40,87 @@ partition of 1.2 is that of 1.1, unchanged.
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
 | 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020) |
+| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 59 to 61, each with `--record`, on the working trees of commits ebbb285, 4e50cc0 and 8448dab; later commits change documents, records and make targets that build no layout (run record 022); no `--release` run yet |
 
-The release call of 1.2, `make signoff SIGNOFF_RELEASE=--release
-SIGNOFF_JOBS=12` from a fresh clone with an empty build folder on commit
-f3138b8, gave SIGNOFF PASS with `--release` on all eight configurations
-(runs 43 to 50), but not in one piece: the machine's disk filled up after
-two hours, which failed `pusch_top-narrow-eco1` on its DRC and mutant
-checks (`No space left on device`) and stopped the call in the 1.1
-checks. In the same clone and build folder, without a rebuild,
-`pusch_top-narrow-eco1` then passed (run 48), `make signoff-1.2` signed
-off both 1.2 tops and ran every 1.2 check, the power figures and
-`make handoff-1.2`, and `make checks-eco1 handoff-1.1` finished the 1.1
-part (run record 020). An uninterrupted single call over all eight
-configurations is still to be run.
+The release call over releases 1.0 to 1.2 was run again in one piece
+(run record 023): `make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10`
+from a fresh clone of commit cf364c0 with an empty build folder, 264
+minutes. Seven of the eight configurations gave SIGNOFF PASS with
+`--release` (runs 51 to 57), and every check and hand-off of 1.0 and 1.1
+passed. The eighth, `pusch_top-narrow-eco2`, was stopped after 328 s by the
+kernel's out-of-memory killer while the grade's sign-off runs shared the
+machine, so the call failed on it and on the two 1.2 steps that read it.
+Run 58 was then repeated alone in the same build folder (`signoff run
+signoff/pusch_top-narrow-eco2.toml --release -j 4`); when this was written it had passed every check that it had reached and was still running its mutants, so its verdict is not recorded here (run record 023). An uninterrupted call in which all eight configurations pass is therefore still to be run.
+
+### Release 2.0: the 1.2 GHz grade
+
+The grade is release 1.2's function closed at clk 833 ps in both revisions,
+as a new netlist and a new layout of both levels (specification, section
+10; integration notes, section 13). Its RTL, constraint and flow changes
+are patches in grade/ applied to a copy of the 1.2 source, so releases 1.0
+to 1.2 build unchanged. The following table gives the targets against
+runs 59 to 61 (run record 022).
+
+| Target                               | Limit                  | pusch_carrier-1200        | pusch_top-1200              | pusch_top-narrow-1200       |
+|--------------------------------------|------------------------|---------------------------|-----------------------------|-----------------------------|
+| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (run 59)     | SIGNOFF PASS (run 60)       | SIGNOFF PASS (run 61)       |
+| clk at SS with 5% OCV, setup         | 833 ps                 | +22.0 ps                  | +13.9 ps                    | +38.2 ps                    |
+| Hold at FF                           | 0                      | +13.7 ps                  | +14.4 ps                    | +14.2 ps                    |
+| Flat timing, SS and FF, both modes   | 0                      | setup SS func -11.4 ps (miss); SS shift +225.7, FF +218.9, hold FF +14.5 ps | (flat run of both levels)   | not run                     |
+| Static IR drop, SoC feed             | 1.0% / 2.0%            | 0.77%, 0.74%              | 1.93%, 1.84%                | 1.93%, 1.85%                |
+| M7 share (fed less every strap ideal)| 0.82% (plan)           | --                        | 0.88%, 0.80%: VDD missed    | 0.87%, 0.80%: VDD missed    |
+| Power at TT, three figures (1)       |                        | 59.76 / 38.64 / 32.69 mW  | 497.35 / 328.39 / 280.84 mW | 497.99 / 329.03 / 281.48 mW |
+| SLVT share of cells                  | 32%                    | 12.1%                     | 22.7% own, 12.9% all        | not run                     |
+| Partition utilization                | 56%                    | 53.05%                    | --                          | --                          |
+| Die area                             | 22,500 / 214,500 / 210,100 um2 | 22,498 um2        | 214,405 um2                 | 210,013 um2                 |
+| Spare cells                          | about 0.5%             | 266 in 28 clusters, 0.54% | 152 in 16 clusters, 0.49%   | 152 in 16 clusters, 0.48%   |
+| Scan shift, spares off the chains    | no wrong bit           | 4 chains, 7,164 flops, 14 spares off | 8 chains, 62,634 flops, 22 spares off | not run          |
+| Latency, West pin to write / read to LLR | 6 / 12 cycles      | 5 / 11 to 12 (RTL)        | 5 / 11 to 12 (RTL)          | same RTL                    |
+| Mutants, all and control             | 85% and 70%            | 28/30, 18/20              | 28/30, 16/20                | 28/30, 16/20                |
+| Coverage, lines and branches         | 90%                    | 98.8%, 98.2%              | 99.1%, 98.2%                | 99.1%, 98.2%                |
+| Pins against the 1.0 top             | unmoved                | --                        | 1,225 signal pins, straps on their centres | pass against the narrowed 1.0 top |
+
+(1) The sign-off total, which charges each SRAM its Liberty power and the
+specification's analysis power; the standard cells with the SRAMs'
+Liberty power; the standard cells with the specified SRAM power (integration
+notes, section 13.1). The top's figures are the block's.
+
+![pusch_carrier-1200, routed](runs/pusch_carrier_1200.png)
+![pusch_top-1200, routed](runs/pusch_top_1200.png)
+
+What is closed in the grade: the RTL changes of both levels with the
+locked 1.2 bench passing on them, the three layouts with the 1.0 outlines
+and pins, the spare cells designed into the flow, and SIGNOFF PASS with
+`--record` for all three configurations (runs 59 to 61). What is open:
+
+- The release call of 2.0, `make signoff-2.0` from a fresh clone with an
+  empty build folder, has not been run, so no grade configuration has
+  SIGNOFF PASS with `--release` yet, and the time of `make signoff` with
+  the grade is not measured.
+- The M7 share of the base top is 0.88% on VDD, above the plan's 0.82%
+  (design review H1); the sign-off's limit of 2.0% holds (1.93%). The
+  strap is already the widest the rules allow at the 1.0 centres (0.608 um:
+  M7 is at most 0.640 um wide and never an even multiple of 0.032 um), and
+  no second and third attempt at the share was made in this work.
+- Flat timing of the base revision at SS in mode func misses by 11.4 ps
+  (11 endpoints, -55.1 ps in all): `llr_tready` into the merge's output
+  registers (`u_llr_merge.llr_tid[2]`, `llr_tdata[5]`), where the top's
+  sign-off reads +13.9 ps on the same path. The flat run times the port
+  against the clock's mean arrival over every register, the partitions'
+  included, which is later than over the top's own; the cause is not
+  confirmed and the item is open. The other three flat runs pass, and every
+  other check of `make grade-checks-base` passed with its bad cases (SLVT,
+  utilization 53.05%, unit cells, own-cell drop 0.70% and 0.72%, channels,
+  scan shift, four-state reset, latency 5 of 6 and 11 to 12 of 12, set
+  release).
+- The narrowed revision's copy checks (`make grade-checks-narrow`), the
+  feed point checks, `make grade-check-pins-fails`, `make
+  grade-check-m7-share-fails` and `make grade-handoff` of both revisions
+  were not run in this work; the pin comparison, the spare check and the
+  M7 share were run by hand on the base top (figures above).
+- The farthest own register of the base top from a spare cluster is
+  124.6 um (68.1 um in release 1.2).
 
 ### Release 1.2
 
@@ -345,6 +415,27 @@ to the RTL on the unit that holds them, and checks that a mutant the
 testbench catches fails the same proof. It takes about two minutes and
 runs outside CI.
 
+Release 2.0, the 1.2 GHz grade, follows in the same call (`make
+signoff-2.0`, which also runs alone from a clean checkout and then builds
+the 1.0 tops it needs for their pins): `make grade-source` copies the
+project into build/grade/source and applies the patches of 1.1, 1.2 and
+grade/ (with the cases written again by the patched generator), and
+`make grade-TARGET` runs TARGET of that copy's own make, whose build folder
+is build/grade/out. The call builds the grade partition, its views, the
+base top and the narrowed top, signs off `pusch_carrier-1200`,
+`pusch_top-1200` and `pusch_top-narrow-1200`, and runs the copy's checks
+of both revisions (`make grade-checks-base`, `grade-checks-narrow`, the
+feed points), the pin comparison against the 1.0 tops with its bad cases
+(`make grade-check-pins grade-check-pins-fails`), the M7 share from a run
+with every M7 strap fed ideally with its bad case (`make grade-m7-share
+grade-check-m7-share-fails`), the power figures (`make
+grade-power-figures`) and the hand-off views (`make grade-handoff`). `make
+grade-check-spares` and `grade-check-spares-fails` check the spare cells of
+the three layouts, and `make grade-integration-tables` writes the insertion
+delay tables of the integration notes' section 13. `make signoff
+GRADE_CONFIGS=` leaves the grade out. CI runs the 1.2 bench on the grade's
+RTL at both levels (`make ci-grade`).
+
 ## Layout
 
 | Folder       | Contents                                                  |
@@ -358,6 +449,8 @@ runs outside CI.
 | eco/         | the narrowed top: patches to a copy of flow/, settings;    |
 |              | eco/eco1/: release 1.1, patches, splice, checks            |
 |              | eco/eco2/: release 1.2, top spares, bench patch, checks    |
+| grade/       | release 2.0, the 1.2 GHz grade: patches, make includes,    |
+|              | pin, M7-share and table scripts                            |
 | scripts/     | the project's own check scripts                            |
 | signoff/     | sign-off configurations, locked limits, pending items      |
 | runs/        | runs table, run records, layout pictures                   |
