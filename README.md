@@ -34,6 +34,10 @@ top's own logic of both revisions as a placement-kept ECO on the 1.1
 tops, tests the three bench items that 1.1 left open, and states power by
 source (finding F6). None of the new tests showed a fault, so the
 partition of 1.2 is that of 1.1, unchanged.
+Release 2.0 is the function of 1.2 at 1.2 GHz in both revisions, a new
+netlist and layout of both levels in the 1.0 outlines and pins; its three
+configurations have SIGNOFF PASS with `--record` but its release call has
+not been run, and a flat-timing miss and the M7 share stay open (below).
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
