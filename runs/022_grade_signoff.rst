@@ -2,9 +2,9 @@
 .. 022_grade_signoff.rst : layouts and sign-off of the 1.2 GHz grade
 .. ============================================================================
 
-==================================================
-Runs 59 to 63: layouts and sign-off of the grade
-==================================================
+================================================
+Runs 59 to 61: layouts and sign-off of the grade
+================================================
 
 1 Layouts
 =========
