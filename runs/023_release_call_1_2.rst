@@ -26,10 +26,11 @@ Configuration               Run    Verdict      Setup (ps)    Hold (ps)  IR, VDD
 ``pusch_top-eco1``          55     PASS         +43.3         +14.2      1.89%, 1.81%
 ``pusch_top-narrow-eco1``   56     PASS         +27.8         +3.8       1.89%, 1.81%
 ``pusch_top-eco2``          57     PASS         +42.9         +14.2      1.89%, 1.81%
-``pusch_top-narrow-eco2``   58     killed       --            --         --
+``pusch_top-narrow-eco2``   58     PASS (2)     +27.8         +4.6       1.89%, 1.81%
 ==========================  =====  ===========  ============  =========  ===============
 
-Every verdict above is with ``--release``. The checks of 1.0 (``make checks``,
+Every verdict above is with ``--release``; (2) is the repeat of run 58 of
+section 2. The checks of 1.0 (``make checks``,
 ``checks-narrow``, the feed points), ``make handoff``, the checks of 1.1
 with the ECO timer's agreement and its bad case, ``make handoff-1.1``, the
 checks of 1.2 on the base revision and ``make handoff-1.2`` passed. The bad
@@ -52,11 +53,7 @@ or a check failed``.
 
 ``signoff run signoff/pusch_top-narrow-eco2.toml --release -j 4`` was
 started again in the same clone and build folder at 18:50, once the grade's
-top run had freed its memory. When this record was written it had passed
-lock, design, bench, placement, frozen, structure, equiv, coverage,
-routing, lvs, ir, power, grid, crossings, slack, corners, clocks, sdc,
-exceptions and gatesim, and was running its mutants; its verdict is not
-recorded here. The 1.2 steps that failed for want of run 58
+top run had freed its memory, and gave SIGNOFF PASS with ``--release`` (setup +27.8 ps, hold +4.6 ps, IR 1.8936%, 1.8143%). The 1.2 steps that failed for want of run 58
 (``check-eco2-ir-own`` on the narrowed top, ``power-figures``) were not
 repeated.
 

@@ -72,7 +72,7 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 55    top 1.1        release PASS      cf364c0    +43.3    0          +14.2   --        0      214,405 die   023_release_call_1_2.rst
 56    narrowed 1.1   release PASS      cf364c0    +27.8    0          +3.8    --        0      210,013 die   023_release_call_1_2.rst
 57    top 1.2        release PASS      cf364c0    +42.9    0          +14.2   --        0      214,405 die   023_release_call_1_2.rst
-58    narrowed 1.2   killed (OOM)      cf364c0    --       --         --      --        --     210,013 die   023_release_call_1_2.rst
+58    narrowed 1.2   release PASS      cf364c0    +27.8    0          +4.6    --        0      210,013 die   023_release_call_1_2.rst
 59    carrier 1200   PASS              ebbb285    +22.0    0          +13.7   --        0      22,498 die    022_grade_signoff.rst
 60    top 1200       PASS              4e50cc0    +13.9    0          +14.4   --        0      214,405 die   022_grade_signoff.rst
 61    narrowed 1200  PASS              8448dab    +38.2    0          +14.2   --        0      210,013 die   022_grade_signoff.rst
@@ -136,8 +136,8 @@ and 50 from ``make signoff-1.2`` in that folder (run record 020).
 Note 14: runs 51 to 58 come from one call of `make signoff
 SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10` on commit cf364c0 from a fresh
 clone and an empty build folder, which ran to its end in 264 minutes; run
-58 was stopped by the kernel's out-of-memory killer and repeated in the
-same build folder (run record 023).
+58 was stopped by the kernel's out-of-memory killer and repeated alone in
+the same build folder, which gave PASS with ``--release`` (run record 023).
 
 Note 15: runs 59 to 61 are the grade's configurations, each signed off with
 ``--record`` on the working tree of the commit named, after the trial and

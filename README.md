@@ -36,7 +36,7 @@ source (finding F6). None of the new tests showed a fault, so the
 partition of 1.2 is that of 1.1, unchanged.
 Release 2.0 is the function of 1.2 at 1.2 GHz in both revisions, a new
 netlist and layout of both levels in the 1.0 outlines and pins; its three
-configurations have SIGNOFF PASS with `--record` but its release call has
+configurations have SIGNOFF PASS with `--record`, but its release call has
 not been run, and a flat-timing miss and the M7 share stay open (below).
 
 | Release | Configurations | Figures from |
@@ -55,7 +55,7 @@ passed. The eighth, `pusch_top-narrow-eco2`, was stopped after 328 s by the
 kernel's out-of-memory killer while the grade's sign-off runs shared the
 machine, so the call failed on it and on the two 1.2 steps that read it.
 Run 58 was then repeated alone in the same build folder (`signoff run
-signoff/pusch_top-narrow-eco2.toml --release -j 4`); when this was written it had passed every check that it had reached and was still running its mutants, so its verdict is not recorded here (run record 023). An uninterrupted call in which all eight configurations pass is therefore still to be run.
+signoff/pusch_top-narrow-eco2.toml --release -j 4`); it gave SIGNOFF PASS with `--release` (setup +27.8 ps, hold +4.6 ps, IR 1.8936%, 1.8143%) (run 58, run record 023). The two 1.2 steps that read it were not repeated, and an uninterrupted call in which all eight configurations pass is still to be run.
 
 ### Release 2.0: the 1.2 GHz grade
 
