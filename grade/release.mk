@@ -9,9 +9,13 @@ GRADE_CONFIGS ?= pusch_carrier-1200 pusch_top-1200 pusch_top-narrow-1200
 GRADE_CHECKS  := $(CHECKS)/grade
 GRADE_RUNS    := build/signoff
 
-# The copy's checks read the grade's own sign-off runs.
+# The copy's checks read the grade's own sign-off runs. The clock arrival
+# report names the grade's skid and RE link repeater registers too.
+GRADE_ARRIVAL_GROUPS := merge_output u_llr_merge.llr_t*/CLK merge_skid u_llr_merge.skid_*/CLK \
+    extractor_first g_carrier*.u_extractor.re_word*/CLK link_repeater g_carrier*.part_*/CLK
 GRADE_CHECK_VARS = CHECK_STAGE=final/final IR_RUN_TOP=$(abspath $(GRADE_RUNS)/pusch_top-1200) \
-    IR_RUN_TOP_NARROW=$(abspath $(GRADE_RUNS)/pusch_top-narrow-1200) SCAN_SPARE='spare_[0-9]+_sdfh_[0-9]+'
+    IR_RUN_TOP_NARROW=$(abspath $(GRADE_RUNS)/pusch_top-narrow-1200) SCAN_SPARE='spare_[0-9]+_sdfh_[0-9]+' \
+    CLOCK_ARRIVAL_GROUPS='$(GRADE_ARRIVAL_GROUPS)'
 
 # ----------------------------------------------------------------------------
 # Layouts
@@ -53,17 +57,18 @@ grade-check-pins-fails:
 # Scan shift with the spare flops off the chains, four-state reset, latency
 # bounds on the netlists, flat timing at SS and FF, SLVT share, partition
 # utilization, channels, the drop at the top's own cells and the bad cases,
-# for the base revision and then the narrowed one, and the feed points.
+# and the clock arrival report, for the base revision and then the narrowed
+# one, and the feed points.
 grade-checks:
 	$(MAKE) grade-checks-base
 	$(MAKE) grade-checks-narrow
 	$(MAKE) grade-check-feed-points grade-check-feed-points-narrow
 
 grade-checks-base:
-	$(GRADE_MAKE) checks $(GRADE_CHECK_VARS)
+	$(GRADE_MAKE) checks report-clock-arrivals $(GRADE_CHECK_VARS)
 
 grade-checks-narrow:
-	$(GRADE_MAKE) checks-narrow $(GRADE_CHECK_VARS)
+	$(GRADE_MAKE) checks-narrow report-narrow-clock-arrivals $(GRADE_CHECK_VARS)
 
 .PHONY: grade-checks grade-checks-base grade-checks-narrow
 

@@ -294,6 +294,40 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval \
 
 check-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-flat-$(corner)-$(mode)))
 
+# Clock arrival at the registers across the hierarchy, at SS and FF in mode
+# func (clock_arrivals.tcl): the block's mean against the top's own, its
+# port registers and the groups named here, as label and pattern pairs. A
+# report: it fails where it cannot read the design or a group matches no
+# register.
+CLOCK_ARRIVAL_GROUPS ?= merge_output u_llr_merge.llr_t*/CLK extractor_first g_carrier*.u_extractor.re_word*/CLK
+
+# $(call clock_arrivals,FILES_VARIABLE,FOLDER,TARGET)
+define clock_arrivals
+$(3): $(foreach corner,$(FLAT_CORNERS),$(3)-$(corner))
+
+$(foreach corner,$(FLAT_CORNERS),$(3)-$(corner)):
+	@mkdir -p $(2)
+	@$$($(1)) FLAT_CORNER=$$(subst $(3)-,,$$@) SIGNOFF_MODE=func FLAT_REPORT=$(2)/$$(subst $(3)-,,$$@).rpt \
+	    CLOCK_ARRIVAL_GROUPS='$$(CLOCK_ARRIVAL_GROUPS)' $$(LAYOUT) scripts/clock_arrivals.tcl \
+	    > $(2)/$$(subst $(3)-,,$$@).log 2>&1 || { tail -5 $(2)/$$(subst $(3)-,,$$@).log; exit 1; }
+	@grep -q '^clock_arrivals: done' $(2)/$$(subst $(3)-,,$$@).log || { tail -5 $(2)/$$(subst $(3)-,,$$@).log; exit 1; }
+	@cat $(2)/$$(subst $(3)-,,$$@).rpt
+
+.PHONY: $(3) $(foreach corner,$(FLAT_CORNERS),$(3)-$(corner))
+endef
+$(eval $(call clock_arrivals,FLAT_LEVELS,$(CHECKS)/clock_arrivals,report-clock-arrivals))
+
+# A group that matches no register must stop the report, on the small case
+# of the flat timing check.
+check-clock-arrivals-fails:
+	$(call expect_failure,clock_arrivals,$(FLAT_BAD) FLAT_CORNER=SS SIGNOFF_MODE=func \
+	    FLAT_REPORT=$(CHECKS)/cases/clock_arrivals.rpt CLOCK_ARRIVAL_GROUPS='capture capture/CLK missing no_such_register*/CLK' \
+	    $(LAYOUT) scripts/clock_arrivals.tcl)
+	@grep -q 'FAIL, missing: no register' $(CHECKS)/cases/clock_arrivals.log || \
+	    { echo "clock_arrivals: the bad case failed for another reason"; exit 1; }
+
+.PHONY: check-clock-arrivals-fails
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------

@@ -39,39 +39,8 @@ foreach file [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_BL
 }
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-# ----------------------------------------------------------------------------
-# Design
-# ----------------------------------------------------------------------------
-# One corner a session: the cells' libraries first, since the first sets the
-# units, then the SRAMs' typical views.
-foreach lib [corner_libs $corner] { read_liberty $lib }
-foreach lib $macro_libs { read_liberty $lib }
-read_verilog $::env(FLAT_BLOCK_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-link_design $::env(FLAT_TOP)
-
-set copies [get_cells -hierarchical -filter "ref_name == $block"]
-if {[llength $copies] == 0} { fail "no instance of $block in the top" }
-
-# ----------------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------------
-# The clock trees are built, so the clocks propagate. The SRAMs have a
-# typical view only and take the partition's own doubled derate.
-set ::clock_tree_built 1
-foreach sdc $::env(FLAT_SDC) { read_sdc $sdc }
-set sram_cells [get_lib_cells -quiet [lmap master $macro_masters { string cat */ $master }]]
-if {[llength $sram_cells] == 0} { fail "no SRAM library cell found for the derate" }
-set_timing_derate -early 0.90 -cell_delay $sram_cells
-set_timing_derate -late  1.10 -cell_delay $sram_cells
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-read_spef $::env(FLAT_TOP_SPEF)
-foreach copy $copies {
-    read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF)
-}
+# The design, its constraints and its parasitics (flat_design.tcl).
+source scripts/flat_design.tcl
 
 # Every driver with a load must have its parasitics: a copy whose path
 # matched nothing would otherwise be timed with no wires at all. Outputs that

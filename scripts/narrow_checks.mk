@@ -130,6 +130,9 @@ $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval \
 
 check-narrow-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),check-narrow-flat-$(corner)-$(mode)))
 
+# Clock arrival at the registers across the hierarchy (scripts/checks.mk)
+$(eval $(call clock_arrivals,NARROW_FLAT_LEVELS,$(NARROW_CHECKS)/clock_arrivals,report-narrow-clock-arrivals))
+
 # ----------------------------------------------------------------------------
 # Bad pin cases
 # ----------------------------------------------------------------------------
