@@ -1174,8 +1174,8 @@ VDD and 1.04% on VSS, so the M7 grid's own share is 0.88% and 0.80%
 1.125 GHz on both rails: VDD misses it (section 13.4). The narrowed top reads
 1.05% and 1.06% with every strap ideal, so 0.87% and 0.80%.
 
-13.2 Clock insertion delay of the grade's views
------------------------------------------------
+13.2 Clock insertion delay and arrival of the grade
+---------------------------------------------------
 
 .. generated grade-base insertion
 
@@ -1205,6 +1205,20 @@ Level              Clock  Corner  Min (ps)  Max (ps)
 
 The narrowed grade top has no final layout yet (section 13.4), so its views
 are not written.
+
+.. end generated
+
+.. generated grade-base arrival
+
+The clock arrival report of the base revision is written by the grade's
+checks (``make grade-checks-base``).
+
+.. end generated
+
+.. generated grade-narrow arrival
+
+The clock arrival report of the narrowed revision is written by the grade's
+checks (``make grade-checks-narrow``).
 
 .. end generated
 

@@ -157,9 +157,12 @@ signoff-2.0:
 
 .PHONY: signoff-2.0
 
-# Insertion delay tables of the integration notes' section on the grade
+# Insertion delay and clock arrival tables of the integration notes' section
+# on the grade, from the hand-off views and the clock arrival reports of the
+# copy's checks
 grade-integration-tables: grade-handoff
 	$(PYTHON) grade/release_tables.py --doc doc/integration.rst --handoff $(GRADE_OUT)/handoff \
+	    --arrivals base=$(GRADE_OUT)/checks/clock_arrivals --arrivals narrow=$(GRADE_OUT)/checks/narrow/clock_arrivals \
 	    --revision base --revision narrow
 
 .PHONY: grade-integration-tables

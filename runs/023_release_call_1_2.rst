@@ -13,8 +13,8 @@ Runs 51 to 58: the release call over 1.0, 1.1 and 1.2
 clone of commit cf364c0, the lock of the grade on top of release 1.2's
 commits, with an empty build folder, from 14:01 to 18:25 (264 minutes), in
 one piece. Old build folders had been removed first, and the disk did not
-fill. The grade's own runs, its helpers' layout runs and a CI run shared the
-machine with the call.
+fill. The grade's layout and sign-off runs and a CI run shared the machine with
+the call.
 
 ==========================  =====  ===========  ============  =========  ===============
 Configuration               Run    Verdict      Setup (ps)    Hold (ps)  IR, VDD and VSS
