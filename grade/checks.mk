@@ -12,19 +12,23 @@ GRADE_COPY_CHECKS  := $(GRADE_OUT)/checks
 # Mix, tie nets, clock leaves and share of each layout's spares. The flow
 # adds them before repair, so the share is taken of the other cells of the
 # same final layout.
-# $(call grade_spare_check,NAME,LEVEL FOLDER IN build/grade/out)
+# The tops' farthest own register may be no farther from a cluster than in
+# release 1.2: 68.1 um in the base top, 62.3 um in the narrowed one
+# (specification, section 10.5).
+# $(call grade_spare_check,NAME,LEVEL FOLDER IN build/grade/out,FARTHEST BOUND OR EMPTY)
 define grade_spare_check
 grade-check-spares-$(1):
 	@mkdir -p $(GRADE_SPARE_TABLES)
 	$(PYTHON) eco/eco2/spare_check.py --def $(GRADE_OUT)/$(2)/final/final.def \
 	    --start $(GRADE_OUT)/$(2)/final/final.def $$(ECO2_CELL_LEFS:%=--lef %) \
-	    --listing $(GRADE_OUT)/$(2)/reports/spares_cells.txt --table $(GRADE_SPARE_TABLES)/$(1).rst
+	    --listing $(GRADE_OUT)/$(2)/reports/spares_cells.txt --table $(GRADE_SPARE_TABLES)/$(1).rst \
+	    $(if $(3),--max-farthest $(3))
 
 .PHONY: grade-check-spares-$(1)
 endef
-$(eval $(call grade_spare_check,pusch_carrier,pusch_carrier))
-$(eval $(call grade_spare_check,pusch_top,pusch_top))
-$(eval $(call grade_spare_check,narrow,narrow/pusch_top))
+$(eval $(call grade_spare_check,pusch_carrier,pusch_carrier,))
+$(eval $(call grade_spare_check,pusch_top,pusch_top,68.1))
+$(eval $(call grade_spare_check,narrow,narrow/pusch_top,62.3))
 
 
 # A spare input taken off its tie net, and the first spare flop's clock
@@ -52,7 +56,13 @@ grade-check-spares-fails:
 	@rm -rf $(GRADE_SPARE_CASES) && mkdir -p $(GRADE_SPARE_CASES)
 	$(call grade_spare_case,untied_input,s/ \( spare_03_nand2_0 A \)//,spare_03_nand2_0/A is on None)
 	$(call grade_spare_case,flop_on_tie,s/ \( $(GRADE_SPARE_FLOP) CLK \)//; s/^( *- $(GRADE_SPARE_FLOP:%_sdfh_0=%)_low .*)$$/\1 ( $(GRADE_SPARE_FLOP) CLK )/,$(GRADE_SPARE_FLOP)/CLK is on $(GRADE_SPARE_FLOP:%_sdfh_0=%)_low)
-	@echo "grade-check-spares-fails: an untied spare input and a spare flop off the tree were caught"
+	@if $(PYTHON) eco/eco2/spare_check.py --def $(GRADE_OUT)/pusch_top/final/final.def \
+	    --start $(GRADE_OUT)/pusch_top/final/final.def $(ECO2_CELL_LEFS:%=--lef %) --max-farthest 10 \
+	    > $(GRADE_SPARE_CASES)/farthest.log 2>&1; then \
+	    echo "grade-check-spares-fails: a bound of 10 um on the farthest register passed"; exit 1; fi
+	@grep -q 'over 10 um' $(GRADE_SPARE_CASES)/farthest.log \
+	    || { echo "grade-check-spares-fails: the bound of 10 um failed for another reason"; exit 1; }
+	@echo "grade-check-spares-fails: an untied spare input, a spare flop off the tree and a farthest register over its bound were caught"
 
 .PHONY: grade-check-spares grade-check-spares-fails
 

@@ -63,6 +63,7 @@ grade-checks:
 	$(MAKE) grade-checks-base
 	$(MAKE) grade-checks-narrow
 	$(MAKE) grade-check-feed-points grade-check-feed-points-narrow
+	$(MAKE) grade-checks-spares
 
 grade-checks-base:
 	$(GRADE_MAKE) checks report-clock-arrivals $(GRADE_CHECK_VARS)
@@ -145,6 +146,7 @@ signoff-2.0:
 	            $(SIGNOFF) signoff/pusch_top-narrow-1200.toml $(SIGNOFF_FLAGS) || status=1; \
 	            $(MAKE) grade-checks-narrow grade-check-feed-points grade-check-feed-points-narrow || status=1; \
 	            $(MAKE) grade-check-pins grade-check-pins-fails || status=1; \
+	            $(MAKE) grade-checks-spares || status=1; \
 	            $(MAKE) grade-m7-share grade-check-m7-share-fails || status=1; \
 	            $(MAKE) grade-power-figures || status=1; \
 	            $(MAKE) grade-handoff || status=1; \

@@ -11,7 +11,8 @@ net, that each spare flop's clock is a leaf of the tree (a net that a clock
 buffer drives and that reaches other registers), and that the spares are
 0.4% to 0.6% of the top's own cells in the start layout. Gives the largest
 Manhattan distance from any of the top's own registers to the centre of its
-nearest cluster. With --doc, rewrites the text between
+nearest cluster, and with --max-farthest fails when it exceeds that many um.
+With --doc, rewrites the text between
 '.. generated 1.2 spares BLOCK' and '.. end generated' with the table.
 Exit 1 on the first failed check, with its reason.
 """
@@ -92,6 +93,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--doc")
     parser.add_argument("--block")
+    parser.add_argument("--max-farthest", type=float, help="um; the farthest own register from a cluster centre may be no farther")
     parser.add_argument("--table")
     parser.add_argument("--listing", help="the ECO stage's reports/spares_cells.txt, for each cluster's unit and place")
     args = parser.parse_args()
@@ -194,6 +196,9 @@ def main():
             farthest, farthest_distance = name, distance
     if registers == 0:
         fail("no register of the top's own")
+    if args.max_farthest is not None and farthest_distance > args.max_farthest:
+        fail(f"the farthest own register, {farthest.replace(chr(92), '')}, is {farthest_distance:.1f} um "
+             f"from a cluster centre, over {args.max_farthest:g} um")
 
     places = {}
     if args.listing:
