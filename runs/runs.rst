@@ -76,6 +76,14 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 59    carrier 1200   PASS              ebbb285    +22.0    0          +13.7   --        0      22,498 die    022_grade_signoff.rst
 60    top 1200       PASS              4e50cc0    +13.9    0          +14.4   --        0      214,405 die   022_grade_signoff.rst
 61    narrowed 1200  PASS              8448dab    +38.2    0          +14.2   --        0      210,013 die   022_grade_signoff.rst
+62    pusch_carrier  release PASS      215b263    +8.2     0          +14.0   --        0      22,498 die    024_release_call_1_2_alone.rst
+63    pusch_top      release PASS      215b263    +43.3    0          +14.2   --        0      214,405 die   024_release_call_1_2_alone.rst
+64    narrowed top   release PASS      215b263    +27.4    0          +3.8    --        0      210,013 die   024_release_call_1_2_alone.rst
+65    carrier 1.1    release PASS      215b263    +8.4     0          +14.0   --        0      22,498 die    024_release_call_1_2_alone.rst
+66    top 1.1        release PASS      215b263    +43.3    0          +14.2   --        0      214,405 die   024_release_call_1_2_alone.rst
+67    narrowed 1.1   release PASS      215b263    +27.8    0          +3.8    --        0      210,013 die   024_release_call_1_2_alone.rst
+68    top 1.2        release PASS      215b263    +42.9    0          +14.2   --        0      214,405 die   024_release_call_1_2_alone.rst
+69    narrowed 1.2   release PASS      215b263    +27.8    0          +4.6    --        0      210,013 die   024_release_call_1_2_alone.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -144,3 +152,9 @@ Note 15: runs 59 to 61 are the grade's configurations, each signed off with
 RTL runs of record 021. The partition's inputs at ebbb285 are those of every
 later commit of this table. Slack is sign-off's; the trial's figures are in
 record 021.
+
+Note 16: runs 62 to 69 come from one call of `make signoff
+SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12 GRADE_CONFIGS=` on commit 215b263
+from a fresh clone and an empty build folder, which ran to its end in 177
+minutes with every configuration, check and hand-off of releases 1.0 to
+1.2 passing, alone on the machine (run record 024).
