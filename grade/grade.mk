@@ -12,7 +12,7 @@ GRADE_BUILD   := build/grade
 GRADE_SOURCE  := $(GRADE_BUILD)/source
 GRADE_OUT     := $(GRADE_BUILD)/out
 GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
-GRADE_COPIED  := Makefile rtl tb model tests constraints designs flow scripts tools eco signoff grade
+GRADE_COPIED  := Makefile rtl tb model tests constraints designs flow scripts tools eco signoff grade runs
 GRADE_PINS    := $(GRADE_BUILD)/pins_1.0.txt
 GRADE_MAKE     = $(MAKE) -C $(GRADE_SOURCE) THREADS=$(THREADS) GRADE_COPY=1 GRADE_PINS=$(abspath $(GRADE_PINS))
 

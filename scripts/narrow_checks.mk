@@ -166,11 +166,17 @@ check-pin-cases:
 check-narrow-ir-own:
 	$(call ir_own_cells,build/signoff/pusch_top-narrow)
 
-checks-narrow: check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
+# SLVT share of the narrowed top's own cells, with the partition
+check-narrow-slvt:
+	$(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR) --max $(SLVT_MAX_PCT) --lef $(CARRIER_LEF) \
+	    --level pusch_top=$(NARROW_TOP)/$(CHECK_STAGE).def \
+	    --level pusch_carrier=$(NARROW_CARRIER)/$(CHECK_STAGE).def
+
+checks-narrow: check-narrow-ir-own check-narrow-slvt check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
     check-narrow-xcheck check-narrow-latency check-narrow-flat-timing check-pin-cases
 
 .PRECIOUS: $(NARROW_NETLISTS)/%.v
 
-.PHONY: report-channel-use checks-narrow check-narrow-ir-own check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
+.PHONY: report-channel-use checks-narrow check-narrow-ir-own check-narrow-slvt check-narrow-pins check-narrow-utilization check-narrow-channels check-narrow-scan \
     $(NARROW_LEVELS:%=check-narrow-scan-%) check-narrow-xcheck $(NARROW_LEVELS:%=check-narrow-xcheck-%) \
     check-narrow-latency check-narrow-flat-timing check-pin-cases
