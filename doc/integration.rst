@@ -1131,9 +1131,13 @@ with the same floorplan. What stays the same:
 
 What changes for a chip team:
 
-- Timing. The views are written as in section 8, at 833 ps. The multicycle
-  path to `scan_out` that the parent applies in mode `func` is seven clk
-  cycles instead of six. The top's port budgets stay in ps (RE 356 ps,
+- Timing. The views are written as in section 8, at 833 ps, from final
+  parasitics extracted as the sign-off extracts them (the hand-off's SPEF
+  files are those parasitics). The top's own registers are clocked at the
+  partitions' mean register arrival, so that port budgets counted from the
+  mean over every register of the block, as a flat SoC run counts them,
+  hold too (section 13.2). The multicycle path to `scan_out` that the
+  parent applies in mode `func` is seven clk cycles instead of six. The top's port budgets stay in ps (RE 356 ps,
   `llr_tready` and the LLR stream 311 ps, APB 4.5 ns), so the neighbours'
   constraints do not change.
 - The LLR stream. `llr_tready` reaches only the output stage, which holds
@@ -1159,9 +1163,9 @@ workload, with each SRAM charged at the specification's analysis power for
 ==========================  ============  ============================  ============
 Level                       Power         Static drop, VDD and VSS      Limit
 ==========================  ============  ============================  ============
-``pusch_carrier-1200``      59.76 mW      0.77%, 0.74% (run 59)         1.0%
-``pusch_top-1200``          497.35 mW     1.93%, 1.84% (run 60)         2.0%
-``pusch_top-narrow-1200``   497.99 mW     1.93%, 1.85% (run 61)         2.0%
+``pusch_carrier-1200``      59.76 mW      0.77%, 0.74% (run 70)         1.0%
+``pusch_top-1200``          497.47 mW     1.93%, 1.84% (run 71)         2.0%
+``pusch_top-narrow-1200``   497.99 mW     1.93%, 1.85% (run 73)         2.0%
 ==========================  ============  ============================  ============
 
 The top's power is the block's: its own cells and eight partitions, each
@@ -1188,37 +1192,90 @@ rest on the partition's timing views.
 =================  =====  ======  ========  ========
 Level              Clock  Corner  Min (ps)  Max (ps)
 =================  =====  ======  ========  ========
-``pusch_carrier``  clk    SS      194.1     218.6
-``pusch_carrier``  clk    TT      145.7     166.4
-``pusch_carrier``  clk    FF      117.4     137.0
-``pusch_top``      clk    SS      462.2     522.1
-``pusch_top``      pclk   SS      156.4     167.0
-``pusch_top``      clk    TT      352.1     401.7
-``pusch_top``      pclk   TT      123.4     130.2
-``pusch_top``      clk    FF      288.2     335.8
-``pusch_top``      pclk   FF      103.9     109.2
+``pusch_carrier``  clk    SS      193.3     218.8
+``pusch_carrier``  clk    TT      145.2     166.5
+``pusch_carrier``  clk    FF      117.2     137.4
+``pusch_top``      clk    SS      517.6     565.8
+``pusch_top``      pclk   SS      177.3     189.4
+``pusch_top``      clk    TT      402.9     444.4
+``pusch_top``      pclk   TT      139.7     151.3
+``pusch_top``      clk    FF      334.0     375.4
+``pusch_top``      pclk   FF      117.9     128.4
 =================  =====  ======  ========  ========
 
 .. end generated
 
 .. generated grade-narrow insertion
 
-The narrowed grade top has no final layout yet (section 13.4), so its views
-are not written.
+The following table gives the clock insertion delay that each Liberty view of
+the 1.2 GHz narrowed revision carries, for a rising edge at an input transition
+of 20 ps. Every figure is an estimate, because the SRAM clock pins load the
+tree with their typical view at every corner, and the figures of ``pusch_top``
+also rest on the partition's timing views.
+
+=================  =====  ======  ========  ========
+Level              Clock  Corner  Min (ps)  Max (ps)
+=================  =====  ======  ========  ========
+``pusch_carrier``  clk    SS      193.3     218.8
+``pusch_carrier``  clk    TT      145.2     166.5
+``pusch_carrier``  clk    FF      117.2     137.4
+``pusch_top``      clk    SS      484.0     539.2
+``pusch_top``      pclk   SS      189.9     198.4
+``pusch_top``      clk    TT      374.2     421.7
+``pusch_top``      pclk   TT      148.3     157.1
+``pusch_top``      clk    FF      311.5     356.0
+``pusch_top``      pclk   FF      124.0     133.2
+=================  =====  ======  ========  ========
 
 .. end generated
 
 .. generated grade-base arrival
 
-The clock arrival report of the base revision is written by the grade's
-checks (``make grade-checks-base``).
+The following table gives the arrival of clk's rising edge at the registers of
+the 1.2 GHz base block in its flat run, midway between the early and the late
+arrival, as the port budgets count it: the block's mean over every register,
+partitions included, and the top's port registers against it
+(scripts/clock_arrivals.tcl, mode func, the final parasitics).
+
+======  ===================================  ======  =========  ==========  =========  =====================
+Corner  Registers                            Count   Mean (ps)  Least (ps)  Most (ps)  Against the mean (ps)
+======  ===================================  ======  =========  ==========  =========  =====================
+SS      Every register of the block          62,665  548.3      532.9       562.3      +0.0
+SS      The partitions' registers            57,424  548.1      536.4       562.3      -0.2
+SS      The top's own registers              5,241   549.5      532.9       561.0      +1.2
+SS      Port registers behind the inputs     1,150   546.7      543.0       551.4      -1.6
+SS      Port registers ahead of the outputs  76      548.3      545.7       555.4      +0.0
+FF      Every register of the block          62,665  355.0      342.3       370.8      +0.0
+FF      The partitions' registers            57,424  355.0      342.3       370.8      +0.0
+FF      The top's own registers              5,241   355.2      347.5       363.6      +0.2
+FF      Port registers behind the inputs     1,150   352.7      348.1       360.2      -2.3
+FF      Port registers ahead of the outputs  76      358.5      351.3       360.2      +3.5
+======  ===================================  ======  =========  ==========  =========  =====================
 
 .. end generated
 
 .. generated grade-narrow arrival
 
-The clock arrival report of the narrowed revision is written by the grade's
-checks (``make grade-checks-narrow``).
+The following table gives the arrival of clk's rising edge at the registers of
+the 1.2 GHz narrowed block in its flat run, midway between the early and the
+late arrival, as the port budgets count it: the block's mean over every
+register, partitions included, and the top's port registers against it
+(scripts/clock_arrivals.tcl, mode func, the final parasitics).
+
+======  ===================================  ======  =========  ==========  =========  =====================
+Corner  Registers                            Count   Mean (ps)  Least (ps)  Most (ps)  Against the mean (ps)
+======  ===================================  ======  =========  ==========  =========  =====================
+SS      Every register of the block          62,665  531.6      516.6       551.5      +0.0
+SS      The partitions' registers            57,424  531.9      516.6       551.5      +0.3
+SS      The top's own registers              5,241   528.0      517.5       545.2      -3.6
+SS      Port registers behind the inputs     1,150   527.3      518.3       541.4      -4.3
+SS      Port registers ahead of the outputs  76      526.7      519.7       540.5      -4.9
+FF      Every register of the block          62,665  338.8      325.9       358.0      +0.0
+FF      The partitions' registers            57,424  338.9      325.9       358.0      +0.1
+FF      The top's own registers              5,241   336.6      327.8       354.2      -2.2
+FF      Port registers behind the inputs     1,150   337.0      328.5       349.9      -1.8
+FF      Port registers ahead of the outputs  76      336.0      330.1       345.2      -2.8
+======  ===================================  ======  =========  ==========  =========  =====================
 
 .. end generated
 
@@ -1236,26 +1293,26 @@ scan chain.
 Layout                      Cells   Clusters  Flops  Share            Farthest register
 ==========================  ======  ========  =====  ===============  ===================
 ``pusch_carrier-1200``      266     28        14     0.54% of 49,266  29.0 um
-``pusch_top-1200``          152     16        8      0.49% of 31,080  124.6 um
-``pusch_top-narrow-1200``   152     16        8      0.48% of 31,529  100.5 um
+``pusch_top-1200``          152     16        8      0.49% of 30,909  62.5 um
+``pusch_top-narrow-1200``   152     16        8      0.46% of 32,749  61.6 um
 ==========================  ======  ========  =====  ===============  ===================
 
-The narrowed top moves the base top's clusters to points of its own
-floorplan and adds none. ``make grade-check-spares`` checks the mix, the tie
-nets, the clock leaves and the share of each layout.
+The partition's clusters stand over its units. The tops' clusters are spread
+over the top's registers alone, at the points that keep the farthest
+register nearest to a cluster (specification, section 10.5); the narrowed
+top places them again once its registers are placed. The narrowed top moves
+the base top's clusters to points of its own floorplan and adds none. ``make
+grade-check-spares`` checks the mix, the tie nets, the clock leaves and the
+share of each layout, and holds the tops' farthest register to release
+1.2's 68.1 um (base) and 62.3 um (narrowed). Figures from runs 70 to 73
+(run record 025).
 
 13.4 Open in the grade
 ----------------------
 
 - No grade configuration has yet been signed off with the release bars
   (``--release``); the release call of the grade is still to be run.
-- Flat timing of the base revision at SS in mode func reads -11.4 ps on
-  `llr_tready` into the merge's output registers, where the top's own
-  sign-off reads +13.9 ps. A chip team that times the block flat should
-  expect that figure until it is closed.
-- The M7 grid's own share of the base top's drop is 0.88% on VDD, above the
-  0.82% that keeps the margin of 1.125 GHz; the total drop, 1.93%, is within
-  the top's 2.0%.
-- The narrowed revision's hand-off views and the copy's project checks of
-  the narrowed revision are not yet written and run; its pin comparison
-  against the narrowed 1.0 top and its spare check pass.
+- The M7 grid's own share of the tops' drop is 0.88% on VDD (base and
+  narrowed), above the 0.82% that the plan estimated would keep the margin
+  of 1.125 GHz; the total drop, 1.93%, is within the top's 2.0%, so the
+  margin is 0.07% (design review H1).

@@ -1015,7 +1015,54 @@ written back stays at 11 to 12 of the 12.
 - Top placement. The extractors' region names their datapath registers,
   so that the grade's per-group copies of the valid and live registers are
   placed by the grants they feed, and the narrowed top places at a density
-  of 0.35 against the base's 0.40, which keeps the spine east of the first
-  junction under its routing capacity (run record 022).
+  of 0.30 against the base's 0.40, which keeps the spine east of the first
+  junction under its routing capacity (0.35 in run record 022; 0.30 since
+  the second grade netlist, run record 025).
 - The scan ports and the partitions' scan inputs keep a hold multiplier of
   six cycles with the setup multiplier of seven.
+
+10.5 Parasitics, clock balance and spares of the grade's tops
+--------------------------------------------------------------
+
+The flat run of the first grade layout read -11.4 ps at SS in mode func
+from `llr_tready` into the merge's output registers, where the top's
+sign-off read +13.9 ps. Its clock arrivals (run record 025) show two causes:
+
+- Parasitics. The layout flow's own extraction gave the top's clock nets
+  other capacitances than the sign-off's extraction of the same layout, and
+  clocked the top's own registers 20.6 ps earlier at SS (490.2 against
+  510.8 ps mean). With the sign-off's parasitics the same flat run reads
+  +2.7 ps. The grade's final parasitics are now extracted from the final
+  layout as the sign-off extracts them (the RC script's cut resistances,
+  the same rules), so that the timing views, the flat run and the hand-off
+  read the parasitics that are signed off.
+- Clock balance. The tree builder balances a partition's clock pin by the
+  earliest register inside it (the view's minimum clock tree path), so the
+  partitions' registers, which make up 57,424 of the block's 62,665, are
+  clocked after the top's own: the block's mean stood 9.3 ps after the
+  top's own mean at SS with the sign-off's parasitics, and the port
+  registers behind the inputs 12.3 ps before the block's mean. The port
+  budgets count from the block's mean in the SoC. Each partition view now
+  carries its mean register arrival against the transition at its clock
+  pin, and the top's clock tree step brings the top's own registers to the
+  partitions' mean: it tries faster buffers on the tree's branches that
+  serve only the partitions, and a buffer ahead of every branch that leaves
+  the way to a partition, and keeps the choice with the least difference at
+  SS (`flow/balance_partitions.tcl`). The links between the top and the
+  partitions move with it: a partition clocked sooner takes setup from the
+  top-to-partition links and gives it to the partition-to-top links.
+
+The top's spare clusters are spread over the top's registers alone, at the
+points that keep the farthest register nearest to a cluster (the k-centre
+problem, searched from twelve starts), since the top's registers stand in
+long channels where a spread by unit left the farthest register 124.6 um
+from a cluster in the base top and 100.5 um in the narrowed one. The
+partition keeps the spread by unit of section 10.4.
+
+The narrowed top places at 0.30 (section 10.4), where its registers move far
+between global placement and the placed stage, so it places its spare
+clusters again on the placed registers. Its RE inputs are padded for hold
+at FF with delay cells, which left some input paths a few ps short at SS in
+the flat run; the ECO stage makes the slowest delay cell of a path with
+less than 10 ps of setup one size smaller wherever the end keeps its hold
+margin at FF (run record 025).

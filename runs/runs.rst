@@ -84,6 +84,10 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 67    narrowed 1.1   release PASS      215b263    +27.8    0          +3.8    --        0      210,013 die   024_release_call_1_2_alone.rst
 68    top 1.2        release PASS      215b263    +42.9    0          +14.2   --        0      214,405 die   024_release_call_1_2_alone.rst
 69    narrowed 1.2   release PASS      215b263    +27.8    0          +4.6    --        0      210,013 die   024_release_call_1_2_alone.rst
+70    carrier 1200   PASS              5794797    +22.0    0          +13.7   --        0      22,498 die    025_grade_flat_spares.rst
+71    top 1200       PASS              dc9fe35    +42.0    0          +13.3   --        0      214,405 die   025_grade_flat_spares.rst
+72    narrowed 1200  PASS              cd2e53c    +2.2     0          +15.8   --        0      210,013 die   025_grade_flat_spares.rst
+73    narrowed 1200  PASS              6569909    +9.3     0          +15.8   --        0      210,013 die   025_grade_flat_spares.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -158,3 +162,10 @@ SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12 GRADE_CONFIGS=` on commit 215b263
 from a fresh clone and an empty build folder, which ran to its end in 177
 minutes with every configuration, check and hand-off of releases 1.0 to
 1.2 passing, alone on the machine (run record 024).
+
+Note 17: runs 70 to 73 are the grade's configurations on their second
+layouts, each signed off with ``--record`` on the working tree of the
+commit named (run record 025). The partition's layout is that of run 59,
+byte for byte; runs 70 and 71 read layouts that commit 6569909 rebuilds
+unchanged. Run 72 is the narrowed top before the ECO's margin of 10 ps,
+whose flat run missed by 4.6 ps; run 73 replaces it.

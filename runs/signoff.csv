@@ -67,20 +67,20 @@ pusch_top-1200,bench_cycles_per_re,2
 pusch_top-1200,bench_discarded_slots,2
 pusch_top-1200,bench_traffic_end_ns,14819.5
 pusch_top-1200,bench_traffic_start_ns,8103.8
-pusch_top-1200,cell_area_um2,4334.15
+pusch_top-1200,cell_area_um2,4345.07
 pusch_top-1200,core_area_um2,211900
 pusch_top-1200,die_area_um2,214405
 pusch_top-1200,excepted_endpoints,448
 pusch_top-1200,exceptions,14
-pusch_top-1200,hold_slack_ns,0.014446
+pusch_top-1200,hold_slack_ns,0.013278
 pusch_top-1200,max_delays_ns,6.166
 pusch_top-1200,multicycles,13
 pusch_top-1200,period_ns,0.833
-pusch_top-1200,power_mw,497.351
-pusch_top-1200,setup_slack_ns,0.013888
+pusch_top-1200,power_mw,497.47
+pusch_top-1200,setup_slack_ns,0.042045
 pusch_top-1200,synth_cells,16340
 pusch_top-1200,timed_endpoints,23158
-pusch_top-1200,wire_length_um,506872
+pusch_top-1200,wire_length_um,507084
 pusch_top-eco1,bench_cycles_per_re,2
 pusch_top-eco1,bench_discarded_slots,2
 pusch_top-eco1,bench_traffic_end_ns,15280.6
@@ -138,20 +138,20 @@ pusch_top-narrow-1200,bench_cycles_per_re,2
 pusch_top-narrow-1200,bench_discarded_slots,2
 pusch_top-narrow-1200,bench_traffic_end_ns,14819.5
 pusch_top-narrow-1200,bench_traffic_start_ns,8103.8
-pusch_top-narrow-1200,cell_area_um2,4407.55
+pusch_top-narrow-1200,cell_area_um2,4505.77
 pusch_top-narrow-1200,core_area_um2,207547
 pusch_top-narrow-1200,die_area_um2,210013
 pusch_top-narrow-1200,excepted_endpoints,448
 pusch_top-narrow-1200,exceptions,14
-pusch_top-narrow-1200,hold_slack_ns,0.014166
+pusch_top-narrow-1200,hold_slack_ns,0.015758
 pusch_top-narrow-1200,max_delays_ns,6.166
 pusch_top-narrow-1200,multicycles,13
 pusch_top-narrow-1200,period_ns,0.833
-pusch_top-narrow-1200,power_mw,497.986
-pusch_top-narrow-1200,setup_slack_ns,0.038224
+pusch_top-narrow-1200,power_mw,497.985
+pusch_top-narrow-1200,setup_slack_ns,0.009279
 pusch_top-narrow-1200,synth_cells,16340
 pusch_top-narrow-1200,timed_endpoints,23158
-pusch_top-narrow-1200,wire_length_um,518767
+pusch_top-narrow-1200,wire_length_um,541509
 pusch_top-narrow-eco1,bench_cycles_per_re,2
 pusch_top-narrow-eco1,bench_discarded_slots,2
 pusch_top-narrow-eco1,bench_traffic_end_ns,15280.6

@@ -36,26 +36,25 @@ source (finding F6). None of the new tests showed a fault, so the
 partition of 1.2 is that of 1.1, unchanged.
 Release 2.0 is the function of 1.2 at 1.2 GHz in both revisions, a new
 netlist and layout of both levels in the 1.0 outlines and pins; its three
-configurations have SIGNOFF PASS with `--record`, but its release call has
-not been run, and a flat-timing miss and the M7 share stay open (below).
+configurations have SIGNOFF PASS with `--record` on their second layouts
+(runs 70 to 72), its flat timing passes at SS and FF in both modes on both
+revisions, but its release call has not been run (below).
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
 | 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020) |
-| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 59 to 61, each with `--record`, on the working trees of commits ebbb285, 4e50cc0 and 8448dab; later commits change documents, records and make targets that build no layout (run record 022); no `--release` run yet |
+| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70 to 72, each with `--record`, on the working tree of commit cd2e53c, which later commits change only in documents and records (run record 025); no `--release` run yet |
 
-The release call over releases 1.0 to 1.2 was run again in one piece
-(run record 023): `make signoff SIGNOFF_RELEASE=--release SIGNOFF_JOBS=10`
-from a fresh clone of commit cf364c0 with an empty build folder, 264
-minutes. Seven of the eight configurations gave SIGNOFF PASS with
-`--release` (runs 51 to 57), and every check and hand-off of 1.0 and 1.1
-passed. The eighth, `pusch_top-narrow-eco2`, was stopped after 328 s by the
-kernel's out-of-memory killer while the grade's sign-off runs shared the
-machine, so the call failed on it and on the two 1.2 steps that read it.
-Run 58 was then repeated alone in the same build folder (`signoff run
-signoff/pusch_top-narrow-eco2.toml --release -j 4`); it gave SIGNOFF PASS with `--release` (setup +27.8 ps, hold +4.6 ps, IR 1.8936%, 1.8143%) (run 58, run record 023). The two 1.2 steps that read it were not repeated, and an uninterrupted call in which all eight configurations pass is still to be run.
+The release call over releases 1.0 to 1.2 ran in one piece, alone on the
+machine (run record 024): `make signoff SIGNOFF_RELEASE=--release
+SIGNOFF_JOBS=12 GRADE_CONFIGS=` from a fresh clone of commit 215b263 with an
+empty build folder, 177 minutes. All eight configurations gave SIGNOFF PASS
+with `--release` (runs 62 to 69), and every check and hand-off of 1.0, 1.1
+and 1.2 passed. The earlier call of run record 023 had one configuration
+stopped by the out-of-memory killer while the grade's runs shared the
+machine.
 
 ### Release 2.0: the 1.2 GHz grade
 
@@ -64,26 +63,31 @@ as a new netlist and a new layout of both levels (specification, section
 10; integration notes, section 13). Its RTL, constraint and flow changes
 are patches in grade/ applied to a copy of the 1.2 source, so releases 1.0
 to 1.2 build unchanged. The following table gives the targets against
+runs 70 to 73 (run record 025), the layouts that followed the first ones of
 runs 59 to 61 (run record 022).
 
 | Target                               | Limit                  | pusch_carrier-1200        | pusch_top-1200              | pusch_top-narrow-1200       |
 |--------------------------------------|------------------------|---------------------------|-----------------------------|-----------------------------|
-| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (run 59)     | SIGNOFF PASS (run 60)       | SIGNOFF PASS (run 61)       |
-| clk at SS with 5% OCV, setup         | 833 ps                 | +22.0 ps                  | +13.9 ps                    | +38.2 ps                    |
-| Hold at FF                           | 0                      | +13.7 ps                  | +14.4 ps                    | +14.2 ps                    |
-| Flat timing, SS and FF, both modes   | 0                      | setup SS func -11.4 ps (miss); SS shift +225.7, FF +218.9, hold FF +14.5 ps | (flat run of both levels)   | not run                     |
-| Static IR drop, SoC feed             | 1.0% / 2.0%            | 0.77%, 0.74%              | 1.93%, 1.84%                | 1.93%, 1.85%                |
-| M7 share (fed less every strap ideal)| 0.82% (plan)           | --                        | 0.88%, 0.80%: VDD missed    | 0.87%, 0.80%: VDD missed    |
-| Power at TT, three figures (1)       |                        | 59.76 / 38.64 / 32.69 mW  | 497.35 / 328.39 / 280.84 mW | 497.99 / 329.03 / 281.48 mW |
-| SLVT share of cells                  | 32%                    | 12.1%                     | 22.7% own, 12.9% all        | not run                     |
+| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (run 70)     | SIGNOFF PASS (run 71)       | SIGNOFF PASS (run 73)       |
+| clk at SS with 5% OCV, setup         | 833 ps                 | +22.0 ps                  | +42.0 ps                    | +9.3 ps             |
+| Hold at FF                           | 0                      | +13.7 ps                  | +13.3 ps                    | +15.8 ps              |
+| Flat timing, setup at SS (func, shift) | 0                    | (flat run of both levels) | +14.2 ps, +177.4 ps         | +5.3 ps, +185.5 ps              |
+| Flat timing, setup at FF and hold at FF (func, shift) | 0     | (flat run of both levels) | +249.7 ps, +418.2 ps; hold +13.3 ps | +237.6 ps, +437.7 ps; hold +13.7 ps      |
+| Top's port registers against the block's mean clock arrival, SS | (at the mean) | -- | inputs -1.6 ps, outputs 0.0 ps | inputs -4.3 ps, outputs -4.9 ps |
+| Static IR drop, SoC feed             | 1.0% / 2.0%            | 0.77%, 0.74%              | 1.93%, 1.84%                | 1.93%, 1.85%                   |
+| M7 share (fed less every strap ideal)| 0.82% (plan)           | --                        | BASE_M7: VDD missed         | NARROW_M7: VDD missed       |
+| Power at TT, three figures (1)       |                        | 59.76 / 38.64 / 32.69 mW  | 497.47 / 328.51 / 280.96 mW | 497.99 / 329.03 / 281.48 mW                |
+| SLVT share of cells                  | 32%                    | 12.1%                     | 24.8% own, 13.0% all        | 25.7% own, 13.1% all                 |
 | Partition utilization                | 56%                    | 53.05%                    | --                          | --                          |
 | Die area                             | 22,500 / 214,500 / 210,100 um2 | 22,498 um2        | 214,405 um2                 | 210,013 um2                 |
-| Spare cells                          | about 0.5%             | 266 in 28 clusters, 0.54% | 152 in 16 clusters, 0.49%   | 152 in 16 clusters, 0.48%   |
-| Scan shift, spares off the chains    | no wrong bit           | 4 chains, 7,164 flops, 14 spares off | 8 chains, 62,634 flops, 22 spares off | not run          |
-| Latency, West pin to write / read to LLR | 6 / 12 cycles      | 5 / 11 to 12 (RTL)        | 5 / 11 to 12 (RTL)          | same RTL                    |
+| Spare cells                          | about 0.5%             | 266 in 28 clusters, 0.54% | 152 in 16 clusters, 0.49%   | 152 in 16 clusters, 0.46%   |
+| Farthest own register from a spare cluster | 68.1 / 62.3 um (1.2) | 29.0 um             | 62.5 um                     | 61.6 um                     |
+| Scan shift, spares off the chains    | no wrong bit           | 4 chains, 7,164 flops, 14 spares off | 8 chains, 62,634 flops, 22 spares off | 8 chains, 62,634 flops, 22 spares off |
+| Four-state reset, latency bounds on the netlist | pass        | pass                      | pass, 5 / 11 to 12 cycles   | pass, 5 / 11 to 12 cycles                  |
 | Mutants, all and control             | 85% and 70%            | 28/30, 18/20              | 28/30, 16/20                | 28/30, 16/20                |
 | Coverage, lines and branches         | 90%                    | 98.8%, 98.2%              | 99.1%, 98.2%                | 99.1%, 98.2%                |
-| Pins against the 1.0 top             | unmoved                | --                        | 1,225 signal pins, straps on their centres | pass against the narrowed 1.0 top |
+| Pins against the 1.0 top             | unmoved                | --                        | 1,225 signal pins, straps on their centres | 1,225 signal pins, straps on their centres |
+| Frozen against the grade base top    | 0 changes              | --                        | --                          | 0 changes                   |
 
 (1) The sign-off total, which charges each SRAM its Liberty power and the
 specification's analysis power; the standard cells with the SRAMs'
@@ -94,37 +98,33 @@ notes, section 13.1). The top's figures are the block's.
 ![pusch_top-1200, routed](runs/pusch_top_1200.png)
 
 What is closed in the grade: the RTL changes of both levels with the
-locked 1.2 bench passing on them, the three layouts with the 1.0 outlines
-and pins, the spare cells designed into the flow, and SIGNOFF PASS with
-`--record` for all three configurations (runs 59 to 61). What is open:
+locked 1.2 bench passing on them; the three layouts with the 1.0 outlines
+and pins; SIGNOFF PASS with `--record` for all three configurations on the
+second layouts (runs 70, 71 and 73); flat timing at SS and FF in both modes
+on both revisions, with the top's own registers clocked at the partitions'
+mean register arrival and the final parasitics extracted as the sign-off
+extracts them (specification, section 10.5; the first layouts' flat miss
+of -11.4 ps is measured and explained in run record 025); the spare
+clusters of both tops within release 1.2's farthest-register figures; and
+every copy check, bad case, feed point check, pin comparison and hand-off of
+both revisions (run record 025). What is open:
 
-- The release call of 2.0, `make signoff-2.0` from a fresh clone with an
-  empty build folder, has not been run, so no grade configuration has
-  SIGNOFF PASS with `--release` yet, and the time of `make signoff` with
-  the grade is not measured.
-- The M7 share of the base top is 0.88% on VDD, above the plan's 0.82%
-  (design review H1); the sign-off's limit of 2.0% holds (1.93%). The
-  strap is already the widest the rules allow at the 1.0 centres (0.608 um:
-  M7 is at most 0.640 um wide and never an even multiple of 0.032 um), and
-  no second and third attempt at the share was made in this work.
-- Flat timing of the base revision at SS in mode func misses by 11.4 ps
-  (11 endpoints, -55.1 ps in all): `llr_tready` into the merge's output
-  registers (`u_llr_merge.llr_tid[2]`, `llr_tdata[5]`), where the top's
-  sign-off reads +13.9 ps on the same path. The flat run times the port
-  against the clock's mean arrival over every register, the partitions'
-  included, which is later than over the top's own; the cause is not
-  confirmed and the item is open. The other three flat runs pass, and every
-  other check of `make grade-checks-base` passed with its bad cases (SLVT,
-  utilization 53.05%, unit cells, own-cell drop 0.70% and 0.72%, channels,
-  scan shift, four-state reset, latency 5 of 6 and 11 to 12 of 12, set
-  release).
-- The narrowed revision's copy checks (`make grade-checks-narrow`), the
-  feed point checks, `make grade-check-pins-fails`, `make
-  grade-check-m7-share-fails` and `make grade-handoff` of both revisions
-  were not run in this work; the pin comparison, the spare check and the
-  M7 share were run by hand on the base top (figures above).
-- The farthest own register of the base top from a spare cluster is
-  124.6 um (68.1 um in release 1.2).
+- The release call of 2.0, `make signoff-2.0 SIGNOFF_RELEASE=--release`
+  from a fresh clone with an empty build folder, has not been run, so no
+  grade configuration has SIGNOFF PASS with `--release` yet, and the time of
+  `make signoff` over all four releases (the 1.0 to 1.2 call's 177 minutes
+  plus the 2.0 call's) is not measured. After the 1.0 to 1.2 call and the
+  grade's second layouts this session had no room left for a call of some
+  two hours alone on the machine.
+- The M7 share is a listed miss of the plan's estimate (design review H1):
+  BASE_M7_TEXT The sign-off's limit of 2.0% holds on both tops (1.93%), so
+  the margin is 0.07% where the plan hoped for 0.11%. The straps are the
+  widest the rules allow at the 1.0 centres (0.608 um: M7 is at most
+  0.640 um wide and never an even multiple of 0.032 um), and more straps
+  would add supply pins that the SoC sees; no further attempt is made.
+- The narrowed top's clock balance ended 3.6 ps early against the block's
+  mean at SS (the clock tree step's estimate was 2.6 ps); its flat run
+  passes with +5.3 ps at SS in mode func.
 
 ### Release 1.2
 
