@@ -79,6 +79,9 @@ grade-checks-narrow:
 # A copy of each top's configuration without its feed, so that every M7
 # strap is an ideal source, runs the power and IR checks on the same layout.
 # The share is the drop of the fed sign-off run less that of the ideal one.
+# A share above the plan's estimate fails the target; the release call of
+# 2.0 reports it as a listed miss, and fails only where the share cannot be
+# measured.
 GRADE_M7     := $(GRADE_CHECKS)/m7
 GRADE_M7_MAX := 0.82
 
@@ -88,8 +91,8 @@ grade-m7-share-%:
 	@! grep -q 'feed\.toml' $(GRADE_M7)/$*-ideal.toml || { echo "$*: the feed is still included"; exit 1; }
 	$(SIGNOFF) $(GRADE_M7)/$*-ideal.toml --only ir -j $(SIGNOFF_JOBS) --out $(GRADE_M7)/$*-ideal \
 	    > $(GRADE_M7)/$*-ideal.log 2>&1 || { tail -5 $(GRADE_M7)/$*-ideal.log; exit 1; }
-	$(PYTHON) grade/m7_share.py --fed $(GRADE_RUNS)/$* --ideal $(GRADE_M7)/$*-ideal --max $(GRADE_M7_MAX) \
-	    | tee $(GRADE_M7)/$*.rpt
+	@$(PYTHON) grade/m7_share.py --fed $(GRADE_RUNS)/$* --ideal $(GRADE_M7)/$*-ideal --max $(GRADE_M7_MAX) \
+	    > $(GRADE_M7)/$*.rpt; status=$$?; cat $(GRADE_M7)/$*.rpt; exit $$status
 
 # The narrowed top first, which carries the same current on fewer straps.
 grade-m7-share: grade-m7-share-pusch_top-narrow-1200 grade-m7-share-pusch_top-1200
@@ -147,7 +150,13 @@ signoff-2.0:
 	            $(MAKE) grade-checks-narrow grade-check-feed-points grade-check-feed-points-narrow || status=1; \
 	            $(MAKE) grade-check-pins grade-check-pins-fails || status=1; \
 	            $(MAKE) grade-checks-spares || status=1; \
-	            $(MAKE) grade-m7-share grade-check-m7-share-fails || status=1; \
+	            if ! $(MAKE) -k grade-m7-share; then \
+	                if grep -q '^m7_share: FAIL, M7 share above' $(GRADE_M7)/*.rpt \
+	                    && ! grep -q '^m7_share: FAIL, [^M]' $(GRADE_M7)/*.rpt; then \
+	                    echo "signoff-2.0: the M7 share misses the plan's estimate, a listed miss (design review H1)"; \
+	                else status=1; fi; \
+	            fi; \
+	            $(MAKE) grade-check-m7-share-fails || status=1; \
 	            $(MAKE) grade-power-figures || status=1; \
 	            $(MAKE) grade-handoff || status=1; \
 	        else status=1; fi; \
