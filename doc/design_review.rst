@@ -281,8 +281,14 @@ run; where the grade's sign-off runs are still to come, it says so.
      - ``make grade-m7-share`` (fed sign-off run less a run with every M7
        strap an ideal source, at most 0.82%) and its bad case
        ``make grade-check-m7-share-fails``; the ir check of both grade tops.
-       Base top (run 60): 1.93% and 1.84% fed, 1.05% and 1.04% ideal, so
-       0.88% and 0.80%: VDD misses 0.82%, and the item is open.
+       Base top (runs 60 and 71): 1.93% and 1.84% fed, 1.05% and 1.04%
+       ideal, so 0.88% and 0.80%; narrowed top (runs 61 and 73): 1.93% and
+       1.85% fed, so 0.87% and 0.80%. VDD misses the plan's 0.82% on both,
+       so the margin under the sign-off's 2.0% is 0.07% where the plan
+       hoped for 0.11%. The straps are the widest the rules allow at the
+       1.0 centres, and more straps would add supply pins that the SoC
+       sees, so no further attempt is made: the share check stays as a
+       listed miss of the plan's estimate (run record 025).
    * - H2
      - The combiner has no stage to borrow from at 833 ps, and the SRAM
        access is timed at 240 ps.

@@ -151,3 +151,75 @@ output registers, at +42.0 ps against +13.9 ps in run 60; the cause of the
 gain was not traced. The narrowed top's
 frozen check reads 0 changes of logic, ports and pin order against the
 grade base top. Mutants and coverage are those of runs 59 to 61.
+
+5 Checks
+========
+
+``make -k grade-checks-base`` (after run 71) and ``make -k
+grade-checks-narrow`` (after run 73) passed, each with its bad cases:
+
+=========================================  =================================  =================================
+Check                                      Base revision                      Narrowed revision
+=========================================  =================================  =================================
+Flat timing, setup SS func / shift         +14.2 / +177.4 ps                  +5.3 / +185.5 ps
+Flat timing, setup FF func / shift         +249.7 / +418.2 ps                 +237.6 / +437.7 ps
+Flat timing, hold SS / FF                  +34.8 / +13.3 ps                   +34.8 / +13.7 ps
+Block mean less top's own mean, SS / FF    -1.2 / -0.2 ps                     +3.6 / +2.2 ps
+Port registers against the block mean, SS  inputs -1.6, outputs 0.0 ps       inputs -4.3, outputs -4.9 ps
+SLVT share, own cells / all                24.8% / 13.0%                      25.7% / 13.1%
+Scan shift, spares off the chains          8 chains, 62,634 flops, pass      8 chains, 62,634 flops, pass
+Four-state reset (netlist)                 pass                               pass
+Latency bounds on the netlist              5 of 6, 11 to 12 of 12             5 of 6, 11 to 12 of 12
+Drop at the top's own cells                0.85%, 0.84% (limit 2.0%)          0.65%, 0.66% (limit 2.0%)
+Utilization, channels, unit cells          pass                               pass
+=========================================  =================================  =================================
+
+The base revision's checks also passed the partition's (scan 4 chains,
+7,164 flops, 14 spares off; utilization 53.05%). Further, with their bad
+cases: ``make grade-check-feed-points grade-check-feed-points-narrow``,
+``make grade-check-pins grade-check-pins-fails`` (1,225 signal pins and the
+supply straps unmoved on both tops; a moved pin and an off-centre strap
+caught), ``make grade-checks-spares`` (mix, tie nets, clock leaves, share,
+farthest register; an untied input, a flop off the tree and a bound of
+10 um caught; scan spares caught), ``make grade-power-figures`` and ``make
+grade-handoff`` of both revisions. ``make grade-handoff`` first stopped for
+want of runs/runs.rst and runs/signoff.csv in the copy; the copy now takes
+runs/ as well, and the second call passed. The narrowed revision's checks
+had no SLVT check; ``check-narrow-slvt`` is now part of them.
+
+6 M7 share (design review H1)
+=============================
+
+``make grade-m7-share grade-check-m7-share-fails`` on runs 71 and 73 (a copy
+of each configuration without its feed, ``--only ir``, every M7 strap an
+ideal source):
+
+==========================  ===========  ===========  ================
+Top                         Fed (run)    Ideal        M7 share
+==========================  ===========  ===========  ================
+``pusch_top-1200``, VDD      1.9300 (71)  1.0549       0.8751: miss
+``pusch_top-1200``, VSS      1.8430 (71)  1.0411       0.8019
+``pusch_top-narrow``, VDD    1.9294 (73)  1.0549       0.8745: miss
+``pusch_top-narrow``, VSS    1.8529 (73)  1.0557       0.7972
+==========================  ===========  ===========  ================
+
+All figures are in percent. VDD misses the plan's 0.82% on both tops, as in
+runs 60 and 61; the bad case (a fed run at the ideal drop plus 0.9%) was
+caught. ``make grade-m7-share`` passed its exit status through a pipe and
+so ended with 0 on a miss; it now fails on one, and the release call of 2.0
+reports the miss as listed and fails only where the share cannot be
+measured. The share stays a
+listed miss of the plan's estimate; the sign-off's limit of 2.0% holds with
+0.07% to spare. The second layouts did not move the drop by more than
+0.01%.
+
+7 Open
+======
+
+- The release call of 2.0 and the time of ``make signoff`` over all four
+  releases (README).
+- The M7 share above (design review H1).
+- The narrowed top's own registers stand 3.6 ps before the block's mean at
+  SS: the clock tree step's estimate (2.6 ps after its choice) and the
+  routed layout differ by about 1 ps, and the step's finest knob, the
+  partition leaf buffers in SLVT, moves some 5 ps.

@@ -37,15 +37,15 @@ partition of 1.2 is that of 1.1, unchanged.
 Release 2.0 is the function of 1.2 at 1.2 GHz in both revisions, a new
 netlist and layout of both levels in the 1.0 outlines and pins; its three
 configurations have SIGNOFF PASS with `--record` on their second layouts
-(runs 70 to 72), its flat timing passes at SS and FF in both modes on both
+(runs 70, 71 and 73), its flat timing passes at SS and FF in both modes on both
 revisions, but its release call has not been run (below).
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
-| 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015) |
-| 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019) |
-| 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020) |
-| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70 to 72, each with `--record`, on the working tree of commit cd2e53c, which later commits change only in documents and records (run record 025); no `--release` run yet |
+| 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015); the same figures from the release call on commit 215b263 (runs 62 to 64, run record 024) |
+| 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019); the same figures from the release call on commit 215b263 (runs 65 to 67, run record 024) |
+| 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020), and so did the call on commit 215b263 (runs 68 and 69, run record 024) |
+| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70, 71 and 73, each with `--record`, on the working trees of commits 5794797, dc9fe35 and 6569909; commit 6569909 rebuilds the layouts of runs 70 and 71 unchanged, and later commits change records, documents, checks and the copy's contents, not its layouts (run record 025); no `--release` run yet |
 
 The release call over releases 1.0 to 1.2 ran in one piece, alone on the
 machine (run record 024): `make signoff SIGNOFF_RELEASE=--release
@@ -75,7 +75,7 @@ runs 59 to 61 (run record 022).
 | Flat timing, setup at FF and hold at FF (func, shift) | 0     | (flat run of both levels) | +249.7 ps, +418.2 ps; hold +13.3 ps | +237.6 ps, +437.7 ps; hold +13.7 ps      |
 | Top's port registers against the block's mean clock arrival, SS | (at the mean) | -- | inputs -1.6 ps, outputs 0.0 ps | inputs -4.3 ps, outputs -4.9 ps |
 | Static IR drop, SoC feed             | 1.0% / 2.0%            | 0.77%, 0.74%              | 1.93%, 1.84%                | 1.93%, 1.85%                   |
-| M7 share (fed less every strap ideal)| 0.82% (plan)           | --                        | BASE_M7: VDD missed         | NARROW_M7: VDD missed       |
+| M7 share (fed less every strap ideal)| 0.82% (plan)           | --                        | 0.88%, 0.80%: VDD missed    | 0.87%, 0.80%: VDD missed    |
 | Power at TT, three figures (1)       |                        | 59.76 / 38.64 / 32.69 mW  | 497.47 / 328.51 / 280.96 mW | 497.99 / 329.03 / 281.48 mW                |
 | SLVT share of cells                  | 32%                    | 12.1%                     | 24.8% own, 13.0% all        | 25.7% own, 13.1% all                 |
 | Partition utilization                | 56%                    | 53.05%                    | --                          | --                          |
@@ -117,7 +117,9 @@ both revisions (run record 025). What is open:
   grade's second layouts this session had no room left for a call of some
   two hours alone on the machine.
 - The M7 share is a listed miss of the plan's estimate (design review H1):
-  BASE_M7_TEXT The sign-off's limit of 2.0% holds on both tops (1.93%), so
+  the base top's M7 grid takes 0.88% of its 1.93% on VDD and the narrowed
+  top's 0.87% (runs 71 and 73 less the same layouts with every M7 strap an
+  ideal source), above the plan's 0.82%. The sign-off's limit of 2.0% holds on both tops (1.93%), so
   the margin is 0.07% where the plan hoped for 0.11%. The straps are the
   widest the rules allow at the 1.0 centres (0.608 um: M7 is at most
   0.640 um wide and never an even multiple of 0.032 um), and more straps
