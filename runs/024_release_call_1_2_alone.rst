@@ -50,6 +50,6 @@ target requires to fail.
 runs/signoff.csv. Each run's own record check compared its main figures
 with the rows that runs/signoff.csv holds for its configuration and passed
 within the 2% that the check allows; those rows stay as they were
-recorded before. The runs are listed in runs/runs.rst (note 16). No
+recorded before. The runs are listed in the runs table (Sanukite-PUSCH Runs, note 16). No
 row of runs/signoff.csv was rewritten from this call: that would take a
 second run of each configuration with ``--record``, which was not made.

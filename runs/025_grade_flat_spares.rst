@@ -50,7 +50,8 @@ the flat run and the top's sign-off splits so:
   4.86 fF), so the top's own registers were clocked 20.6 ps earlier at SS.
   The partitions' registers moved by 18.0 ps only. The same extraction
   script (``eco/eco1/extract.tcl``) under the open extractor gave, for both
-  levels, the sign-off's SPEF apart from its header (tools/README.rst).
+  levels, the sign-off's SPEF apart from its header (Sanukite-PUSCH Tools,
+  section 2).
 - 11.2 ps from the reference. The top's sign-off counts the port budgets
   from the mean over the top's own registers (510.8 ps), the flat run from
   the mean over every register of the block (520.1 ps), which the
