@@ -19,6 +19,7 @@ include scripts/power_feed.mk
 include scripts/power_figures.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include grade/grade.mk
 include flow/signoff.mk
 

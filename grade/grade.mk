@@ -3,7 +3,7 @@
 # ============================================================================
 # Included by the Makefile after eco/eco2.mk. Releases 1.0 to 1.2 build from
 # the project's files as they are. The grade copies the project into
-# build/grade/source, applies the patches of 1.1, 1.2 and then its own, and
+# build/grade/source, applies the patches of 1.1, 1.2, 1.3 and then its own, and
 # runs the copy's own make there, so that every stage of the flow runs on the
 # grade's RTL, constraints and settings. The copy's build folder is
 # build/grade/out.
@@ -25,12 +25,12 @@ ifeq ($(GRADE_COPY),)
 # ----------------------------------------------------------------------------
 $(GRADE_SOURCE)/inputs.sha256: FORCE
 	$(call content_hash,$(foreach item,$(GRADE_COPIED),$(shell find $(item) -type f | sort)) \
-	    $(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES) eco/eco1/design_json.py)
+	    $(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES) eco/eco1/design_json.py)
 
 $(GRADE_SOURCE)/ready: $(GRADE_SOURCE)/inputs.sha256
 	rm -rf $(GRADE_BUILD)/next && mkdir -p $(GRADE_BUILD)/next
 	cp -r $(GRADE_COPIED) $(GRADE_BUILD)/next/
-	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_BUILD)/next -p1 < $(patch) &&) true
+	$(foreach patch,$(ECO1_PATCHES) $(ECO2_PATCHES) $(ECO3_PATCHES) $(GRADE_PATCHES),patch -s -d $(GRADE_BUILD)/next -p1 < $(patch) &&) true
 	@# The cases are written again by the patched generator and model before
 	@# the copy is refreshed, so that the copy never holds the 1.0 cases.
 	$(PYTHON) $(GRADE_BUILD)/next/tests/cases/gen_cases.py --out $(GRADE_BUILD)/next/tests/cases > $(GRADE_BUILD)/cases.log
