@@ -30,7 +30,7 @@ SIGNOFF := signoff run
 # ----------------------------------------------------------------------------
 ci: ci-function ci-model ci-flow ci-equiv ci-early check-floorplan-pusch_carrier check-set-release \
     check-set-release-shapes check-set-release-shapes-netlist \
-    check-set-release-netlist check-cases check-pin-cases ci-eco1 ci-eco2 ci-grade
+    check-set-release-netlist check-cases check-pin-cases ci-eco1 ci-eco2 ci-grade ci-eco3
 	@echo "ci: every check passed"
 
 # Lock, design description and bench of both levels
@@ -66,10 +66,15 @@ ci-eco1: $(ECO1_CARRIER)/patch.tcl check-eco1-bench-fails
 # the 1.1 partition's synthesis and their bad cases
 ci-eco2: checks-eco2-bench
 
-# Release 2.0: the grade's patched copy, and the 1.2 bench on its RTL at both
+# Release 2.1: the grade's patched copy, and the 1.3 bench on its RTL at both
 # levels
 ci-grade: grade-source
 	$(SIGNOFF) signoff/pusch_carrier-1200.toml --only lock,design,bench --out build/ci/pusch_carrier-1200
 	$(SIGNOFF) signoff/pusch_top-1200.toml --only lock,design,bench --out build/ci/pusch_top-1200
 
-.PHONY: ci ci-function ci-model ci-early ci-eco1 ci-eco2 ci-grade sweep sweep-fails
+# Release 1.3: its bench on the mended RTL, the runs that it adds failing on
+# the 1.2 RTL, and the 1.3 description of the grade's RTL at 1.125 GHz
+ci-eco3: eco3-bench check-eco3-bench-fails grade-source
+	$(SIGNOFF) signoff/pusch_carrier-1125.toml --only lock,design,bench --out build/ci/pusch_carrier-1125
+
+.PHONY: ci ci-function ci-model ci-early ci-eco1 ci-eco2 ci-grade ci-eco3 sweep sweep-fails

@@ -97,8 +97,6 @@ check-eco3-bench-fails: $(ECO3_SOURCE)/ready $(ECO2_SOURCE)/ready
 # The grade's layouts at 1.125 GHz, partition first. The 1.0 tops give the
 # grade its pins, so they are built first when missing. A failing step does
 # not stop the later ones.
-ECO3_CONFIGS ?= pusch_carrier-1125 pusch_top-1125 pusch_top-narrow-1125
-
 signoff-1.3:
 	rm -rf $(addprefix build/signoff/,$(ECO3_CONFIGS))
 	@status=0; started=$$(date +%s); \

@@ -26,9 +26,13 @@ ECO1_CONFIGS ?= pusch_carrier-eco1 pusch_top-eco1 pusch_top-narrow-eco1
 # run after release 1.1; with none, the call ends with 1.1.
 ECO2_CONFIGS ?= pusch_top-eco2 pusch_top-narrow-eco2
 
-# Configurations of release 2.0, the 1.2 GHz grade (grade/grade.mk), run after
-# release 1.2; with none, the call ends with 1.2.
+# Configurations of release 2.1, the 1.2 GHz grade with the mends of 1.3
+# (grade/grade.mk), run after release 1.2; with none, the call ends with 1.2.
 GRADE_CONFIGS ?= pusch_carrier-1200 pusch_top-1200 pusch_top-narrow-1200
+
+# Configurations of release 1.3, the grade's layouts at 1.125 GHz
+# (eco/eco3.mk), run after release 2.1; with none, the call ends with 2.1.
+ECO3_CONFIGS ?= pusch_carrier-1125 pusch_top-1125 pusch_top-narrow-1125
 
 # ----------------------------------------------------------------------------
 # Clean rebuild and sign-off
@@ -38,7 +42,7 @@ GRADE_CONFIGS ?= pusch_carrier-1200 pusch_top-1200 pusch_top-narrow-1200
 # later ones, so that one run shows every miss, and the target fails at the
 # end. A failed build stops the revision that needs it.
 signoff:
-	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/eco2 build/grade build/handoff $(CHECKS)
+	rm -rf build/pusch_carrier build/pusch_top build/narrow build/eco1 build/eco2 build/eco3 build/grade build/handoff $(CHECKS)
 	@status=0; started=$$(date +%s); \
 	if $(MAKE) finish-pusch_carrier; then \
 	    $(SIGNOFF) signoff/pusch_carrier.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -58,7 +62,8 @@ signoff:
 	        fi; \
 	        if [ -n "$(ECO1_CONFIGS)" ]; then $(MAKE) signoff-1.1 || status=1; fi; \
 	        if [ -n "$(ECO2_CONFIGS)" ]; then $(MAKE) signoff-1.2 || status=1; fi; \
-	        if [ -n "$(GRADE_CONFIGS)" ]; then $(MAKE) signoff-2.0 || status=1; fi; \
+	        if [ -n "$(GRADE_CONFIGS)" ]; then $(MAKE) signoff-2.1 || status=1; fi; \
+	        if [ -n "$(GRADE_CONFIGS)" ] && [ -n "$(ECO3_CONFIGS)" ]; then $(MAKE) signoff-1.3 || status=1; fi; \
 	    else status=1; fi; \
 	else status=1; fi; \
 	echo "signoff: $$(( ($$(date +%s) - started) / 60 )) minutes"; \

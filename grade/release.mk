@@ -80,7 +80,7 @@ grade-checks-narrow:
 # strap is an ideal source, runs the power and IR checks on the same layout.
 # The share is the drop of the fed sign-off run less that of the ideal one.
 # A share above the plan's estimate fails the target; the release call of
-# 2.0 reports it as a listed miss, and fails only where the share cannot be
+# 2.1 reports it as a listed miss, and fails only where the share cannot be
 # measured.
 GRADE_M7     := $(GRADE_CHECKS)/m7
 GRADE_M7_MAX := 0.82
@@ -136,7 +136,7 @@ grade-handoff:
 # ----------------------------------------------------------------------------
 # The 1.0 tops give the pins and the pin comparison, so their layouts are
 # built first when missing. A failing step does not stop the later ones.
-signoff-2.0:
+signoff-2.1:
 	rm -rf $(GRADE_BUILD) $(addprefix $(GRADE_RUNS)/,$(GRADE_CONFIGS))
 	@status=0; started=$$(date +%s); \
 	$(MAKE) finish-pusch_top narrow || status=1; \
@@ -153,7 +153,7 @@ signoff-2.0:
 	            if ! $(MAKE) -k grade-m7-share; then \
 	                if grep -q '^m7_share: FAIL, M7 share above' $(GRADE_M7)/*.rpt \
 	                    && ! grep -q '^m7_share: FAIL, [^M]' $(GRADE_M7)/*.rpt; then \
-	                    echo "signoff-2.0: the M7 share misses the plan's estimate, a listed miss (design review H1)"; \
+	                    echo "signoff-2.1: the M7 share misses the plan's estimate, a listed miss (design review H1)"; \
 	                else status=1; fi; \
 	            fi; \
 	            $(MAKE) grade-check-m7-share-fails || status=1; \
@@ -162,11 +162,11 @@ signoff-2.0:
 	        else status=1; fi; \
 	    else status=1; fi; \
 	else status=1; fi; \
-	echo "signoff-2.0: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
-	if [ $$status -ne 0 ]; then echo "signoff-2.0: a build, a sign-off run or a check failed"; fi; \
+	echo "signoff-2.1: $$(( ($$(date +%s) - started) / 60 )) minutes"; \
+	if [ $$status -ne 0 ]; then echo "signoff-2.1: a build, a sign-off run or a check failed"; fi; \
 	exit $$status
 
-.PHONY: signoff-2.0
+.PHONY: signoff-2.1
 
 # Insertion delay and clock arrival tables of the integration notes' section
 # on the grade, from the hand-off views and the clock arrival reports of the
