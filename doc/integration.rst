@@ -659,6 +659,12 @@ starts the bundle at the carrier's next slot marker. The LDPC parameters
 (Zc, the filler range) and the DMRS symbol mask are computed by software
 from the grant.
 
+COMMIT's pending bit clears at the slot marker, and the partition copies its
+set only with the swap RE, up to most of a slot later. Registers 1 to 10 of
+the next grant must therefore be written only after the current grant's
+copy, which shows as a newly busy set in STATUS (bit 9 or 10) or as
+SWAP_REFUSED or SET_REFUSED.
+
 The LLR store holds circular-buffer positions 0 to 4,095. For base graph 2
 the circular buffer is 50 Zc, so every grant with Zc above 80 (TBS above 768
 bits, MCS 7 and up at six PRBs) has positions beyond the store. Those LLRs
@@ -877,14 +883,19 @@ Cluster         Centre (um)   Extent x, y (um)          Cells
 11.5 Set release
 ----------------
 
-A set dropped after a repetition mismatch is free again well before the
-next swap can need it. Counted from the dropping slot's marker at the top's
-RE pins, the window to the next swap RE is 3,690 cycles. A load bundle that
-starts with the slot is bounded at 2,451 cycles; the latest swap RE of a
-slot (S = 11, one PRB at P1 = 10) measured 3,683 cycles on the 1.0 and 1.1
-netlists, 7 cycles inside the window, where the derivation alone gives
-3,709 (specification, section 4.1). The RTL of the set release is that of
-release 1.0.
+A set dropped after a repetition mismatch must be free again before the
+next swap on the carrier needs it, within 3,690 cycles of the dropping
+slot's marker at the top's RE pins. The derivation of the specification
+(section 4.1) does not hold that window, because the other set's combiner
+can run at one RE every four cycles where it meets the ingest. It bounds
+the release at 4,179 cycles for a load bundle that starts with the slot
+and at 3,741 for the latest swap RE of a slot (S = 11, one PRB at P1 = 10),
+so the window rests on measurement. A load that starts with the slot freed
+the set within 999 cycles (run 29). The latest swap RE freed it within
+3,683 cycles in the shape of the project's checks, on the 1.0 netlist
+(run 29) and on the 1.1 ECO netlist (run record 018), and within 3,689
+cycles, 1 inside the window, with hop 1 lower in the band (run 77, on the
+RTL of releases 1.2 and 1.3 alike).
 
 12 Release 1.2
 ==============

@@ -135,7 +135,9 @@ A 32-bit register n is reached as two 16-bit halves at cfg_addr 2n (bits 15
 to 0) and 2n+1 (bits 31 to 16). A write takes one cycle with `cfg_valid`,
 `cfg_write` and `cfg_sel` high. A read request with `cfg_sel` high is answered
 exactly two cycles later with `cfg_rvalid` high for one cycle. The
-request rate is at most one every two cycles.
+request rate is at most one every two cycles. A write to registers 1 to 10
+takes effect whole with its high half, and its low half is held until then,
+so a low half must be followed by the high half of the same register.
 
 2.3 LLR link
 ------------
@@ -154,14 +156,18 @@ completes with PSLVERR, as does every access while any clk-domain logic is
 in reset (while pclk's copy of the clk-domain reset is asserted the error
 returns without a handshake). PRDATA reads 0 with every PSLVERR. A write to a read-only
 register is ignored and completes without error. A partition read whose answer does not come
-back completes with PSLVERR.
+back completes with PSLVERR. A write has taken effect in the clk domain by the time its
+PREADY is returned. In every register of this section and of section 4, bits outside the
+listed fields read 0 and ignore writes, and every RW register resets to 0 with the clk-domain
+reset.
 
 ==================  ==========  ======  ===========================================================
 Address             Name        Access  Fields
 ==================  ==========  ======  ===========================================================
 0x0000              ID          RO      0x5055_0001
 0x0004              COMMIT      RW1S    bit k: commit the shadow grant of carrier k (reads pending)
-0x0008              OVERRUN     W1C     bit k: stream k broke its beat spacing (sticky)
+0x0008              OVERRUN     W1C     bit k: stream k broke its beat spacing (sticky),
+                                        a violation in the cycle of the clearing write stays set
 0x000C              ACTIVE      RO      bit k: the active grant of carrier k has repetitions left
 0x0100 + 0x10 k     GRANT_PRB   RW      [8:0] P1 start PRB of hop 1, [24:16] P2 start PRB of hop 2
 0x0104 + 0x10 k     GRANT_ALC   RW      [2:0] nprb, [11:8] S, [15:12] L, [20:16] repetitions, [24] hop
@@ -178,7 +184,8 @@ with `re<k>_slot` high) with the pending bit set and no repetitions left in
 the active entry, the shadow entry is copied into the active entry, the
 pending bit clears, and the first RE forwarded in that slot carries
 `re_swap`. Every slot marker at which the active entry has repetitions left
-forwards that slot's granted REs and takes one repetition off.
+forwards that slot's granted REs and takes one repetition off. A repetition
+field of 0 copies the entry and forwards no slot.
 
 The slot marker acts in the cycle in which its beat is at the west pins.
 The swap slot is the bundle's first repetition, so ACTIVE_ALC shows
@@ -198,8 +205,9 @@ value.
 
 Registers 1 to 10 form the shadow parameter set. They can be written at any
 time and are copied into a free active set when an RE with `re_swap` arrives.
-A write in the cycle of that copy lands after it. Unlisted registers read 0
-and ignore writes.
+A copy takes each register either before or after a write, never half of
+it, and a write whose high half comes in the cycle of the copy lands after
+it. Unlisted registers read 0 and ignore writes.
 
 =====  ===============  ======  ==================================================================
 Index  Name             Access  Fields
@@ -213,7 +221,7 @@ Index  Name             Access  Fields
 6      SCRAMBLE         RW      [15:0] RNTI, [25:16] n_ID of the data scrambling
 7      LDPC             RW      [8:0] Zc
 8      FILLER           RW      [12:0] FS first filler position, [28:16] F filler count
-9      EQ               RW      [15:0] sigma2 noise variance, [23:16] G LLR gain
+9      EQ               RW      [15:0] sigma2 noise variance (unsigned), [23:16] G LLR gain
 10     TRACK            RW      [15:0] THR_PHASE, [31:16] THR_SETTLE
 16     STATUS           mixed   [0] SWAP_REFUSED W1C, [1] BUNDLE_DROPPED W1C, [2] SET_REFUSED W1C,
                                 [3] SLOT_DISCARDED W1C (release 1.1), [8] settled RO,
@@ -226,7 +234,11 @@ Index  Name             Access  Fields
 21     DISCARDED_SLOTS  RO      [7:0] repetition slots discarded (wraps, release 1.1)
 =====  ===============  ======  ==================================================================
 
-The slot number of repetition rep is (n_s0 + rep x step) mod slots a frame.
+The slot number of repetition rep is (n_s0 + rep x step) mod slots a frame,
+with slots a frame of 0 taken as 128.
+
+The halves of a register are sampled two clk cycles apart, so TRACKER or
+COUNTS read while they change can mix two values.
 
 SET_REFUSED and REFUSED_SETS report a swap whose shadow set fails the row
 spacing check of the specification (section 4.5). Writes to GRANT, DMRS,

@@ -231,10 +231,12 @@ read, so the next bundle adds onto zeros.
 ------------------------------
 
 The partition holds a shadow set and two active sets. An RE with `re_swap`
-copies the shadow set into a free active set and starts a bundle on it. The
-set index travels with each hop's work from ingest to the readout, and the
-set is released when the bundle's readout ends. A swap that finds no free
-set is refused: SWAP_REFUSED is set, bundles in progress are untouched, and
+copies the shadow set into a free active set and starts a bundle on it. A
+bundle takes set 0 when both sets are free. The set index travels with each
+hop's work from ingest to the readout, and the set is released after the
+bundle's readout (section 4.3). A swap that finds no free set is refused:
+SWAP_REFUSED is set, finished bundles and their readouts are untouched, an
+open bundle that still expects repetitions is dropped as at any swap, and
 every RE is discarded until a later `re_swap` is accepted.
 
 A slot marker without `re_swap` is the next repetition of the current
@@ -257,8 +259,9 @@ other than its own count, and it never stalls on such a mismatch:
   cleared by a readout without output. When no other readout is queued,
   its set is free again within min(Ncb, 4096) / 8 + 5 cycles of the swap RE
   if the other set combines no RE meanwhile, and within the bounds given
-  below otherwise. The new bundle runs on the other set and is not
-  affected.
+  below otherwise. A hop estimate of the dropped bundle that is still
+  running at the swap RE holds the set until 4 cycles after it ends. The
+  new bundle runs on the other set and is not affected.
 - With the grant table's count above the partition's, the packet follows
   the partition's last repetition, and the later slots are discarded. In
   release 1.0 this leaves no flag and no count. From release 1.1 each
@@ -285,9 +288,12 @@ gets the other bank only after the rows change word and their finished
 writes and prefetch reads there are done, and its next word is again in
 the rows' bank. It therefore clears one word for each word change of the
 rows, which is one word in 16 cycles at one RE every two cycles and one in
-32 cycles at one RE every four cycles. The first row start check keeps the
-rows behind the clear, and both advance one word for every 8 REs, so the
-check never slows the rows.
+32 cycles at one RE every four cycles. A combiner read that meets an ingest
+write on its RE-buffer macro moves (section 4.2), so a burst read from the
+macro that the ingest is writing runs at one RE every four cycles, and the
+bounds below take that rate. The first row start check keeps the rows
+behind the clear, and both advance one word for every 8 REs, so the check
+never slows the rows.
 
 The following table gives the release time from the swap RE with
 W = min(Ncb, 4096) / 8 words to clear.
@@ -296,19 +302,23 @@ W = min(Ncb, 4096) / 8 words to clear.
 Other set during the clear                      Release within          Ncb >= 4096   Under section 6
 ==============================================  ======================  ============  ===============
 No RE combined                                  W + 5                   517           reachable
-N REs in one burst, one RE every 2 cycles       W + 21 + 15 ceil(N/8)   --            reachable
+N REs in one burst                              W + 21 + 31 ceil(N/8)   --            reachable
 Combining throughout, one RE every 2 cycles     16 W + 13               8,205         unreachable
 Combining throughout, one RE every 4 cycles     32 W + 13               16,397        unreachable
 ==============================================  ======================  ============  ===============
 
-The burst term counts 15 lost cycles for each word change of the rows and
-16 for the prefetch reads before the first RE and the write-backs after
-the last. A QPSK set, or one whose rows lie in both banks, leaves the clear
-free cycles within every frame and stays well below these figures. The
-combining-throughout rows hold for any traffic and remain the bound outside
-section 6. Traffic within section 6 cannot reach them, because it gives the
-other set at most 864 REs to combine in a slot of at least 3,696 cycles,
-never a stream of REs through the whole clear.
+The burst term counts 31 lost cycles for each word change of the rows and 16
+for the prefetch reads before the first RE and the write-backs after the
+last. A burst that keeps one RE every two cycles loses 15 cycles a word
+change instead. In run 77 a load of four PRBs whose 48 data REs of hop 0
+share their RE-buffer macro with the ingest of the next symbol left the set
+free 662 cycles after the swap RE, within the row's 719. A QPSK set, or one
+whose rows lie in both banks, leaves the clear free cycles within every
+frame and stays well below these figures. The combining-throughout rows hold
+for any traffic and remain the bound outside section 6. Traffic within
+section 6 cannot reach them, because it gives the other set at most 864 REs
+to combine in a slot of at least 3,696 cycles, never a stream of REs through
+the whole clear.
 
 The dropped set is needed again by the next swap on the carrier. Its release
 is therefore measured from the dropping slot's marker, the cycle in which
@@ -319,33 +329,32 @@ cycles, whatever S and P1 the dropping slot has. Less the 6-cycle ingest
 bound of section 4.4, the set must be free within a window of 3,690 cycles
 of the marker. The swap RE of the dropping slot comes 2 (132 S + 12 P1)
 cycles after the marker on that grid and reaches the partition 2 cycles
-later.
+later. A hop estimate of the dropped bundle ends within two estimates of
+the marker (section 6), well inside the window.
 
 The load on the clear is the new bundle on the other set. Before the next
 swap it gets at most one repetition, because each further repetition puts
 the next swap one slot later and adds 3,696 cycles to the window against at
-most 12 x 151 = 1,812 to the bound. One repetition holds at most 864 data
+most 12 x 295 = 3,540 to the bound. One repetition holds at most 864 data
 REs, because a grant has at most six PRBs and the DMRS takes at least one
 symbol in each hop, which leaves at most 12 of the 14 symbols for data. The
 grid is wider than the grant, so the data REs of a symbol arrive in one
-burst of at most 72 REs at one RE every two cycles, which costs
-16 + 15 x 9 = 151 cycles. The first RE is combined only after a DMRS symbol
-and its estimate (section 4.2). Data that wait for the estimate are combined
-in one longer burst, which costs no more than a burst for each of its
-symbols. For a load bundle that starts with the slot (S = 0) this gives
-517 + 12 x 151 = 2,329 cycles from the swap RE. At P1 = 5, the last start of
-six PRBs on the 11-PRB grid, that is 120 + 2 + 2,329 = 2,451 cycles from the
-marker. A later start moves the swap RE by 264 cycles a symbol and removes a
-burst of at most 151 cycles, so the bound rises by 113 cycles a symbol to
-3,581 at S = 10.
+burst of at most 72 REs, which costs 16 + 31 x 9 = 295 cycles. The first RE
+is combined only after a DMRS symbol and its estimate (section 4.2). Data
+that wait for the estimate are combined in one longer burst, which costs no
+more than a burst for each of its symbols. For a load bundle that starts
+with the slot (S = 0) this gives 517 + 12 x 295 = 4,057 cycles from the swap
+RE. At P1 = 5, the last start of six PRBs on the 11-PRB grid, that is
+120 + 2 + 4,057 = 4,179 cycles from the marker. A later start moves the swap
+RE by 264 cycles a symbol and removes a burst of at most 295 cycles, so the
+bound falls by 31 cycles a symbol to 3,869 at S = 10.
 
-A late allocation is not covered by the derivation. The latest swap RE comes
-with S = 11, L = 3 and one PRB at P1 = 10, 3,144 cycles after the marker,
-because a later start leaves two symbols, both DMRS, and no data RE. The
-clear alone then ends 3,144 + 2 + 517 = 3,663 cycles after the marker, and
-the one burst of 12 data REs adds 16 + 15 x 2 for 3,709 cycles, 19 over the
-window. At S = 11 the derivation is over the window for every PRB count at
-its last P1 (3,694 to 3,709 cycles).
+The latest swap RE comes with S = 11, L = 3 and one PRB at P1 = 10, 3,144
+cycles after the marker, because a later start leaves two symbols, both
+DMRS, and no data RE. The clear alone then ends 3,144 + 2 + 517 = 3,663
+cycles after the marker, and the one burst of 12 data REs adds 16 + 31 x 2
+for 3,741 cycles. At S = 11 the bound is 3,741 to 3,838 cycles for one to
+six PRBs at their last P1.
 
 The following table gives the swap RE and the bound in cycles from the
 marker, and the margin to the window of 3,690 cycles.
@@ -353,20 +362,24 @@ marker, and the margin to the window of 3,690 cycles.
 ===================================  =======  =======  ======
 Load bundle                          Swap RE  Bound    Margin
 ===================================  =======  =======  ======
-S = 0, six PRBs at P1 = 5            120      2,451    1,239
-S = 10, six PRBs at P1 = 5           2,760    3,581    109
-S = 11, L = 3, one PRB at P1 = 10    3,144    3,709    -19
+S = 0, six PRBs at P1 = 5            120      4,179    -489
+S = 10, six PRBs at P1 = 5           2,760    3,869    -179
+S = 11, L = 3, one PRB at P1 = 10    3,144    3,741    -51
 ===================================  =======  =======  ======
 
+No bound of the table holds the window, so the release within the window
+rests on measurement alone and is an open weakness of the specification.
 In run 29 a load bundle that starts with the slot freed the set at most 874
 cycles after the marker in the checked cases and 999 in a sweep of one to
-six PRBs. The late allocation freed it after 3,683 cycles on the 1.0 RTL and
-on its synthesized partition, 7 inside the window, and a sweep of late
-starts from S = 8 to 11 on the RTL gave at most 3,684. The margin of the
-late allocation rests on this measurement alone and is an open weakness of
-the specification. The project's checks (`make check-set-release-shapes` and
-`check-set-release-shapes-netlist`) hold the late allocation at 3,690 cycles
-from the marker and the other shapes at 2,451.
+six PRBs. In run 77, on the RTL of release 1.3, a sweep of late allocations
+from S = 8 to 11 freed it at most 3,689 cycles after the marker, 1 inside
+the window, at S = 11, L = 3, one PRB at P1 = 10 with hop 1 lower in the
+band (P2 = 4 to 8), 16QAM and DMRS symbols 11 and 12, and every next swap
+was accepted. The RTL of release 1.2 gave the same figures. The project's
+checks (`make check-set-release-shapes` and
+`check-set-release-shapes-netlist`) hold the late allocation of run 29
+(P2 = 0, DMRS symbols 11 and 13, 3,683 cycles) at the window and the other
+shapes at 2,451 cycles from the marker.
 
 A swap that comes while the dropped set is still being cleared, and the
 other set is still busy, finds no free set and is refused as above.
@@ -404,12 +417,16 @@ readout has started is ignored, and its packet completes.
 
 The LLR store is two 256x64 banks. Word w (eight positions 8w to 8w + 7,
 position 8w + m in bits 8m + 7 to 8m) is in bank w mod 2 at address w / 2.
-The readout starts when every LLR of the bundle's last repetition is in a
-bank. It delivers the packet of section 3.8 and writes zero to each word
-behind the read. A clear pass of all 512 words runs after reset.
+A repetition ends when the sequencer passes its last hop, at the hop's last
+data RE or, for a hop without data, once the hop is estimated. The readout
+starts when the bundle's last repetition has ended and every LLR of it is
+in a bank, and a set with C = 0 reads out as soon as its last repetition
+ends. The readout delivers the packet of section 3.8 and writes zero to
+each word behind the read. A clear pass of all 512 words runs after reset.
 
 Readouts run in the order in which bundles finish, and a set is released
-once its last beat is accepted and its last word cleared. LLR_DROPPED is
+once its last beat is accepted, its last word cleared and no slot of its
+bundle is left in the sequencer or the estimator. LLR_DROPPED is
 updated at the end of each readout with output. Each bank serves, in order
 of priority, the rows' write-backs, the rows' prefetch reads (lowest row
 first) and then the readout.
@@ -420,8 +437,9 @@ combiner back word by word. If that wait outlasts the RE buffer, the new
 bundle is dropped as in section 4.2.
 
 The LLR unit computes the row start positions of each set's next repetition
-in the background, seven cycles a set, with the two sets taking turns. A copy
-into a set, the last RE of a repetition and a drop mark the set's positions
+in the background, with the two sets taking turns. A set takes 8 or 9 cycles
+for every grant of section 2 and at most 22 for any field values. A copy
+into a set, the end of a repetition and a drop mark the set's positions
 stale, and the first RE of a repetition is not issued before the positions of
 both sets are current (or the set is queued for a readout). The estimate of a hop normally hides this wait. It
 shows only where the first hop of a bundle holds data but no DMRS symbol, so
@@ -565,6 +583,8 @@ AXI4-Stream                 at most 8 LLRs a cycle for all carriers together
 Bundle-to-bundle gap        the readout of a bundle must end before the ingest of the slot
                             after the next bundle's first slot reaches a word that the first
                             repetition has not combined
+Free set at every swap      12 + 4 C + c W + max(o_late, 1320) - o_early <= T for bundles of
+                            one repetition back to back on a carrier (below)
 ==========================  ==================================================================
 
 The estimate of a hop must be in the bundle store before the combiner can
@@ -584,6 +604,41 @@ min(Ncb, 4096) / 8 beats per slot must therefore stay below the slot's
 length in cycles, or the later bundles wait and can be dropped (section
 4.3). The decoder's handoff at slot end relies on the 12-cycle bound of
 section 4.4.
+
+The sum is necessary but not sufficient for the swaps. A bundle holds its
+set until its readout ends, and a partition reads out one bundle at a time,
+so a swap finds a free set once the readout of the bundle two before it on
+the carrier has ended. For bundles of one repetition back to back on a
+carrier, no swap is refused for want of a set if every bundle meets
+
+    12 + 4 C + c W + max(o_late, 1320) - o_early <= T
+
+with T the slot length in cycles, C the bundle's data REs,
+W = min(Ncb, 4096) / 8, o_early and o_late the earliest and latest swap RE
+of the carrier's bundles in cycles from their markers (2 (132 S + 12 P1) on
+an 11-PRB grid), and c the cycles that a readout beat takes, which is
+max(4, m) with m carriers reading out at once and 32 where the carrier's
+next bundle is 16QAM with C a multiple of 16. Each free slot between two
+bundles adds T to the right-hand side. Solved for W, the condition gives
+the largest W that is served.
+
+The terms follow from the timing above, bundle by bundle. The readout of
+the previous bundle ends by the next bundle's swap RE, at most o_late after
+this bundle's slot ends, and holds this bundle's combiner at most until
+then (section 4.3). The last hop is estimated within two estimates of at
+most 660 cycles after the slot ends, the combiner reads the C data REs at
+one every four cycles at worst (section 4.2), and the readout starts 12
+cycles after the last read (section 4.4). A readout beat takes four cycles
+on the LLR link, m cycles at the merge, and up to 32 cycles where the next
+bundle's 16QAM rows hold one bank for a whole word (section 4.1). This
+bundle's readout therefore ends by the swap RE of the bundle after next,
+which is what the next bundle assumes.
+
+Eight carriers of one-repetition bundles with W = 450 do not meet the
+condition, since c W alone is 3,600 of the 3,696 cycles, and in run 77
+such traffic had swaps refused with every allocation at S = 0. With QPSK
+bundles of one PRB (C = 144) on all eight carriers, W up to 223 is served
+at S = 0 and up to 388 from S = 5 on.
 
 7 Floorplan
 ===========

@@ -273,11 +273,14 @@ sign-off extracts them and agrees within 2 ps on that path
 
 Open:
 
-- The set release after the latest swap RE of a slot (S = 11, one PRB at
-  P1 = 10) measured 3,683 cycles from the dropping marker against the
-  window of 3,690; the derivation alone gives 3,709, so that margin of
-  7 cycles rests on the measurement (run 29). Streams slower than one RE
-  every two cycles are covered only by that run's sweep.
+- The release of a dropped set within the window of 3,690 cycles from the
+  dropping marker rests on measurement alone. With the other set's
+  combiner at one RE every four cycles where it meets the ingest, the
+  derivation gives 4,179 cycles for a load that starts with the slot and
+  3,741 for the latest swap RE of a slot (specification section 4.1). The
+  latest swap RE with hop 1 lower in the band measured 3,689 cycles, 1
+  inside the window (run 77). Streams slower than one RE every two cycles
+  are covered only by the sweep of run 29.
 - The narrowed top's hold at FF stays +3.8 ps in both releases, on
   `llr_tready` into the merge; it meets the limit and was not widened.
 - The 1.1 tops' DEF is the 1.0 file byte for byte, which the sign-off
