@@ -37,12 +37,13 @@ eco3-source: $(ECO3_SOURCE)/ready
 # ----------------------------------------------------------------------------
 # Bench of 1.3
 # ----------------------------------------------------------------------------
-# Every run of the 1.3 bench on the mended RTL of the copy, and the runs
-# that 1.3 adds on the 1.2 RTL, where each must fail.
+# Every run of the 1.3 bench on the mended RTL of the copy, and each run
+# whose cases 1.3 changes on the 1.2 RTL, where it must fail. The bench keeps
+# its twelve runs, so each mend's scenario is appended to one of them.
 ECO3_BENCH     := $(ECO3_BUILD)/bench
 ECO3_BENCH_MAX := 40
-ECO3_NEW_RUNS   = $(shell $(PYTHON) eco/eco3/new_runs.py --old designs/pusch_top.json \
-                    --new $(ECO3_SOURCE)/designs/pusch_top.json)
+ECO3_CHANGED_RUNS = $(shell $(PYTHON) eco/eco3/changed_runs.py --design designs/pusch_top.json \
+                      --old $(ECO2_SOURCE)/tests/cases --new $(ECO3_SOURCE)/tests/cases)
 
 eco3_json = $(shell $(PYTHON) -c "import json; d = json.load(open('$(ECO3_SOURCE)/designs/pusch_top.json')); print(' '.join($(1)))")
 
@@ -81,13 +82,13 @@ eco3-bench: $(ECO3_SOURCE)/ready
 	$(call eco3_bench_runs,$(ECO3_BENCH)/mended/files.f,$(ECO3_BENCH)/mended,$(ECO3_BENCH)/mended/runs.txt,pass)
 	@echo "eco3-bench: every run BENCH PASS on the mended RTL"
 
-# The 1.2 RTL is that of the 1.2 copy.
-check-eco3-bench-fails: $(ECO3_SOURCE)/ready $(ECO2_SOURCE)/ready
+# The 1.2 RTL and cases are those of the 1.2 copy.
+check-eco3-bench-fails: $(ECO3_SOURCE)/ready $(ECO2_SOURCE)/ready $(ECO2_SOURCE)/cases.done
 	$(call eco3_bench_list,$(ECO2_SOURCE)/rtl,$(ECO3_BENCH)/old/files.f)
-	@printf '%s\n' $(ECO3_NEW_RUNS) | sed 's/@/ /g' > $(ECO3_BENCH)/old/runs.txt
-	@test -s $(ECO3_BENCH)/old/runs.txt || { echo "check-eco3-bench-fails: no new run"; exit 1; }
+	@printf '%s\n' $(ECO3_CHANGED_RUNS) | sed 's/@/ /g' | grep . > $(ECO3_BENCH)/old/runs.txt \
+	    || { echo "check-eco3-bench-fails: no run whose cases 1.3 changes"; exit 1; }
 	$(call eco3_bench_runs,$(ECO3_BENCH)/old/files.f,$(ECO3_BENCH)/old,$(ECO3_BENCH)/old/runs.txt,fail)
-	@echo "check-eco3-bench-fails: every run that 1.3 adds fails on the 1.2 RTL"
+	@echo "check-eco3-bench-fails: every run whose cases 1.3 changes fails on the 1.2 RTL"
 
 .PHONY: eco3-bench check-eco3-bench-fails
 

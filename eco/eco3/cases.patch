@@ -1,8 +1,25 @@
 diff --git a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
-index dccda32..8dbdca9 100644
+index dccda32..50c0614 100644
 --- a/tests/cases/gen_cases.py
 +++ b/tests/cases/gen_cases.py
-@@ -1680,6 +1680,416 @@ def discard_wrap(run, k, table_reps=(31,) * 8 + (16, 2, 2)):
+@@ -317,7 +317,7 @@ class Run:
+     #                 a line as {op[7:0], a[23:0], b[31:0], c[31:0]}
+     #   NAME_re.hex   eight stream headers {first record, records}, then one
+     #                 record a line as {gap[7:0], flags[7:0], RE[127:0]} with
+-    #                 flags sym, slot, hold and granted in bits 0 to 3
++    #                 flags sym, slot, hold, granted and part in bits 0 to 4
+     #   NAME_llr.hex  the number of words, then the expected 64-bit beats
+     def save(self, directory):
+         directory = pathlib.Path(directory)
+@@ -340,6 +340,7 @@ class Run:
+                     word |= int(record["slot"]) << 129
+                     word |= int(record["hold"]) << 130
+                     word |= int(record["granted"]) << 131
++                    word |= int(record.get("part", False)) << 132
+                     word |= record["gap"] << 136
+                     handle.write(f"{word:036x}\n")
+ 
+@@ -1680,18 +1681,468 @@ def discard_wrap(run, k, table_reps=(31,) * 8 + (16, 2, 2)):
      run.read(reg(k, REG_STATUS), 0, flags)
  
  
@@ -109,8 +126,7 @@ index dccda32..8dbdca9 100644
 +# ----------------------------------------------------------------------------
 +# A last hop of DMRS only, the next swap right after it
 +# ----------------------------------------------------------------------------
-+def case_last_hop(seed):
-+    run = Run("last_hop", seed)
++def last_hop(run):
 +    run.note("last hop")
 +    standard_reset(run)
 +
@@ -148,8 +164,7 @@ index dccda32..8dbdca9 100644
 +    quiet_after(run, sequences, [2] * CARRIERS)
 +    run.wait_done()
 +    run.end()
-+    run.watchdog = 60_000
-+    return run
++    run.watchdog += 60_000
 +
 +
 +# ----------------------------------------------------------------------------
@@ -165,8 +180,7 @@ index dccda32..8dbdca9 100644
 +    return params
 +
 +
-+def case_no_data(seed):
-+    run = Run("no_data", seed)
++def no_data(run):
 +    run.note("no data")
 +    standard_reset(run)
 +
@@ -199,8 +213,7 @@ index dccda32..8dbdca9 100644
 +    quiet_after(run, sequences, [3] * len(shapes) + [0, 0])
 +    run.wait_done()
 +    run.end()
-+    run.watchdog = 80_000
-+    return run
++    run.watchdog += 80_000
 +
 +
 +# ----------------------------------------------------------------------------
@@ -218,8 +231,7 @@ index dccda32..8dbdca9 100644
 +    run.command(OP_EXPECT_MASK, k, first)
 +
 +
-+def case_row_starts(seed):
-+    run = Run("row_starts", seed)
++def row_starts(run):
 +    run.note("row starts")
 +    standard_reset(run)
 +
@@ -256,15 +268,13 @@ index dccda32..8dbdca9 100644
 +    quiet_after(run, sequences, [2] * len(shapes) + [0] * 3)
 +    run.wait_done()
 +    run.end()
-+    run.watchdog = 80_000
-+    return run
++    run.watchdog += 80_000
 +
 +
 +# ----------------------------------------------------------------------------
 +# Slot numbers beyond slots a frame
 +# ----------------------------------------------------------------------------
-+def case_slot_wrap(seed):
-+    run = Run("slot_wrap", seed)
++def slot_wrap(run):
 +    run.note("slot wrap")
 +    standard_reset(run)
 +
@@ -290,8 +300,7 @@ index dccda32..8dbdca9 100644
 +    quiet_after(run, range(CARRIERS), [1] * CARRIERS)
 +    run.wait_done()
 +    run.end()
-+    run.watchdog = 40_000
-+    return run
++    run.watchdog += 40_000
 +
 +
 +# ----------------------------------------------------------------------------
@@ -336,9 +345,8 @@ index dccda32..8dbdca9 100644
 +    return sets
 +
 +
-+def case_shadow_halves(seed):
-+    run = Run("shadow_halves", seed)
-+    run.note("shadow halves")
++def shadow_halves(run):
++    run.note("shadow half")
 +    standard_reset(run)
 +
 +    # Each trial starts the write of the new value a swept number of clk
@@ -346,8 +354,12 @@ index dccda32..8dbdca9 100644
 +    # value differs in both halves, and a set that mixes them gives a packet
 +    # unlike both whole values. A write to GRANT, DMRS, LDPC or FILLER
 +    # restarts the row check, so a swap between its halves is refused
-+    # anyway, and DMRS_ID and LDPC use one half only.
-+    leads = list(range(18, 51))
++    # anyway, and DMRS_ID and LDPC use one half only. The two ranges of
++    # leads straddle the copy in the simulator (near lead 30) and in
++    # Verilator (near lead 42), which drives APB one pclk cycle later.
++    if any(op in (OP_EXPECT_ALT, OP_SAMPLE, OP_OUTCOMES, OP_DROP_CHECK) for op, *_ in run.commands):
++        raise RuntimeError("shadow halves case: the run already counts race groups")
++    leads = list(range(24, 34)) + list(range(38, 47))
 +    base = dict(nprb=3, first_sym=0, nsym=14, dmrs=(2, 6, 7, 11), zc=12, prb1=0, prb2=5, hop=1)
 +    registers = [
 +        # carrier, register, changes of the old set, changes of the new one, reps
@@ -376,8 +388,10 @@ index dccda32..8dbdca9 100644
 +        trials[k] = []
 +        for lead in mine:
 +            # A weak channel can leave two of the four packets equal, so the
-+            # slots are drawn again until all four differ.
-+            for _ in range(20):
++            # channel and the slots are drawn again until all four differ.
++            for attempt in range(20):
++                if attempt:
++                    response = channel.random_channel(run.rng, SHORT_GRID_PRBS)
 +                models = [Bundle(params) for params in halves(old, new, index)]
 +                grids = [make_grid(run, old, rep, SHORT_GRID_PRBS, channel=response) for rep in range(reps)]
 +                for grid in grids:
@@ -392,42 +406,90 @@ index dccda32..8dbdca9 100644
 +            for grid in grids[1:]:
 +                run.slot(k, grid, grant=old)
 +            run.expect(k, packets[0], alternative=packets[1], group=group)
-+            trials[k].append((marker, lead, index, old.registers()[index], new.registers()[index], group))
++            trials[k].append((reps * len(trials[k]), k, marker, lead, index, old.registers()[index],
++                              new.registers()[index], group))
 +
-+    # trials round the carriers
-+    rounds = max(len(items) for items in trials.values())
-+    for trial in range(rounds):
-+        for k, items in trials.items():
-+            if trial >= len(items):
-+                continue
-+            marker, lead, index, old_value, new_value, group = items[trial]
-+            run.wait_beat(k, marker)
-+            run.write(reg(k, index), old_value)
-+            run.write(COMMIT, 1 << k)
-+            run.note(f"r{index} lead {lead}")
-+            write_ahead(run, k, reg(k, index), new_value, lead)
-+            run.read(reg(k, index), new_value, FIELD_MASKS[index])
++    # trials round the carriers, a trial of two slots every other round
++    for _, k, marker, lead, index, old_value, new_value, group in sorted(sum(trials.values(), [])):
++        run.wait_beat(k, marker)
++        run.write(reg(k, index), old_value)
++        run.write(COMMIT, 1 << k)
++        run.note(f"r{index} lead {lead}")
++        write_ahead(run, k, reg(k, index), new_value, lead)
++        run.read(reg(k, index), new_value, FIELD_MASKS[index])
 +    quiet_after(run, trials, [len(trials.get(k, ())) for k in range(CARRIERS)])
 +    for group in range(1, len(registers) + 1):
 +        run.outcomes(group)
 +    run.wait_done()
 +    run.end()
-+    run.watchdog = 300_000
-+    return run
++    run.watchdog += 150_000
++
++
++# ----------------------------------------------------------------------------
++# Parts appended to a run
++# ----------------------------------------------------------------------------
++def tokens_given(run, k):
++    given = 0
++    for op, a, _, _ in run.commands:
++        if op == OP_GO and a >> k & 1:
++            given += 1
++        elif op in (OP_RACE, OP_WRITE_AHEAD) and a & 0x7 == k:
++            given += 1
++    return given
++
++
++def add_part(run, part):
++    """Moves the run's END behind part, which starts from a reset.
++
++    Each stream must have used every token at the end of the run, and the
++    part must hold each stream at its first record. That record is flagged,
++    so that the bench counts the stream as sent for the waits before it.
++    """
++    if run.commands[-1][0] != OP_END:
++        raise RuntimeError(f"{run.name}: the run does not end before its part")
++    run.commands.pop()
++    starts = [len(records) for records in run.streams]
++    for k, records in enumerate(run.streams):
++        holds = sum(record["hold"] for record in records)
++        if tokens_given(run, k) != holds:
++            raise RuntimeError(f"{run.name}: stream {k} leaves tokens for the part")
++
++    part(run)
++    if run.commands[-1][0] != OP_END:
++        raise RuntimeError(f"{run.name}: the part does not end the run")
++    for k, records in enumerate(run.streams):
++        if len(records) > starts[k]:
++            if not records[starts[k]]["hold"]:
++                raise RuntimeError(f"{run.name}: the part does not hold stream {k} at its start")
++            records[starts[k]]["part"] = True
++
++
++def with_parts(case, *parts):
++    def build(seed):
++        run = case(seed)
++        for part in parts:
++            add_part(run, part)
++        return run
++    return build
 +
 +
  CASES = {
      "workload": case_workload,
-     "swaps": case_swap,
-@@ -1697,6 +2107,11 @@ CASES = {
+-    "swaps": case_swap,
+-    "tracker": case_tracker,
++    "swaps": with_parts(case_swap, last_hop),
++    "tracker": with_parts(case_tracker, slot_wrap),
+     "reps16": case_reps,
+-    "grants": case_grants,
++    "grants": with_parts(case_grants, shadow_halves),
+     "backpressure": case_backpressure,
+-    "spacing": case_spacing,
++    "spacing": with_parts(case_spacing, row_starts),
+     "resets": case_resets,
+     "apb_reset": case_apb_reset,
+     "refused": case_refuse,
+-    "store_limit": case_store_limit,
++    "store_limit": with_parts(case_store_limit, no_data),
+     "release_load": case_release_load,
+     "release_qam2": case_release_qam2,
      "release_qam4": case_release_qam4,
-     "release_bursts": case_release_bursts,
-     "release_late": case_release_late,
-+    "last_hop": case_last_hop,
-+    "no_data": case_no_data,
-+    "row_starts": case_row_starts,
-+    "slot_wrap": case_slot_wrap,
-+    "shadow_halves": case_shadow_halves,
- }
- 
- 

@@ -1,5 +1,5 @@
 diff --git a/tb/pusch_tb.sv b/tb/pusch_tb.sv
-index 2e482dc..e9793fa 100644
+index 2e482dc..6456f58 100644
 --- a/tb/pusch_tb.sv
 +++ b/tb/pusch_tb.sv
 @@ -11,7 +11,7 @@ module pusch_tb;
@@ -11,7 +11,21 @@ index 2e482dc..e9793fa 100644
    localparam int LLR_WORDS = 1 << 15;
    localparam int GROUPS    = 16;
  
-@@ -311,6 +311,7 @@ module pusch_tb;
+@@ -22,6 +22,7 @@ module pusch_tb;
+   localparam int REC_SLOT    = 129;
+   localparam int REC_HOLD    = 130;
+   localparam int REC_GRANTED = 131;
++  localparam int REC_PART    = 132;
+ 
+   // commands
+   localparam logic [7:0] OP_END         = 8'h00;
+@@ -306,11 +307,13 @@ module pusch_tb;
+   int unsigned issued        [STREAMS];
+   int unsigned tokens        [STREAMS];
+   logic        stream_done   [STREAMS];
++  logic        stream_parted [STREAMS];
+   longint      granted_first [STREAMS];
+   longint      granted_last  [STREAMS];
    realtime     granted_first_ns [STREAMS];
    realtime     granted_last_ns  [STREAMS];
    int unsigned granted_count [STREAMS];
@@ -19,7 +33,11 @@ index 2e482dc..e9793fa 100644
  
    task automatic release_later(input int stream, input int delay);
      repeat (delay)
-@@ -342,6 +343,7 @@ module pusch_tb;
+@@ -339,9 +342,11 @@ module pusch_tb;
+       issued[k]           = 0;
+       tokens[k]           = 0;
+       stream_done[k]      = 1'b0;
++      stream_parted[k]    = 1'b0;
        granted_first[k]    = -1;
        granted_last[k]     = -1;
        granted_count[k]    = 0;
@@ -27,7 +45,16 @@ index 2e482dc..e9793fa 100644
  
        wait (cases_loaded);
        @(posedge clk);
-@@ -361,6 +363,7 @@ module pusch_tb;
+@@ -349,6 +354,8 @@ module pusch_tb;
+       for (int unsigned i = 0; i < stream_count[k]; i++) begin
+         record = re_mem[stream_first[k] + i];
+         gap    = int'(record[143:136]);
++        if (record[REC_PART])
++          stream_parted[k] = 1'b1;
+ 
+         // spacing counts from the previous beat, a hold waits after that
+         for (int g = 1; g < gap; g++) begin
+@@ -361,6 +368,7 @@ module pusch_tb;
              @(posedge clk);
            end
            tokens[k]--;
@@ -35,7 +62,15 @@ index 2e482dc..e9793fa 100644
          end
  
          re_valid[k] <= 1'b1;
-@@ -422,6 +425,10 @@ module pusch_tb;
+@@ -377,6 +385,7 @@ module pusch_tb;
+           granted_count[k]++;
+         end
+         issued[k] = i + 1;
++        stream_parted[k] = 1'b0;
+         @(posedge clk);
+       end
+ 
+@@ -422,6 +431,10 @@ module pusch_tb;
    logic [63:0] diff_got [STREAMS];
    logic [63:0] diff_exp [STREAMS];
  
@@ -46,7 +81,7 @@ index 2e482dc..e9793fa 100644
    int  early_seen [GROUPS];
    int  late_seen  [GROUPS];
  
-@@ -445,6 +452,7 @@ module pusch_tb;
+@@ -445,6 +458,7 @@ module pusch_tb;
        match_primary[k] = 1'b1;
        match_alt[k]     = 1'b1;
        first_diff[k]    = -1;
@@ -54,7 +89,7 @@ index 2e482dc..e9793fa 100644
      end
      for (int g = 0; g < GROUPS; g++) begin
        early_seen[g] = 0;
-@@ -464,6 +472,13 @@ module pusch_tb;
+@@ -464,6 +478,13 @@ module pusch_tb;
      int group;
  
      group = exp_group[k][0];
@@ -68,7 +103,7 @@ index 2e482dc..e9793fa 100644
      if (match_primary[k]) begin
        if (group != 0)
          late_seen[group]++;
-@@ -498,6 +513,13 @@ module pusch_tb;
+@@ -498,6 +519,13 @@ module pusch_tb;
      beats = exp_beats[k][0];
      pos   = beats_rx[k];
      want  = llr_mem[exp_first[k][0] + pos];
@@ -82,7 +117,7 @@ index 2e482dc..e9793fa 100644
      if (exp_group[k][0] != 0) begin
        want_alt = llr_mem[exp_alt[k][0] + pos];
        if (data !== want_alt)
-@@ -1008,6 +1030,53 @@ module pusch_tb;
+@@ -1008,6 +1036,53 @@ module pusch_tb;
      time_release(mask, bound);
    endtask
  
@@ -136,7 +171,19 @@ index 2e482dc..e9793fa 100644
    // --------------------------------------------------------------------------
    // Command interpreter
    // --------------------------------------------------------------------------
-@@ -1226,6 +1295,13 @@ module pusch_tb;
+@@ -1019,9 +1094,10 @@ module pusch_tb;
+       @(posedge clk);
+   endtask
+ 
++  // a stream held at the first record of a later part has sent the records before it
+   function automatic bit all_done();
+     for (int k = 0; k < STREAMS; k++)
+-      if (!stream_done[k] || exp_first[k].size() != 0)
++      if (!(stream_done[k] || stream_parted[k]) || exp_first[k].size() != 0)
+         return 1'b0;
+     return 1'b1;
+   endfunction
+@@ -1226,6 +1302,13 @@ module pusch_tb;
          OP_DROP_CHECK:
            drop_check(int'(a[3:0]), int'(a[6:4]), a[23:8], int'(b));
  
