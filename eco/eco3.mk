@@ -101,7 +101,7 @@ check-eco3-bench-fails: $(ECO3_SOURCE)/ready $(ECO2_SOURCE)/ready $(ECO2_SOURCE)
 signoff-1.3:
 	rm -rf $(addprefix build/signoff/,$(ECO3_CONFIGS))
 	@status=0; started=$$(date +%s); \
-	$(MAKE) eco3-bench check-eco3-bench-fails || status=1; \
+	$(MAKE) eco3-bench check-eco3-bench-fails check-eco3-set-release-hops check-eco3-set-release-hops-tight || status=1; \
 	if $(MAKE) finish-pusch_top narrow && $(MAKE) grade-layouts; then \
 	    for config in $(ECO3_CONFIGS); do \
 	        $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -112,3 +112,51 @@ signoff-1.3:
 	exit $$status
 
 .PHONY: signoff-1.3
+
+# ----------------------------------------------------------------------------
+# Set release of the latest swap RE with hopping loads
+# ----------------------------------------------------------------------------
+# The latest swap RE of a slot with hop 1 of the load at every P2, on the
+# mended RTL with the bench's set-release probe, each within the window from
+# the dropping marker; a bound 2 cycles under the worst measured release
+# (3,689 cycles, run record 027) must fail.
+ECO3_RELEASE       := $(ECO3_BUILD)/set_release
+ECO3_RELEASE_TIGHT := 3687
+
+$(ECO3_RELEASE)/rtl.f: $(ECO3_SOURCE)/ready
+	@mkdir -p $(@D)
+	@printf '%s\n' +incdir+$(ECO3_SOURCE)/tb +incdir+scripts/set_release +define+SET_RELEASE_PROBE \
+	    $(addprefix $(ECO3_SOURCE)/,$(call eco3_json,d['files'])) $(ECO3_SOURCE)/tb/pusch_tb.sv \
+	    $(SIM_MODELS) $(CELL_MODELS) > $@
+
+$(ECO3_RELEASE)/cases.done: $(ECO3_SOURCE)/ready eco/eco3/late_hop_cases.py
+	@mkdir -p $(ECO3_RELEASE)/cases
+	$(PYTHON) eco/eco3/late_hop_cases.py --cases $(ECO3_SOURCE)/tests/cases --out $(ECO3_RELEASE)/cases \
+	    > $(ECO3_RELEASE)/cases.txt
+	@touch $@
+
+check-eco3-set-release-hops: $(ECO3_RELEASE)/rtl.f $(ECO3_RELEASE)/cases.done $(CELL_MODELS)
+	@status=0; worst=0; \
+	while read -r name; do \
+	    log=$(ECO3_RELEASE)/$$name.log; \
+	    $(call BENCH_SIM,$<,pusch_tb,+test=$$name +cases=$(ECO3_RELEASE)/cases) > $$log 2>&1; code=$$?; \
+	    cycles=$$(grep -oE '^SET RELEASE .*: free [0-9]+' $$log | grep -oE '[0-9]+$$'); \
+	    if [ $$code != 0 ] || [ -z "$$cycles" ] || grep -q '^BENCH FAIL' $$log || ! grep -q '^BENCH PASS' $$log; then \
+	        echo "set_release: FAIL, $$log"; status=1; \
+	    else \
+	        printf 'set_release: %-22s %5d cycles from the marker\n' $$name $$cycles; \
+	        if [ $$cycles -gt $$worst ]; then worst=$$cycles; fi; \
+	    fi; \
+	done < $(ECO3_RELEASE)/cases.txt; \
+	echo "set_release: worst $$worst cycles from the marker, window 3690"; \
+	exit $$status
+
+check-eco3-set-release-hops-tight: $(ECO3_RELEASE)/rtl.f $(ECO3_RELEASE)/cases.done $(CELL_MODELS)
+	$(call BENCH_SIM,$<,pusch_tb,+test=late_hop_p5_d11_12 +cases=$(ECO3_RELEASE)/cases \
+	    +set_release_bound=$(ECO3_RELEASE_TIGHT)) > $(ECO3_RELEASE)/tight.log 2>&1 || true
+	@if ! grep -q 'over the bound of $(ECO3_RELEASE_TIGHT)$$' $(ECO3_RELEASE)/tight.log \
+	    || grep -q '^BENCH PASS' $(ECO3_RELEASE)/tight.log; then \
+	    echo "set_release: a bound of $(ECO3_RELEASE_TIGHT) was not caught"; exit 1; fi
+	@echo "set_release: the bound of $(ECO3_RELEASE_TIGHT) was caught"
+
+.PHONY: check-eco3-set-release-hops check-eco3-set-release-hops-tight

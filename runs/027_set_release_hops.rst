@@ -31,8 +31,12 @@ P2 and hopping on, at the case seed of ``release_late`` (2039). The figure is
 the probe's count from the edge at which the dropping marker's beat is at
 the top's RE port to the fall of the dropped set's busy flag. Every run also
 had to end in BENCH PASS, which holds the next swap accepted and both
-packets right. The scripts that wrote the shapes were not committed, so
-``make`` does not repeat this run.
+packets right. ``make check-eco3-set-release-hops`` repeats the 22 shapes of
+one PRB at S = 11 on the 1.3 RTL (eco/eco3/late_hop_cases.py) and gave the
+same figures, worst 3,689 cycles; ``make check-eco3-set-release-hops-tight``
+must fail on a bound of 3,687 and does. The scripts that wrote the sweep's
+other shapes and the back-to-back cases were not committed, so ``make`` does
+not repeat those.
 
 2 Results
 =========
