@@ -28,13 +28,22 @@ Port      Requirement                Note
 ========  =========================  ============================================
 clk       889 ps, 27 ps setup        Enters at the west edge at the spine
           and 8 ps hold uncertainty
-pclk      10 ns                      Asynchronous to clk
+pclk      10 ns                      Asynchronous to clk in mode `func`, in
+                                     phase with it in mode `shift`
 rst_n     low for at least 40 ns     Both clocks must run during the reset
 presetn   low for at least 40 ns     Resets the APB bridge alone
 ========  =========================  ============================================
 
-Mode `func` holds `scan_en` and `test_mode` at 0. Mode `shift` holds both
-at 1 and shifts the eight chains at 100 MHz.
+Mode `func` holds `scan_en` and `test_mode` at 0. Mode `shift` holds both at
+1 and shifts the eight chains at 100 MHz. In mode `shift` the tester pulses
+clk and pclk at the shift frequency from one source, in phase at the ports,
+and the SDC of the mode times the scan paths between the two clocks for
+setup and hold. The pclk flip-flops (the pclk side of the APB bridge and the
+pclk reset synchronizers) lie in the middle of top chain 4, and a lock-up
+latch (DLLx1) clocked by the launching clock stands at each of the two
+changes of clock domain in that chain. A lock-up latch is transparent while
+its clock is low, so it adds no shift stage, and the chain lengths count
+flip-flops only.
 
 3 Port timing
 =============

@@ -112,6 +112,11 @@ reason   = "the answer is loaded with the acknowledge and held until the next ac
 # Netlist structure
 # ----------------------------------------------------------------------------
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches of the scan chains, one at each change of clock domain, transparent while the launching clock is low so that the next domain's flop takes the value of the edge before in mode shift; functional mode never reads them"
+
+[[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32 bits wide and the byte address bits are ignored, as the interface specifies"
