@@ -88,6 +88,10 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 71    top 1200       PASS              dc9fe35    +42.0    0          +13.3   --        0      214,405 die   025_grade_flat_spares.rst
 72    narrowed 1200  PASS              cd2e53c    +2.2     0          +15.8   --        0      210,013 die   025_grade_flat_spares.rst
 73    narrowed 1200  PASS              6569909    +9.3     0          +15.8   --        0      210,013 die   025_grade_flat_spares.rst
+74    carrier 1200   release PASS      2d08cd9    +22.0    0          +13.7   --        0      22,498 die    026_release_call_2_0.rst
+75    top 1200       release PASS      2d08cd9    +42.0    0          +13.3   --        0      214,405 die   026_release_call_2_0.rst
+76    narrowed 1200  release PASS      2d08cd9    +9.3     0          +15.8   --        0      210,013 die   026_release_call_2_0.rst
+77    both           set release       10031b0    --       --         --      --        --     --            027_set_release_hops.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -169,3 +173,13 @@ commit named (run record 025). The partition's layout is that of run 59,
 byte for byte; runs 70 and 71 read layouts that commit 6569909 rebuilds
 unchanged. Run 72 is the narrowed top before the ECO's margin of 10 ps,
 whose flat run missed by 4.6 ps; run 73 replaces it.
+
+Note 18: runs 74 to 76 come from one call of `make signoff-2.0
+SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12` on commit 2d08cd9 from a fresh
+clone and an empty build folder, which ran to its end in 144 minutes with
+every grade configuration, check and hand-off passing, alone on the machine
+(run record 026).
+
+Note 19: run 77 is a set of bench runs with the set-release probe on the
+RTL of releases 1.2 and 1.3 (run record 027); its hopping shapes are
+repeated by `make check-eco3-set-release-hops` from commit 10031b0 on.

@@ -37,24 +37,37 @@ partition of 1.2 is that of 1.1, unchanged.
 Release 2.0 is the function of 1.2 at 1.2 GHz in both revisions, a new
 netlist and layout of both levels in the 1.0 outlines and pins; its three
 configurations have SIGNOFF PASS with `--record` on their second layouts
-(runs 70, 71 and 73), its flat timing passes at SS and FF in both modes on both
-revisions, but its release call has not been run (below).
+(runs 70, 71 and 73) and with `--release` from its release call on commit
+2d08cd9 (runs 74 to 76). Release 1.3 mends five partition defects (a last
+hop of DMRS only, sets without data, row starts, slot numbers, register
+halves) and times the scan hops between pclk and clk in mode shift through
+lock-up latches. Its changes are patches that the grade's copy applies too,
+so that one new layout of each level serves release 1.3 at 1.125 GHz and
+release 2.1 at 1.2 GHz. From the commit that added them on, `make` builds
+2.1 in place of 2.0, and release 2.0 builds at commit 2d08cd9.
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
 | 1.0 | `pusch_carrier`, `pusch_top`, `pusch_top-narrow` | runs 26 to 28, one `make signoff SIGNOFF_RELEASE=--release` on commit 5028af0 (run record 015); the same figures from the release call on commit 215b263 (runs 62 to 64, run record 024) |
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019); the same figures from the release call on commit 215b263 (runs 65 to 67, run record 024) |
 | 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020), and so did the call on commit 215b263 (runs 68 and 69, run record 024) |
-| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70, 71 and 73, each with `--record`, on the working trees of commits 5794797, dc9fe35 and 6569909; commit 6569909 rebuilds the layouts of runs 70 and 71 unchanged, and later commits change records, documents, checks and the copy's contents, not its layouts (run record 025); no `--release` run yet |
+| 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70, 71 and 73, each with `--record`, on the working trees of commits 5794797, dc9fe35 and 6569909 (run record 025); the same figures from the release call on commit 2d08cd9 (runs 74 to 76, run record 026) |
 
 The release call over releases 1.0 to 1.2 ran in one piece, alone on the
 machine (run record 024): `make signoff SIGNOFF_RELEASE=--release
 SIGNOFF_JOBS=12 GRADE_CONFIGS=` from a fresh clone of commit 215b263 with an
 empty build folder, 177 minutes. All eight configurations gave SIGNOFF PASS
 with `--release` (runs 62 to 69), and every check and hand-off of 1.0, 1.1
-and 1.2 passed. The earlier call of run record 023 had one configuration
-stopped by the out-of-memory killer while the grade's runs shared the
-machine.
+and 1.2 passed. The release call of 2.0, `make signoff-2.0
+SIGNOFF_RELEASE=--release SIGNOFF_JOBS=12` from a fresh clone of commit
+2d08cd9 with an empty build folder, alone on the machine, took 144 minutes
+and gave SIGNOFF PASS with `--release` for its three configurations (runs 74
+to 76) with every grade check and both hand-offs (run record 026). `make
+signoff` over the four releases 1.0 to 2.0 therefore takes 321 minutes,
+measured as the sum of those two calls and not as one call; the sum counts
+twice the 1.0 layouts that the 2.0 call rebuilds for its pins. Neither call
+wrote runs/signoff.csv, since `--release` refuses `--record`; each run's
+record check passed against the rows already there.
 
 ### Release 2.0: the 1.2 GHz grade
 
@@ -109,13 +122,6 @@ clusters of both tops within release 1.2's farthest-register figures; and
 every copy check, bad case, feed point check, pin comparison and hand-off of
 both revisions (run record 025). What is open:
 
-- The release call of 2.0, `make signoff-2.0 SIGNOFF_RELEASE=--release`
-  from a fresh clone with an empty build folder, has not been run, so no
-  grade configuration has SIGNOFF PASS with `--release` yet, and the time of
-  `make signoff` over all four releases (the 1.0 to 1.2 call's 177 minutes
-  plus the 2.0 call's) is not measured. After the 1.0 to 1.2 call and the
-  grade's second layouts this session had no room left for a call of some
-  two hours alone on the machine.
 - The M7 share is a listed miss of the plan's estimate (design review H1):
   the base top's M7 grid takes 0.88% of its 1.93% on VDD and the narrowed
   top's 0.87% (runs 71 and 73 less the same layouts with every M7 strap an
