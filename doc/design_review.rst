@@ -206,16 +206,19 @@ form of section 1.
      - The specification is corrected (section 4.1) and the RTL is not
        changed. The release counts from the dropping slot's marker at the
        top's west pins against a window of 3,690 cycles to the next swap
-       RE. A load bundle that starts with the slot is bounded at 2,451
-       cycles and measured 874 (999 in a sweep). For the latest swap RE
-       (S = 11, one PRB at P1 = 10) the derivation gives 3,709 and the
-       release measured 3,683, so that margin of 7 cycles rests on the
-       measurement. The combining-throughout bound is kept for traffic
-       outside section 6 of the specification.
+       RE. With bursts combined at one RE every four cycles, which the RE
+       buffer's write priority allows, no derived bound holds that window
+       (4,179 cycles for a load that starts with the slot, 3,741 for the
+       latest swap RE), so the release within it rests on measurement: 874
+       cycles for a load that starts with the slot (999 in a sweep), and
+       3,689 for the latest swap RE (S = 11, one PRB at P1 = 10) with hop 1
+       lower in the band, 1 inside the window. The combining-throughout
+       bound is kept for traffic outside section 6 of the specification.
      - ``make check-set-release-shapes check-set-release-shapes-netlist``
        (cases release_qam2, release_qam4, release_bursts and release_late,
        each with a swap in the next slot), with
-       check-set-release-shapes-tight as the bad case (run 29).
+       check-set-release-shapes-tight as the bad case (run 29); ``make
+       check-eco3-set-release-hops`` with its tight bad case (run 77).
    * - F5
      - The grant table's repetition count above the partition's set (five
        against three, say): the slots after the set's last repetition are
