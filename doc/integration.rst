@@ -1130,10 +1130,10 @@ an RTL count that saturates at 255, and an RTL in which the clear wins
 13 The 1.2 GHz grade
 ====================
 
-The grade is the block of release 1.2 closed at clk 833 ps (1.2 GHz), in
-both revisions, as a new netlist and a new layout of both levels
-(Specification, section 10). A chip team takes it in place of release 1.2
-with the same floorplan. What stays the same:
+The grade (release 2.1) is the block of release 1.3 closed at clk 833 ps
+(1.2 GHz), in both revisions, as a new netlist and a new layout of both
+levels (Specification, section 10). A chip team takes it in place of
+release 1.3 with the same floorplan. What stays the same:
 
 - The outline of each top, its signal pins and their order on every edge
   are those of the 1.0 top of the same revision (``make grade-check-pins``
@@ -1143,7 +1143,7 @@ with the same floorplan. What stays the same:
   and a VSS strap is 0.288 um. The feed points of section 6.2 are those of
   the 1.0 tops (``make grade-check-feed-points``).
 - The partition keeps its outline. The ports, registers and software
-  interface are those of release 1.2.
+  interface are those of release 1.3.
 - pclk, the scan shift clock, the chains and the test time are unchanged:
   a partition's scan chains and the eight top chains keep their ports. The
   chains are longer by the grade's new registers (the link repeaters, the
@@ -1183,20 +1183,20 @@ workload, with each SRAM charged at the specification's analysis power for
 ==========================  ============  ============================  ============
 Level                       Power         Static drop, VDD and VSS      Limit
 ==========================  ============  ============================  ============
-``pusch_carrier-1200``      59.76 mW      0.77%, 0.74% (run 70)         1.0%
-``pusch_top-1200``          497.47 mW     1.93%, 1.84% (run 71)         2.0%
-``pusch_top-narrow-1200``   497.99 mW     1.93%, 1.85% (run 73)         2.0%
+``pusch_carrier-1200``      59.85 mW      0.70%, 0.84% (run 78)         1.0%
+``pusch_top-1200``          498.45 mW     1.93%, 1.85% (run 80)         2.0%
+``pusch_top-narrow-1200``   498.10 mW     1.93%, 1.86% (run 82)         2.0%
 ==========================  ============  ============================  ============
 
 The top's power is the block's: its own cells and eight partitions, each
-counted at the partition's 59.76 mW. Release 1.2's block drew 466.99 mW
+counted at the partition's 59.85 mW. Release 1.2's block drew 466.99 mW
 (run 41). The top's drop is the figure that H1 of the design review
 expected (2.02% if the 1.0 grid had stayed); the wider M7 straps hold it
-under 2.0%. With every M7 strap fed ideally the base top reads 1.05% on
+under 2.0%. With every M7 strap fed ideally the base top reads 1.06% on
 VDD and 1.04% on VSS, so the M7 grid's own share is 0.88% and 0.80%
 (``make grade-m7-share``), against the 0.82% that would keep the margin of
 1.125 GHz on both rails: VDD misses it (section 13.4). The narrowed top reads
-1.05% and 1.06% with every strap ideal, so 0.87% and 0.80%.
+1.06% and 1.06% with every strap ideal, so 0.88% and 0.80%.
 
 13.2 Clock insertion delay and arrival of the grade
 ---------------------------------------------------
@@ -1212,15 +1212,15 @@ rest on the partition's timing views.
 =================  =====  ======  ========  ========
 Level              Clock  Corner  Min (ps)  Max (ps)
 =================  =====  ======  ========  ========
-``pusch_carrier``  clk    SS      193.3     218.8
-``pusch_carrier``  clk    TT      145.2     166.5
-``pusch_carrier``  clk    FF      117.2     137.4
-``pusch_top``      clk    SS      517.6     565.8
-``pusch_top``      pclk   SS      177.3     189.4
-``pusch_top``      clk    TT      402.9     444.4
-``pusch_top``      pclk   TT      139.7     151.3
-``pusch_top``      clk    FF      334.0     375.4
-``pusch_top``      pclk   FF      117.9     128.4
+``pusch_carrier``  clk    SS      230.6     263.5
+``pusch_carrier``  clk    TT      173.9     199.9
+``pusch_carrier``  clk    FF      141.2     163.3
+``pusch_top``      clk    SS      532.8     597.0
+``pusch_top``      pclk   SS      180.9     197.7
+``pusch_top``      clk    TT      413.7     466.9
+``pusch_top``      pclk   TT      141.0     153.7
+``pusch_top``      clk    FF      346.4     392.1
+``pusch_top``      pclk   FF      117.7     128.4
 =================  =====  ======  ========  ========
 
 .. end generated
@@ -1236,15 +1236,15 @@ also rest on the partition's timing views.
 =================  =====  ======  ========  ========
 Level              Clock  Corner  Min (ps)  Max (ps)
 =================  =====  ======  ========  ========
-``pusch_carrier``  clk    SS      193.3     218.8
-``pusch_carrier``  clk    TT      145.2     166.5
-``pusch_carrier``  clk    FF      117.2     137.4
-``pusch_top``      clk    SS      484.0     539.2
-``pusch_top``      pclk   SS      189.9     198.4
-``pusch_top``      clk    TT      374.2     421.7
-``pusch_top``      pclk   TT      148.3     157.1
-``pusch_top``      clk    FF      311.5     356.0
-``pusch_top``      pclk   FF      124.0     133.2
+``pusch_carrier``  clk    SS      230.6     263.5
+``pusch_carrier``  clk    TT      173.9     199.9
+``pusch_carrier``  clk    FF      141.2     163.3
+``pusch_top``      clk    SS      518.8     586.8
+``pusch_top``      pclk   SS      186.5     201.6
+``pusch_top``      clk    TT      399.7     459.1
+``pusch_top``      pclk   TT      143.1     154.3
+``pusch_top``      clk    FF      332.1     385.7
+``pusch_top``      pclk   FF      118.1     130.1
 =================  =====  ======  ========  ========
 
 .. end generated
@@ -1260,16 +1260,16 @@ partitions included, and the top's port registers against it
 ======  ===================================  ======  =========  ==========  =========  =====================
 Corner  Registers                            Count   Mean (ps)  Least (ps)  Most (ps)  Against the mean (ps)
 ======  ===================================  ======  =========  ==========  =========  =====================
-SS      Every register of the block          62,665  548.3      532.9       562.3      +0.0
-SS      The partitions' registers            57,424  548.1      536.4       562.3      -0.2
-SS      The top's own registers              5,241   549.5      532.9       561.0      +1.2
-SS      Port registers behind the inputs     1,150   546.7      543.0       551.4      -1.6
-SS      Port registers ahead of the outputs  76      548.3      545.7       555.4      +0.0
-FF      Every register of the block          62,665  355.0      342.3       370.8      +0.0
-FF      The partitions' registers            57,424  355.0      342.3       370.8      +0.0
-FF      The top's own registers              5,241   355.2      347.5       363.6      +0.2
-FF      Port registers behind the inputs     1,150   352.7      348.1       360.2      -2.3
-FF      Port registers ahead of the outputs  76      358.5      351.3       360.2      +3.5
+SS      Every register of the block          63,169  591.7      573.5       611.0      +0.0
+SS      The partitions' registers            57,928  591.4      573.5       611.0      -0.3
+SS      The top's own registers              5,241   594.2      582.6       600.1      +2.5
+SS      Port registers behind the inputs     1,150   592.0      588.0       598.4      +0.3
+SS      Port registers ahead of the outputs  77      597.0      588.3       598.4      +5.3
+FF      Every register of the block          63,169  377.5      363.0       395.1      +0.0
+FF      The partitions' registers            57,928  377.7      363.0       395.1      +0.2
+FF      The top's own registers              5,241   376.0      369.3       382.4      -1.5
+FF      Port registers behind the inputs     1,150   373.4      369.7       381.7      -4.1
+FF      Port registers ahead of the outputs  77      380.2      370.3       381.7      +2.7
 ======  ===================================  ======  =========  ==========  =========  =====================
 
 .. end generated
@@ -1285,16 +1285,16 @@ register, partitions included, and the top's port registers against it
 ======  ===================================  ======  =========  ==========  =========  =====================
 Corner  Registers                            Count   Mean (ps)  Least (ps)  Most (ps)  Against the mean (ps)
 ======  ===================================  ======  =========  ==========  =========  =====================
-SS      Every register of the block          62,665  531.6      516.6       551.5      +0.0
-SS      The partitions' registers            57,424  531.9      516.6       551.5      +0.3
-SS      The top's own registers              5,241   528.0      517.5       545.2      -3.6
-SS      Port registers behind the inputs     1,150   527.3      518.3       541.4      -4.3
-SS      Port registers ahead of the outputs  76      526.7      519.7       540.5      -4.9
-FF      Every register of the block          62,665  338.8      325.9       358.0      +0.0
-FF      The partitions' registers            57,424  338.9      325.9       358.0      +0.1
-FF      The top's own registers              5,241   336.6      327.8       354.2      -2.2
-FF      Port registers behind the inputs     1,150   337.0      328.5       349.9      -1.8
-FF      Port registers ahead of the outputs  76      336.0      330.1       345.2      -2.8
+SS      Every register of the block          63,169  559.4      536.5       580.7      +0.0
+SS      The partitions' registers            57,928  560.2      539.5       580.7      +0.8
+SS      The top's own registers              5,241   550.2      536.5       566.0      -9.2
+SS      Port registers behind the inputs     1,150   543.3      536.6       556.9      -16.1
+SS      Port registers ahead of the outputs  77      555.6      540.5       564.3      -3.8
+FF      Every register of the block          63,169  358.3      340.9       381.1      +0.0
+FF      The partitions' registers            57,928  358.8      340.9       381.1      +0.5
+FF      The top's own registers              5,241   352.6      342.6       363.4      -5.7
+FF      Port registers behind the inputs     1,150   348.6      342.6       362.8      -9.7
+FF      Port registers ahead of the outputs  77      360.9      346.4       362.8      +2.6
 ======  ===================================  ======  =========  ==========  =========  =====================
 
 .. end generated
@@ -1312,9 +1312,9 @@ scan chain.
 ==========================  ======  ========  =====  ===============  ===================
 Layout                      Cells   Clusters  Flops  Share            Farthest register
 ==========================  ======  ========  =====  ===============  ===================
-``pusch_carrier-1200``      266     28        14     0.54% of 49,266  29.0 um
-``pusch_top-1200``          152     16        8      0.49% of 30,909  62.5 um
-``pusch_top-narrow-1200``   152     16        8      0.46% of 32,749  61.6 um
+``pusch_carrier-1200``      266     28        14     0.53% of 50,179  29.1 um
+``pusch_top-1200``          152     16        8      0.51% finished   141.0 um
+``pusch_top-narrow-1200``   152     16        8      0.51% finished   64.4 um
 ==========================  ======  ========  =====  ===============  ===================
 
 The partition's clusters stand over its units. The tops' clusters are spread
@@ -1324,15 +1324,58 @@ top places them again once its registers are placed. The narrowed top moves
 the base top's clusters to points of its own floorplan and adds none. ``make
 grade-check-spares`` checks the mix, the tie nets, the clock leaves and the
 share of each layout, and holds the tops' farthest register to release
-1.2's 68.1 um (base) and 62.3 um (narrowed). Figures from runs 70 to 73
-(run record 025).
+1.2's 68.1 um (base) and 62.3 um (narrowed), which both tops of 2.1 miss
+(section 13.4). Figures from runs 78 to 82 (run record 028).
 
 13.4 Open in the grade
 ----------------------
 
-- No grade configuration has yet been signed off with the release bars
-  (``--release``); the release call of the grade is still to be run.
+- The spare clusters leave the base top's farthest own register 141.0 um
+  from a cluster and the narrowed top's 64.4 um, over release 1.2's
+  68.1 um and 62.3 um (run record 028). Spare cells stand in every
+  cluster, so a metal-only fix far from a cluster needs longer wires.
+- The narrowed top's own registers are clocked 9.2 ps before the block's
+  mean register arrival at SS, its input registers 16.1 ps before it; the
+  flat run passes.
 - The M7 grid's own share of the tops' drop is 0.88% on VDD (base and
   narrowed), above the 0.82% that the plan estimated would keep the margin
   of 1.125 GHz; the total drop, 1.93%, is within the top's 2.0%, so the
   margin is 0.07% (design review H1).
+
+14 Release 1.3
+==============
+
+Release 1.3 mends five defects of the partition and times the scan hops
+between pclk and clk in mode shift. Its layouts are those of the grade
+(release 2.1): one netlist and one layout of each level, closed at 833 ps,
+signed off at 889 ps as release 1.3 and at 833 ps as release 2.1. A chip
+team at 1.125 GHz takes the 1.3 layouts with the constraints of 889 ps and
+every figure of section 13 that does not depend on the clock: outline, pins,
+supply straps, feed points and the timing views of each corner. The
+multicycle path to `scan_out` that the parent applies in mode `func` is
+seven clk cycles, as in the grade, instead of release 1.2's six.
+
+The following table gives what software and test see differently from
+release 1.2. Ports, registers and the partition ID are unchanged.
+
+================================  =============================================================
+Change                            Effect
+================================  =============================================================
+Last hop of DMRS only             The set stays busy until its last hop is estimated, so a
+                                  bundle swapped in right after it is unaffected
+Set without data symbols (C = 0)  Reads out its packet of zeros with +127 at the fillers
+                                  after its last repetition, and the set is released
+Row starts                        Reduced into 0 to Nv - 1 for every grant field value, so
+                                  the carrier never stalls on a set outside section 2
+DMRS slot numbers                 (n_s0 + rep x step) mod slots a frame for every value, with
+                                  slots a frame of 0 taken as 128
+Registers 1 to 10                 A write takes effect whole with its high half, so a swap
+                                  copies the old or the new value
+Scan shift                        A lock-up latch at each change of clock domain in top chain
+                                  4; clk and pclk in phase at the ports (section 2)
+================================  =============================================================
+
+The specification (sections 4.1, 4.3 and 4.5) and the interface
+specification (sections 2.2 and 4) state the rules. Software that writes
+the next grant only after the current grant's copy (section 10) sees no
+change from the register rule.

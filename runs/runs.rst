@@ -92,6 +92,12 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 75    top 1200       release PASS      2d08cd9    +42.0    0          +13.3   --        0      214,405 die   026_release_call_2_0.rst
 76    narrowed 1200  release PASS      2d08cd9    +9.3     0          +15.8   --        0      210,013 die   026_release_call_2_0.rst
 77    both           set release       10031b0    --       --         --      --        --     --            027_set_release_hops.rst
+78    carrier 1200   PASS              9bfc6a9    +32.6    0          +14.5   --        0      22,498 die    028_release_1_3.rst
+79    carrier 1125   PASS              9bfc6a9    +60.4    0          +14.5   --        0      22,498 die    028_release_1_3.rst
+80    top 1200       PASS              43f0225    +22.6    0          +13.0   --        0      214,405 die   028_release_1_3.rst
+81    top 1125       PASS              5fd3589    +78.6    0          +13.0   --        0      214,405 die   028_release_1_3.rst
+82    narrowed 1200  PASS              5fd3589    +0.0     0          +13.1   --        0      210,013 die   028_release_1_3.rst
+83    narrowed 1125  running           5fd3589    --       --         --      --        --     210,013 die   028_release_1_3.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's
@@ -183,3 +189,11 @@ every grade configuration, check and hand-off passing, alone on the machine
 Note 19: run 77 is a set of bench runs with the set-release probe on the
 RTL of releases 1.2 and 1.3 (run record 027); its hopping shapes are
 repeated by `make check-eco3-set-release-hops` from commit 10031b0 on.
+
+Note 20: runs 78 to 83 sign off the layouts of releases 1.3 and 2.1 with
+``--record``, each on the working tree of the commit named, two at a time
+in worktrees that share one build folder (run record 028). The partition's
+layout was built at commit 54a8bca and the tops' at db94080; commit 5fd3589
+and later rebuild them unchanged. The 1.3 constraints of runs 79 and 81 to
+83 are those of 5fd3589; run 79 read the earlier ones, which differ only in
+the top's scan multicycle.

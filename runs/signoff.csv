@@ -14,22 +14,38 @@ pusch_carrier,setup_slack_ns,0.008177
 pusch_carrier,synth_cells,44205
 pusch_carrier,timed_endpoints,30422
 pusch_carrier,wire_length_um,286492
+pusch_carrier-1125,bench_cycles_per_re,2
+pusch_carrier-1125,bench_discarded_slots,2
+pusch_carrier-1125,bench_traffic_end_ns,15280.6
+pusch_carrier-1125,bench_traffic_start_ns,8113.5
+pusch_carrier-1125,cell_area_um2,7175.46
+pusch_carrier-1125,core_area_um2,21185.4
+pusch_carrier-1125,die_area_um2,22498.1
+pusch_carrier-1125,excepted_endpoints,0
+pusch_carrier-1125,exceptions,2
+pusch_carrier-1125,hold_slack_ns,0.014475
+pusch_carrier-1125,period_ns,0.889
+pusch_carrier-1125,power_mw,56.1
+pusch_carrier-1125,setup_slack_ns,0.060445
+pusch_carrier-1125,synth_cells,44733
+pusch_carrier-1125,timed_endpoints,30670
+pusch_carrier-1125,wire_length_um,300365
 pusch_carrier-1200,bench_cycles_per_re,2
 pusch_carrier-1200,bench_discarded_slots,2
 pusch_carrier-1200,bench_traffic_end_ns,14819.5
 pusch_carrier-1200,bench_traffic_start_ns,8103.8
-pusch_carrier-1200,cell_area_um2,7076.45
+pusch_carrier-1200,cell_area_um2,7175.46
 pusch_carrier-1200,core_area_um2,21185.4
 pusch_carrier-1200,die_area_um2,22498.1
 pusch_carrier-1200,excepted_endpoints,0
 pusch_carrier-1200,exceptions,2
-pusch_carrier-1200,hold_slack_ns,0.013674
+pusch_carrier-1200,hold_slack_ns,0.014475
 pusch_carrier-1200,period_ns,0.833
-pusch_carrier-1200,power_mw,59.7564
-pusch_carrier-1200,setup_slack_ns,0.022014
-pusch_carrier-1200,synth_cells,44225
-pusch_carrier-1200,timed_endpoints,30418
-pusch_carrier-1200,wire_length_um,294007
+pusch_carrier-1200,power_mw,59.8475
+pusch_carrier-1200,setup_slack_ns,0.032645
+pusch_carrier-1200,synth_cells,44733
+pusch_carrier-1200,timed_endpoints,30670
+pusch_carrier-1200,wire_length_um,300365
 pusch_carrier-eco1,bench_cycles_per_re,2
 pusch_carrier-eco1,bench_discarded_slots,2
 pusch_carrier-eco1,bench_traffic_end_ns,15280.6
@@ -63,24 +79,42 @@ pusch_top,setup_slack_ns,0.043307
 pusch_top,synth_cells,14906
 pusch_top,timed_endpoints,20146
 pusch_top,wire_length_um,493672
+pusch_top-1125,bench_cycles_per_re,2
+pusch_top-1125,bench_discarded_slots,2
+pusch_top-1125,bench_traffic_end_ns,15280.6
+pusch_top-1125,bench_traffic_start_ns,8113.5
+pusch_top-1125,cell_area_um2,4406.05
+pusch_top-1125,core_area_um2,211900
+pusch_top-1125,die_area_um2,214405
+pusch_top-1125,excepted_endpoints,362
+pusch_top-1125,exceptions,16
+pusch_top-1125,hold_slack_ns,0.013044
+pusch_top-1125,max_delays_ns,6.278
+pusch_top-1125,multicycles,13
+pusch_top-1125,period_ns,0.889
+pusch_top-1125,power_mw,497.284
+pusch_top-1125,setup_slack_ns,0.078627
+pusch_top-1125,synth_cells,16340
+pusch_top-1125,timed_endpoints,23162
+pusch_top-1125,wire_length_um,507056
 pusch_top-1200,bench_cycles_per_re,2
 pusch_top-1200,bench_discarded_slots,2
 pusch_top-1200,bench_traffic_end_ns,14819.5
 pusch_top-1200,bench_traffic_start_ns,8103.8
-pusch_top-1200,cell_area_um2,4345.07
+pusch_top-1200,cell_area_um2,4406.05
 pusch_top-1200,core_area_um2,211900
 pusch_top-1200,die_area_um2,214405
-pusch_top-1200,excepted_endpoints,448
-pusch_top-1200,exceptions,14
-pusch_top-1200,hold_slack_ns,0.013278
+pusch_top-1200,excepted_endpoints,362
+pusch_top-1200,exceptions,16
+pusch_top-1200,hold_slack_ns,0.013044
 pusch_top-1200,max_delays_ns,6.166
 pusch_top-1200,multicycles,13
 pusch_top-1200,period_ns,0.833
-pusch_top-1200,power_mw,497.47
-pusch_top-1200,setup_slack_ns,0.042045
+pusch_top-1200,power_mw,498.454
+pusch_top-1200,setup_slack_ns,0.022627
 pusch_top-1200,synth_cells,16340
-pusch_top-1200,timed_endpoints,23158
-pusch_top-1200,wire_length_um,507084
+pusch_top-1200,timed_endpoints,23162
+pusch_top-1200,wire_length_um,507056
 pusch_top-eco1,bench_cycles_per_re,2
 pusch_top-eco1,bench_discarded_slots,2
 pusch_top-eco1,bench_traffic_end_ns,15280.6
@@ -138,20 +172,20 @@ pusch_top-narrow-1200,bench_cycles_per_re,2
 pusch_top-narrow-1200,bench_discarded_slots,2
 pusch_top-narrow-1200,bench_traffic_end_ns,14819.5
 pusch_top-narrow-1200,bench_traffic_start_ns,8103.8
-pusch_top-narrow-1200,cell_area_um2,4505.77
+pusch_top-narrow-1200,cell_area_um2,4376.89
 pusch_top-narrow-1200,core_area_um2,207547
 pusch_top-narrow-1200,die_area_um2,210013
-pusch_top-narrow-1200,excepted_endpoints,448
-pusch_top-narrow-1200,exceptions,14
-pusch_top-narrow-1200,hold_slack_ns,0.015758
+pusch_top-narrow-1200,excepted_endpoints,362
+pusch_top-narrow-1200,exceptions,16
+pusch_top-narrow-1200,hold_slack_ns,0.013108
 pusch_top-narrow-1200,max_delays_ns,6.166
 pusch_top-narrow-1200,multicycles,13
 pusch_top-narrow-1200,period_ns,0.833
-pusch_top-narrow-1200,power_mw,497.985
-pusch_top-narrow-1200,setup_slack_ns,0.009279
+pusch_top-narrow-1200,power_mw,498.095
+pusch_top-narrow-1200,setup_slack_ns,0
 pusch_top-narrow-1200,synth_cells,16340
-pusch_top-narrow-1200,timed_endpoints,23158
-pusch_top-narrow-1200,wire_length_um,541509
+pusch_top-narrow-1200,timed_endpoints,23162
+pusch_top-narrow-1200,wire_length_um,534281
 pusch_top-narrow-eco1,bench_cycles_per_re,2
 pusch_top-narrow-eco1,bench_discarded_slots,2
 pusch_top-narrow-eco1,bench_traffic_end_ns,15280.6

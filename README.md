@@ -23,7 +23,7 @@ in doc/integration.rst.
 
 ## Status
 
-Four releases stand side by side. Release 1.0 is the signed-off design of
+Six releases stand side by side. Release 1.0 is the signed-off design of
 both revisions. Release 1.1 is a functional ECO on the 1.0 layouts: the
 partition reports slots that it discards after a repetition mismatch
 (STATUS bit 3 and register 21, design review F5), carries spare cells for
@@ -44,7 +44,9 @@ halves) and times the scan hops between pclk and clk in mode shift through
 lock-up latches. Its changes are patches that the grade's copy applies too,
 so that one new layout of each level serves release 1.3 at 1.125 GHz and
 release 2.1 at 1.2 GHz. From the commit that added them on, `make` builds
-2.1 in place of 2.0, and release 2.0 builds at commit 2d08cd9.
+2.1 in place of 2.0, and release 2.0 builds at commit 2d08cd9. The
+layouts of 1.3 and 2.1 have SIGNOFF PASS with `--record` (runs 78 to 82;
+run 83 had not finished at this commit) but no release call yet.
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
@@ -52,6 +54,8 @@ release 2.1 at 1.2 GHz. From the commit that added them on, `make` builds
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019); the same figures from the release call on commit 215b263 (runs 65 to 67, run record 024) |
 | 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020), and so did the call on commit 215b263 (runs 68 and 69, run record 024) |
 | 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70, 71 and 73, each with `--record`, on the working trees of commits 5794797, dc9fe35 and 6569909 (run record 025); the same figures from the release call on commit 2d08cd9 (runs 74 to 76, run record 026) |
+| 1.3 | `pusch_carrier-1125`, `pusch_top-1125`, `pusch_top-narrow-1125` | runs 79, 81 and 83, each with `--record` on the working tree of commit C13 (run record 028); the layouts are those of 2.1 |
+| 2.1 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 78, 80 and 82, each with `--record` on the working tree of commit C13 (run record 028) |
 
 The release call over releases 1.0 to 1.2 ran in one piece, alone on the
 machine (run record 024): `make signoff SIGNOFF_RELEASE=--release
@@ -69,13 +73,103 @@ twice the 1.0 layouts that the 2.0 call rebuilds for its pins. Neither call
 wrote runs/signoff.csv, since `--release` refuses `--record`; each run's
 record check passed against the rows already there.
 
+### Releases 1.3 and 2.1: partition mends and scan lock-up latches
+
+Release 1.3 mends five partition defects: a repetition whose last hop
+holds DMRS only freed its set while the sequencer still used it, a set
+without data symbols never read out, row starts and slot numbers were not
+fully reduced, and a copy could take half of a register write. It also
+puts a lock-up latch at each change of clock domain in the top's scan
+chains, and times the scan hops between pclk and clk for hold in mode
+shift. Each mend has a scenario in one of the bench's twelve runs, which
+fails on the 1.2 RTL (`make check-eco3-bench-fails`). The mends are
+patches in eco/eco3 that the grade's copy applies too, so one netlist and
+layout of each level, closed at 833 ps, serves release 2.1 at 1.2 GHz and
+release 1.3 at 1.125 GHz (integration notes, section 14). The following
+table gives the targets against runs 78 to 83 (run record 028), 2.1 first
+and 1.3 second where they differ.
+
+| Target                               | Limit (2.1 / 1.3)      | pusch_carrier             | pusch_top                   | pusch_top-narrow            |
+|--------------------------------------|------------------------|---------------------------|-----------------------------|-----------------------------|
+| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (runs 78, 79) | SIGNOFF PASS (runs 80, 81) | SIGNOFF PASS (run 82); run 83 not finished |
+| clk at SS with 5% OCV, setup         | 833 / 889 ps           | +32.6 / +60.4 ps          | +22.6 / +78.6 ps            | +0.0 ps (2) / run 83 open   |
+| Hold at FF                           | 0                      | +14.5 / +14.5 ps          | +13.0 / +13.0 ps            | +13.1 ps / run 83 open      |
+| Flat timing at 833 ps, setup at SS (func, shift) | 0          | (flat run of both levels) | +23.0 ps, +128.7 ps         | +0.0 ps (2), +162.4 ps      |
+| Flat timing at 833 ps, setup and hold at FF (func, shift) | 0 | (flat run of both levels) | +236.1 ps, +393.2 ps; hold +13.0 ps | +174.9 ps, +415.0 ps; hold +13.1 ps |
+| Top's port registers against the block's mean clock arrival, SS | (at the mean) | -- | inputs +0.3 ps, outputs +5.3 ps | inputs -16.1 ps, outputs -3.8 ps |
+| Static IR drop, SoC feed, VDD and VSS | 1.0% / 2.0%           | 0.70%, 0.84% / 0.66%, 0.77% | 1.93%, 1.85% / 1.93%, 1.85% | 1.93%, 1.86% / run 83 open |
+| Power at TT, sign-off total (1)      |                        | 59.85 / 56.10 mW          | 498.45 / 497.28 mW          | 498.10 mW / run 83 open     |
+| SLVT share of cells                  | 32%                    | 13.6%                     | 24.4% own, 14.4% all        | 21.7% own, 14.2% all        |
+| Partition utilization                | 56%                    | 53.57%                    | --                          | --                          |
+| Farthest own register from a spare cluster | 68.1 / 62.3 um (1.2) | 29.1 um             | 141.0 um: missed            | 64.4 um: missed             |
+| Scan shift, in phase and pclk 2.5 ns late and early | no wrong bit | 4 chains, 7,227 flops | 8 chains, 63,138 flops, 2 lock-up latches | 8 chains, 63,138 flops, 2 lock-up latches |
+| Four-state reset, latency bounds on the netlist | pass        | pass                      | pass, 5 / 11 to 12 cycles   | pass, 5 / 11 to 12 cycles   |
+| Mutants, all and control             | 85% and 70%            | 28/30, 18/20              | 27/30, 15/20 / 27/30, 14/20 | 27/30, 15/20 / run 83 open  |
+| Coverage, lines and branches         | 90%                    | 98.9%, 98.3%              | 99.1%, 98.3%                | 99.1%, 98.3%                |
+| Pins against the 1.0 top             | unmoved                | --                        | 1,225 signal pins, straps on their centres | 1,225 signal pins, straps on their centres |
+| Frozen against the base top          | 0 changes              | --                        | --                          | 0 changes                   |
+| Bench, twelve runs; the five changed runs on the 1.2 RTL | pass; fail | pass; fail        | pass; fail                  | pass; fail                  |
+
+(1) The sign-off total, which charges each SRAM its Liberty power and the
+specification's analysis power at the release's clock. The tops' figures
+are the block's; the sign-off of each 1.3 top counts every partition with
+the 59.85 mW of the 2.1 partition run, which it takes as the run of the
+same layout and RTL, so the 1.3 tops' power is high by up to 30 mW.
+
+(2) The wire into the lock-up latch `scan_lockup_4_0` reaches it 18.5 ps
+into its open phase at SS, which the latch lends (of 362.1 ps that it can
+lend), and the timer reports such a path at 0.0 ps. The narrowed top's
+next path has +35.5 ps.
+
+![pusch_carrier-1200 of release 2.1, routed](runs/pusch_carrier_1200.png)
+![pusch_top-1200 of release 2.1, routed](runs/pusch_top_1200.png)
+
+What is closed in 1.3 and 2.1: the five mends with their bench scenarios
+and bad cases; the lock-up latches with the shift-mode hold checks and the
+scan shift simulation that fails without them; the three layouts; SIGNOFF
+PASS with `--record` for five of the six configurations (run 83, the
+narrowed top at 1.125 GHz, was still in its DRC check at this commit); flat timing at SS and FF
+in both modes on both revisions at 833 ps; the scan shift, four-state
+reset, latency, SLVT, utilization, feed point and pin checks of both
+revisions with their bad cases; and the set-release timing of the hopping
+shapes (run 77, `make check-eco3-set-release-hops`). What is open:
+
+- The spare clusters no longer keep every own register of the tops within
+  release 1.2's figures: the farthest is 141.0 um from a cluster at the
+  base top (bound 68.1 um) and 64.4 um at the narrowed top (bound 62.3 um),
+  so `make grade-checks-spares` fails. The clusters are placed at global
+  placement, where the base top's farthest register stood 69.6 um away,
+  and a link repeater register of partition 2 (`part_valid`) moved from
+  there during repair. Placing the base top's clusters again on the placed
+  registers, as the narrowed top does, needs new layouts of both tops
+  (the narrowed top is placed from the base netlist) and was not run.
+- The narrowed top's worst setup path is the wire into the lock-up latch
+  `scan_lockup_4_0`, which borrows 18.5 ps of the latch's open phase at SS
+  in the sign-off (note 2); the path carries data only in scan shift. Two
+  layouts that put the latch beside its launching flip-flop closed worse
+  (run record 028).
+- The narrowed top's own registers are clocked 9.2 ps before the block's
+  mean register arrival at SS, its input registers 16.1 ps before it
+  (release 2.0: 4.3 ps); its flat run passes in both modes at SS and FF.
+- No release call of 1.3 or 2.1 (`--release`) has been made, and the
+  hand-off SDC files at 1.125 GHz are not generated; release 1.3 takes the
+  constraints of build/eco3/source.
+- The M7 share stays a listed miss of the plan's estimate (design review
+  H1), as in release 2.0: 0.88% of VDD's 1.93% at both tops (runs 80 and
+  82 less the same layouts with every M7 strap an ideal source), against
+  0.82%.
+- The release within the window after a dropped set rests on measurement
+  (specification, section 4.1): 3,689 cycles against 3,690 (run 77).
+
 ### Release 2.0: the 1.2 GHz grade
 
-The grade is release 1.2's function closed at clk 833 ps in both revisions,
-as a new netlist and a new layout of both levels (specification, section
-10; integration notes, section 13). Its RTL, constraint and flow changes
-are patches in grade/ applied to a copy of the 1.2 source, so releases 1.0
-to 1.2 build unchanged. The following table gives the targets against
+Release 2.0 is release 1.2's function closed at clk 833 ps in both
+revisions, as a new netlist and a new layout of both levels (specification,
+section 10; integration notes, section 13). Its RTL, constraint and flow
+changes are patches in grade/ applied to a copy of the 1.2 source, so
+releases 1.0 to 1.2 build unchanged. Release 2.1 replaces it in the build,
+and release 2.0 builds at commit 2d08cd9, where its figures below come
+from. The following table gives the targets against
 runs 70 to 73 (run record 025), the layouts that followed the first ones of
 runs 59 to 61 (run record 022).
 
@@ -107,8 +201,6 @@ specification's analysis power; the standard cells with the SRAMs'
 Liberty power; the standard cells with the specified SRAM power (integration
 notes, section 13.1). The top's figures are the block's.
 
-![pusch_carrier-1200, routed](runs/pusch_carrier_1200.png)
-![pusch_top-1200, routed](runs/pusch_top_1200.png)
 
 What is closed in the grade: the RTL changes of both levels with the
 locked 1.2 bench passing on them; the three layouts with the 1.0 outlines
