@@ -71,7 +71,9 @@ signoff` over the four releases 1.0 to 2.0 therefore takes 321 minutes,
 measured as the sum of those two calls and not as one call; the sum counts
 twice the 1.0 layouts that the 2.0 call rebuilds for its pins. Neither call
 wrote runs/signoff.csv, since `--release` refuses `--record`; each run's
-record check passed against the rows already there.
+record check passed against the rows already there. From the commit that
+added release 1.3 on, `make signoff` covers 1.0 to 1.2, 2.1 and 1.3, and
+its time there has not been measured.
 
 ### Releases 1.3 and 2.1: partition mends and scan lock-up latches
 
@@ -522,11 +524,11 @@ to the RTL on the unit that holds them, and checks that a mutant the
 testbench catches fails the same proof. It takes about two minutes and
 runs outside CI.
 
-Release 2.0, the 1.2 GHz grade, follows in the same call (`make
-signoff-2.0`, which also runs alone from a clean checkout and then builds
+Release 2.1, the 1.2 GHz grade, follows in the same call (`make
+signoff-2.1`, which also runs alone from a clean checkout and then builds
 the 1.0 tops it needs for their pins): `make grade-source` copies the
-project into build/grade/source and applies the patches of 1.1, 1.2 and
-grade/ (with the cases written again by the patched generator), and
+project into build/grade/source and applies the patches of 1.1, 1.2, 1.3
+and grade/ (with the cases written again by the patched generator), and
 `make grade-TARGET` runs TARGET of that copy's own make, whose build folder
 is build/grade/out. The call builds the grade partition, its views, the
 base top and the narrowed top, signs off `pusch_carrier-1200`,
@@ -540,8 +542,20 @@ grade-power-figures`) and the hand-off views (`make grade-handoff`). `make
 grade-check-spares` and `grade-check-spares-fails` check the spare cells of
 the three layouts, and `make grade-integration-tables` writes the insertion
 delay tables of the integration notes' section 13. `make signoff
-GRADE_CONFIGS=` leaves the grade out. CI runs the 1.2 bench on the grade's
-RTL at both levels (`make ci-grade`).
+GRADE_CONFIGS=` leaves the grade and release 1.3 out. Release 2.0 is built
+by `make signoff-2.0` at commit 2d08cd9.
+
+Release 1.3 ends the call (`make signoff-1.3`, on the grade's layouts):
+`make eco3-source` copies the project into build/eco3/source with the
+patches of 1.1, 1.2 and eco/eco3, which give the 1.125 GHz constraints and
+design descriptions, `make eco3-bench` runs the twelve bench runs on the
+mended RTL, `make check-eco3-bench-fails` runs the five runs whose cases
+1.3 changes on the 1.2 RTL, where each must fail, and `make
+check-eco3-set-release-hops` with its tight bad case times the set release
+of the latest swap RE with hopping loads. The call then signs off
+`pusch_carrier-1125`, `pusch_top-1125` and `pusch_top-narrow-1125`. CI runs
+the 1.3 bench on the grade's RTL at both levels (`make ci-grade`) and the
+1.3 bench checks (`make ci-eco3`).
 
 ## Layout
 
@@ -556,8 +570,10 @@ RTL at both levels (`make ci-grade`).
 | eco/         | the narrowed top: patches to a copy of flow/, settings;    |
 |              | eco/eco1/: release 1.1, patches, splice, checks            |
 |              | eco/eco2/: release 1.2, top spares, bench patch, checks    |
-| grade/       | release 2.0, the 1.2 GHz grade: patches, make includes,    |
-|              | pin, M7-share and table scripts                            |
+|              | eco/eco3/: release 1.3, partition mends, bench and scan    |
+|              | patches, release 1.3 scripts                               |
+| grade/       | releases 2.0 and 2.1, the 1.2 GHz grade: patches, make     |
+|              | includes, pin, M7-share and table scripts                  |
 | scripts/     | the project's own check scripts                            |
 | signoff/     | sign-off configurations, locked limits, pending items      |
 | runs/        | runs table, run records, layout pictures                   |
