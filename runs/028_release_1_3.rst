@@ -110,11 +110,11 @@ Configuration                 Run    Verdict   Setup (ps)  Hold (ps)  IR, VDD an
 ``pusch_top-1200``            80     PASS      +22.6       +13.0      1.93%, 1.85%      498.45
 ``pusch_top-1125``            81     PASS      +78.6       +13.0      1.93%, 1.85%      497.28
 ``pusch_top-narrow-1200``     82     PASS      +0.0        +13.1      1.93%, 1.86%      498.10
-``pusch_top-narrow-1125``     83     running   --          --         --                --
+``pusch_top-narrow-1125``     83     PASS      +9.5        +13.1      1.93%, 1.86%      496.94
 ============================  =====  ========  ==========  =========  ================  ==========
 
-Run 83 was still in its DRC check when this table was written. The
-narrowed top's setup is the lock-up latch's path of section 2. The
+The narrowed top's setup is the lock-up latch's path of section 2 at both
+clocks (+9.5 ps at 889 ps, where the next path has +91.5 ps). The
 base top's worst path is an RE input (``re6_data[16]``); the partition's is
 inside it. Each 1.3 top's level check took the partition run of 2.1
 (``pusch_carrier-1200``), which holds the same layout and RTL, so its power

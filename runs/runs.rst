@@ -97,7 +97,7 @@ Run   Level          Stage reached     Commit     WNS      TNS        Hold    Ov
 80    top 1200       PASS              43f0225    +22.6    0          +13.0   --        0      214,405 die   028_release_1_3.rst
 81    top 1125       PASS              5fd3589    +78.6    0          +13.0   --        0      214,405 die   028_release_1_3.rst
 82    narrowed 1200  PASS              5fd3589    +0.0     0          +13.1   --        0      210,013 die   028_release_1_3.rst
-83    narrowed 1125  running           5fd3589    --       --         --      --        --     210,013 die   028_release_1_3.rst
+83    narrowed 1125  PASS              5fd3589    +9.5     0          +13.1   --        0      210,013 die   028_release_1_3.rst
 ====  =============  ================  =========  =======  =========  ======  ========  =====  ============  =========================
 
 Note 1: runs 1 and 2 were made on the working tree while the partition's

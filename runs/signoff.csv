@@ -168,6 +168,24 @@ pusch_top-narrow,setup_slack_ns,0.027388
 pusch_top-narrow,synth_cells,14906
 pusch_top-narrow,timed_endpoints,20146
 pusch_top-narrow,wire_length_um,494170
+pusch_top-narrow-1125,bench_cycles_per_re,2
+pusch_top-narrow-1125,bench_discarded_slots,2
+pusch_top-narrow-1125,bench_traffic_end_ns,15280.6
+pusch_top-narrow-1125,bench_traffic_start_ns,8113.5
+pusch_top-narrow-1125,cell_area_um2,4376.89
+pusch_top-narrow-1125,core_area_um2,207547
+pusch_top-narrow-1125,die_area_um2,210013
+pusch_top-narrow-1125,excepted_endpoints,362
+pusch_top-narrow-1125,exceptions,16
+pusch_top-narrow-1125,hold_slack_ns,0.013108
+pusch_top-narrow-1125,max_delays_ns,6.278
+pusch_top-narrow-1125,multicycles,13
+pusch_top-narrow-1125,period_ns,0.889
+pusch_top-narrow-1125,power_mw,496.943
+pusch_top-narrow-1125,setup_slack_ns,0.00949
+pusch_top-narrow-1125,synth_cells,16340
+pusch_top-narrow-1125,timed_endpoints,23162
+pusch_top-narrow-1125,wire_length_um,534281
 pusch_top-narrow-1200,bench_cycles_per_re,2
 pusch_top-narrow-1200,bench_discarded_slots,2
 pusch_top-narrow-1200,bench_traffic_end_ns,14819.5

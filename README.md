@@ -45,8 +45,8 @@ lock-up latches. Its changes are patches that the grade's copy applies too,
 so that one new layout of each level serves release 1.3 at 1.125 GHz and
 release 2.1 at 1.2 GHz. From the commit that added them on, `make` builds
 2.1 in place of 2.0, and release 2.0 builds at commit 2d08cd9. The
-layouts of 1.3 and 2.1 have SIGNOFF PASS with `--record` (runs 78 to 82;
-run 83 had not finished at this commit) but no release call yet.
+layouts of 1.3 and 2.1 have SIGNOFF PASS with `--record` (runs 78 to 83)
+but no release call yet.
 
 | Release | Configurations | Figures from |
 |---------|----------------|--------------|
@@ -93,20 +93,20 @@ and 1.3 second where they differ.
 
 | Target                               | Limit (2.1 / 1.3)      | pusch_carrier             | pusch_top                   | pusch_top-narrow            |
 |--------------------------------------|------------------------|---------------------------|-----------------------------|-----------------------------|
-| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (runs 78, 79) | SIGNOFF PASS (runs 80, 81) | SIGNOFF PASS (run 82); run 83 not finished |
-| clk at SS with 5% OCV, setup         | 833 / 889 ps           | +32.6 / +60.4 ps          | +22.6 / +78.6 ps            | +0.0 ps (2) / run 83 open   |
-| Hold at FF                           | 0                      | +14.5 / +14.5 ps          | +13.0 / +13.0 ps            | +13.1 ps / run 83 open      |
+| Sign-off verdict                     | SIGNOFF PASS           | SIGNOFF PASS (runs 78, 79) | SIGNOFF PASS (runs 80, 81) | SIGNOFF PASS (runs 82, 83)  |
+| clk at SS with 5% OCV, setup         | 833 / 889 ps           | +32.6 / +60.4 ps          | +22.6 / +78.6 ps            | +0.0 (2) / +9.5 ps          |
+| Hold at FF                           | 0                      | +14.5 / +14.5 ps          | +13.0 / +13.0 ps            | +13.1 / +13.1 ps            |
 | Flat timing at 833 ps, setup at SS (func, shift) | 0          | (flat run of both levels) | +23.0 ps, +128.7 ps         | +0.0 ps (2), +162.4 ps      |
 | Flat timing at 833 ps, setup and hold at FF (func, shift) | 0 | (flat run of both levels) | +236.1 ps, +393.2 ps; hold +13.0 ps | +174.9 ps, +415.0 ps; hold +13.1 ps |
 | Top's port registers against the block's mean clock arrival, SS | (at the mean) | -- | inputs +0.3 ps, outputs +5.3 ps | inputs -16.1 ps, outputs -3.8 ps |
-| Static IR drop, SoC feed, VDD and VSS | 1.0% / 2.0%           | 0.70%, 0.84% / 0.66%, 0.77% | 1.93%, 1.85% / 1.93%, 1.85% | 1.93%, 1.86% / run 83 open |
-| Power at TT, sign-off total (1)      |                        | 59.85 / 56.10 mW          | 498.45 / 497.28 mW          | 498.10 mW / run 83 open     |
+| Static IR drop, SoC feed, VDD and VSS | 1.0% / 2.0%           | 0.70%, 0.84% / 0.66%, 0.77% | 1.93%, 1.85% / 1.93%, 1.85% | 1.93%, 1.86% / 1.93%, 1.86% |
+| Power at TT, sign-off total (1)      |                        | 59.85 / 56.10 mW          | 498.45 / 497.28 mW          | 498.10 / 496.94 mW          |
 | SLVT share of cells                  | 32%                    | 13.6%                     | 24.4% own, 14.4% all        | 21.7% own, 14.2% all        |
 | Partition utilization                | 56%                    | 53.57%                    | --                          | --                          |
 | Farthest own register from a spare cluster | 68.1 / 62.3 um (1.2) | 29.1 um             | 141.0 um: missed            | 64.4 um: missed             |
 | Scan shift, in phase and pclk 2.5 ns late and early | no wrong bit | 4 chains, 7,227 flops | 8 chains, 63,138 flops, 2 lock-up latches | 8 chains, 63,138 flops, 2 lock-up latches |
 | Four-state reset, latency bounds on the netlist | pass        | pass                      | pass, 5 / 11 to 12 cycles   | pass, 5 / 11 to 12 cycles   |
-| Mutants, all and control             | 85% and 70%            | 28/30, 18/20              | 27/30, 15/20 / 27/30, 14/20 | 27/30, 15/20 / run 83 open  |
+| Mutants, all and control             | 85% and 70%            | 28/30, 18/20              | 27/30, 15/20 / 27/30, 14/20 | 27/30, 15/20 / 27/30, 14/20 |
 | Coverage, lines and branches         | 90%                    | 98.9%, 98.3%              | 99.1%, 98.3%                | 99.1%, 98.3%                |
 | Pins against the 1.0 top             | unmoved                | --                        | 1,225 signal pins, straps on their centres | 1,225 signal pins, straps on their centres |
 | Frozen against the base top          | 0 changes              | --                        | --                          | 0 changes                   |
@@ -121,7 +121,8 @@ same layout and RTL, so the 1.3 tops' power is high by up to 30 mW.
 (2) The wire into the lock-up latch `scan_lockup_4_0` reaches it 18.5 ps
 into its open phase at SS, which the latch lends (of 362.1 ps that it can
 lend), and the timer reports such a path at 0.0 ps. The narrowed top's
-next path has +35.5 ps.
+next path has +35.5 ps at 833 ps; at 889 ps the latch's path has +9.5 ps
+and the next +91.5 ps.
 
 ![pusch_carrier-1200 of release 2.1, routed](runs/pusch_carrier_1200.png)
 ![pusch_top-1200 of release 2.1, routed](runs/pusch_top_1200.png)
@@ -129,8 +130,7 @@ next path has +35.5 ps.
 What is closed in 1.3 and 2.1: the five mends with their bench scenarios
 and bad cases; the lock-up latches with the shift-mode hold checks and the
 scan shift simulation that fails without them; the three layouts; SIGNOFF
-PASS with `--record` for five of the six configurations (run 83, the
-narrowed top at 1.125 GHz, was still in its DRC check at this commit); flat timing at SS and FF
+PASS with `--record` for all six configurations; flat timing at SS and FF
 in both modes on both revisions at 833 ps; the scan shift, four-state
 reset, latency, SLVT, utilization, feed point and pin checks of both
 revisions with their bad cases; and the set-release timing of the hopping
