@@ -54,8 +54,8 @@ but no release call yet.
 | 1.1 | `pusch_carrier-eco1`, `pusch_top-eco1`, `pusch_top-narrow-eco1` | runs 38 to 40, `make signoff-1.1 SIGNOFF_RELEASE=--release` on commit 73719da, in the build folder of the fresh clone whose call on 452bd59 made runs 35 to 37 of 1.0 (run record 019); the same figures from the release call on commit 215b263 (runs 65 to 67, run record 024) |
 | 1.2 | `pusch_top-eco2`, `pusch_top-narrow-eco2`, with `pusch_carrier-eco1` | runs 41 and 42, each with `--record` on commit 1828510; the release call on commit f3138b8 repeated them (runs 49 and 50, run record 020), and so did the call on commit 215b263 (runs 68 and 69, run record 024) |
 | 2.0 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 70, 71 and 73, each with `--record`, on the working trees of commits 5794797, dc9fe35 and 6569909 (run record 025); the same figures from the release call on commit 2d08cd9 (runs 74 to 76, run record 026) |
-| 1.3 | `pusch_carrier-1125`, `pusch_top-1125`, `pusch_top-narrow-1125` | runs 79, 81 and 83, each with `--record` on the working tree of commit C13 (run record 028); the layouts are those of 2.1 |
-| 2.1 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 78, 80 and 82, each with `--record` on the working tree of commit C13 (run record 028) |
+| 1.3 | `pusch_carrier-1125`, `pusch_top-1125`, `pusch_top-narrow-1125` | runs 79, 81 and 83, each with `--record` on the working trees of commits 9bfc6a9 and 5fd3589 (run record 028, runs table note 20); the layouts are those of 2.1, which commit 5fd3589 and later rebuild |
+| 2.1 (1.2 GHz grade) | `pusch_carrier-1200`, `pusch_top-1200`, `pusch_top-narrow-1200` | runs 78, 80 and 82, each with `--record` on the working trees of commits 9bfc6a9, 43f0225 and 5fd3589 (run record 028, runs table note 20) |
 
 The release call over releases 1.0 to 1.2 ran in one piece, alone on the
 machine (run record 024): `make signoff SIGNOFF_RELEASE=--release
